@@ -1,0 +1,282 @@
+Specification of hjt_slice
+==========================
+
+``hjt_slice`` is the Robin Hood hash join table slice of the analytics
+accelerator, one of 16 identical slices, one per join pipeline. It takes build
+keys and probe keys from the filter stage, stores the build entries in a Robin
+Hood hash table spread over NUM_BANKS single-port banks, and returns the
+matches of each probe to the filter stage, two to a 128-bit word. It is one flat
+block in ASAP7, signed off at 820 MHz (1.2195 ns) and then, by timing ECO on the
+routed database, at 850 MHz (1.176 ns). Ports, registers and what you see at
+them are in the interface description. This page gives the table function, the
+units and their pipeline, the clocks, resets and modes, the floorplan and the
+budgets.
+
+Table function
+--------------
+
+An entry is 64 bits.
+
+======= ==============================
+Bits    Field
+======= ==============================
+63      valid
+62:59   probe distance
+58:27   key
+26:0    row ID
+======= ==============================
+
+A bucket holds four entries, slots 0 to 3. A bank holds 256 buckets in two
+fakeram_256x128 macros that share one address: slots 0 and 1 in the low macro
+(slot 0 in bits 63:0), slots 2 and 3 in the high one. A bucket is always read
+and written whole.
+
+Hash
+~~~~
+
+The hash of a key is h = SEED x key in GF(2^32), in polynomial basis, reduced
+by p(x) = x^32 + x^7 + x^3 + x^2 + 1. Bit i of a 32-bit word is the coefficient
+of x^i. The multiplier is the bit-parallel polynomial-basis (Mastrovito) form
+described in Multiplicador em Corpo Finito Utilizando Redes Neurais Discretas,
+section 4.1, built from AND and XOR gates only.
+
+The global bucket is g = (h x NUM_BANKS x 256) >> 32, taken as an unsigned
+product. The bank is g mod NUM_BANKS and the bucket within the bank is
+g div NUM_BANKS. The next global bucket, g + 1 modulo NUM_BANKS x 256, is
+therefore in the next bank, and the table wraps from bucket 255 of bank
+NUM_BANKS - 1 to bucket 0 of bank 0. The home bucket of a key is its g, and
+the distance of an entry is its global bucket minus its home bucket, modulo
+NUM_BANKS x 256.
+
+Insert
+~~~~~~
+
+An insert carries one entry, with distance 0, to its home bucket. At each
+bucket:
+
+1. If a slot is empty, the carried entry takes the lowest empty slot, and the
+   chain ends. OCCUPANCY is incremented.
+2. Otherwise, if some resident has a smaller distance than the carried entry,
+   the carried entry takes the slot of the resident with the smallest distance
+   (the lowest such slot on a tie), and that resident becomes the carried
+   entry. DISPLACEMENTS is incremented.
+3. Otherwise the carried entry stays carried.
+4. The carried entry moves to the next global bucket with its distance plus
+   one. If that distance would be 16, the entry is dropped, DROPPED is
+   incremented, STATUS.OVERFLOW is set and the chain ends.
+
+Duplicate keys are stored as separate entries.
+
+Probe
+~~~~~
+
+A probe starts at its home bucket with distance 0. At each bucket it reports
+every valid slot whose key equals the probe key, as one match (probe row ID,
+entry row ID). It then stops if any slot of the bucket is empty, if every
+resident has a smaller distance than the probe's own, or if its distance is
+15. Otherwise it moves to the next global bucket with its distance plus one.
+
+Because of the Robin Hood order, an entry with the probe key can never lie
+beyond the bucket where a probe stops.
+
+Ordering
+~~~~~~~~
+
+Keys are ordered by the edge on which their port accepted them, and a build and
+a probe accepted on the same edge are ordered build first. A probe sees every
+build key ordered before it, and none ordered after it. This is kept by the
+ordering rule below.
+
+Units and pipeline
+------------------
+
+=================== ============================== =============================================
+Unit                Module                         Contents
+=================== ============================== =============================================
+Stream input        hjt_stream_in (two instances)  two-entry skid buffer with a registered ready
+Ordering unit       hjt_order                      acceptance order, arbiter, counts of inserts
+                                                   and probes in flight, probe issue cap
+Hash front end      hjt_hash, hjt_gf32_mul         product, reduction and multiply-shift stages
+Bank                hjt_bank (NUM_BANKS instances) request queue, continuation entries, port
+                                                   scheduler, read register, decide logic,
+                                                   write buffer with bypass, carried-entry
+                                                   register, match register
+Ring                hjt_slice                      carried entry, bucket and read reservation
+                                                   from bank k to bank k + 1
+Compactor           hjt_compactor                  merges the banks' match registers into words
+Output buffer       hjt_out_buffer                 128-word FIFO in two fakeregfile_128x64 and
+                                                   the match output register
+Registers           hjt_axil_regs, hjt_csr         AXI4-Lite slave on axil_clk; configuration,
+                                                   counters and clear control on clk
+Wrappers            hjt_sram_256x128,              one for each macro or cell kind
+                    hjt_rf_128x64, hjt_clock_gate
+=================== ============================== =============================================
+
+Stages of a probe
+~~~~~~~~~~~~~~~~~
+
+Stages are counted in rising edges of clk from the edge that accepts the key.
+An uncontended probe goes through these stages, and no other stage list
+applies.
+
+==== =================================================================
+Edge Stage
+==== =================================================================
+0    input register (the skid buffer)
+1    partial products: the unreduced 63-bit product
+2    reduction to h
+3    multiply-shift, written into the bank queue
+4    macro read
+5    read register
+6    compare into the match register
+7    compactor merge
+8    output-buffer write of the first word (a second word at edge 9)
+==== =================================================================
+
+Arbiter and ordering rule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering unit records the order in which the two skid buffers accepted
+their keys, and its arbiter passes the oldest key into the hash stages, a build
+before a probe accepted on the same edge. It passes at most one build every
+second cycle. When the oldest key is a build in a cycle barred to builds, it
+passes nothing.
+
+The ordering check is made at the arbiter, beside the hash, and needs no hash.
+A probe is not passed while any insert ordered before it is still in flight,
+and an insert is not passed while any probe ordered before it is still in
+flight. An insert is in flight from its pass to the write-back of the last
+bucket that its chain changed. A probe is in flight until its last compare.
+Requests of one kind pass freely. Checking at the arbiter is stricter than
+checking at the bank queues and costs a few cycles at each change of kind,
+which the throughput figures never see, since they are measured over runs of
+one kind.
+
+A bank therefore never holds inserts and probes at the same time, and a probe
+never reads a bucket that an earlier insert has yet to write.
+
+Bank port schedule
+~~~~~~~~~~~~~~~~~~
+
+Each bank has one port for its two macros. A free-running parity bit, 0 in the
+first cycle after reset, splits the cycles into even and odd ones. Insert reads
+are made only in even cycles, and write-backs only in odd cycles. Each cycle
+the port serves the first of these that applies:
+
+1. the sweep of a clear or reset, which has the port alone;
+2. in an even cycle, the ring's read for a carried entry, reserved by the
+   previous bank;
+3. in an odd cycle, the oldest entry of the write buffer;
+4. a continuing probe from the bank's continuation entries;
+5. the head of the bank queue: an insert in an even cycle, or a new probe in
+   any cycle.
+
+A chain reads bank k at an even edge T. Its read register loads at T + 1. The
+decide cycle, from T + 1 to T + 2, compares, picks the victim, puts the new
+bucket into the write buffer at T + 2 and drives the next bank's address and
+chip enable across the ring, so that the next bank reads the carried entry's
+bucket at T + 2, which is even again. The displacement step is therefore two
+cycles. A read of bank k at T reserves bank k + 1's port at T + 2, and the
+reservation is registered at T + 1, so the next bank knows its address
+select a cycle ahead. When the chain ends, the reserved cycle stays idle.
+
+Because each insert read makes at most one write and every odd cycle drains
+one, a write buffer entry made at an even edge is written at the next odd
+edge, whatever the ring does. Ring reads can therefore never starve
+write-backs, and a write buffer of WB_DEPTH entries never overflows.
+
+A bucket that the decide leaves unchanged is not written back. A read whose
+bucket matches an entry of the write buffer takes the newest matching entry in
+place of the macro's data when the read register loads. This bypass is the
+only forwarding path. Since a bank's insert reads are at least two cycles
+apart, the bucket of the previous decide is always in the buffer, or already
+in the macro, when the next read register loads.
+
+Queues and continuing probes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a queue of QUEUE_DEPTH entries, written by the hash front end
+with inserts or new probes in order, and CONT_DEPTH continuation entries for
+probes that come on from the previous bank. Bank k may issue a probe read, new
+or continuing, only while it holds a credit for a free continuation entry of
+bank k + 1. The credit is taken at the issue and given back when the probe
+stops, or when the continuing probe leaves the entry by its next issue. The
+ordering unit also caps the probes that have been issued and not finished at
+PROBE_CAP = NUM_BANKS x CONT_DEPTH - 1, so that at least one continuation
+entry is always free and the ring of entries can never fill and lock.
+
+Compactor and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare of a probe loads the bank's match register with up to four
+matches. The compactor takes up to two matches per cycle from the banks' match
+registers, round robin over the banks, into its staging register, and writes
+each staged word into the output buffer on the next edge. A bank does not
+issue a probe read whose compare could find its match register still full.
+The output buffer is a 128-word FIFO over the two fakeregfile_128x64 macros,
+half 0 in u_rf_lo and half 1 in u_rf_hi, followed by the match output
+register.
+
+Clear and sweep
+~~~~~~~~~~~~~~~
+
+hjt_csr runs the clear. On CTRL.CLEAR it drops the stream readys, waits until
+the ordering unit reports no key in the slice, zeroes the counters and
+STATUS.OVERFLOW, and then sweeps: for 256 cycles every bank writes an empty
+bucket at the sweep address, with the port to itself. The end of a core reset
+starts the sweep directly.
+
+Clocks, resets and modes
+------------------------
+
+Two clocks enter on the west edge: clk, and axil_clk at half its frequency,
+from the same source with aligned rising edges. They are timed together as
+related clocks, and every path between them is a single-cycle path at the clk
+period, with no multicycle or false path. A transfer between the domains is a
+request toggle and an acknowledge toggle, each registered, with its address and
+data held in registers until acknowledged. 10 ps of skew between the two clock
+ports is added to the uncertainty of every path between them.
+
+Both resets are synchronous and active low. Each is registered twice in its
+own domain and fanned out from there. Each domain also takes a registered copy
+of the other domain's internal reset. Both sides of every request and
+acknowledge pair are cleared by either reset, so that both toggles are back at
+zero before either domain leaves reset. Every clock gate's enable is ORed with
+its own domain's reset, so that a synchronous reset reaches the registers
+behind a closed gate.
+
+============ ======== ========= ======= ===========================================
+Mode         clk      axil_clk  scan_en Held by
+============ ======== ========= ======= ===========================================
+func         1.2195 ns 2.439 ns 0       case analysis
+shift        5.0 ns   5.0 ns    1       case analysis
+============ ======== ========= ======= ===========================================
+
+The 850 MHz revision runs func at 1.176 ns and 2.352 ns.
+
+All flip-flops are scan flip-flops (SDFHx*, which have only QN, so chains
+invert). Every chain stays in one clock domain and holds at most 1,000
+flip-flops. Chains are stitched by location after global placement. Clock
+gating uses ICGx1 behind hjt_clock_gate, with its SE pin on scan_en. Gates
+cover each bank's read register, write buffer and carried-entry register, the
+compactor's staging register, and the counters. There is no asynchronous reset,
+latch (apart from the one inside each clock gate) or internally generated clock.
+
+Memories
+--------
+
+============================= ===================== ========= ===============================
+Instance                      Macro                 Count     Use
+============================= ===================== ========= ===============================
+u_bank[k].u_sram_lo, u_sram_hi fakeram_256x128      2 x NB    slots 0 and 1, slots 2 and 3
+u_out_buffer.u_rf_lo, u_rf_hi fakeregfile_128x64    2         match halves 0 and 1
+============================= ===================== ========= ===============================
+
+Both macros have only a typical timing view, so they carry a 10% derate and
+figures that rest on them are estimates. The fakeram reads on the rising edge
+with about 218 ps of clock-to-output. Its data output is unknown after a cycle
+without chip enable, so the read register loads only after an enabled read.
+The fakeregfile is a two-port memory with a read port (rclk, ren_in, raddr_in,
+rdata_out) and a write port (wclk, wen_in, waddr_in, wdata_in, wmask_in), both
+clocked by clk. The project writes its own simulation models of both macros
+from their LEF and Liberty pins, with ordinary (not ORed) writes.
