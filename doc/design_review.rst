@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan of the slice was reviewed before design work by reviewers who had
+only the requirements and the plan, and who worked concrete cases through it.
+A second set of cases, found by reading the plan and the requirements, came
+later. Every fault that held is listed here with its failing case, the fix now
+in the specification and the test or run that covers it. The runs named in the
+last column are those of the top-level testbench (see the verification plan)
+and of the two protocol models and the cycle model.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Near 85% full an insert reads about 4.5 buckets, so a port that reads
+       inserts only in even cycles falls behind one build per two cycles.
+     - high
+     - The insert backlog (skid buffers and bank queues) is sized by a cycle
+       model of the port schedule so that the build figure holds over the
+       whole fill, and the rate in each tenth of the fill is stated. Its
+       flip-flops are carried in the cell, area and scan budgets.
+     - Cycle model; workload run (build figure and rate per tenth)
+   * - R2
+     - A build window of 4,096 keys overfills a 4,096-entry table, so the
+       last keys read dozens of buckets and entries are dropped.
+     - high
+     - The build figure is counted over a fill from empty to 0.85 x 1,024 x
+       NUM_BANKS keys, and the probe figure over at least 4,096 probes at that
+       fill.
+     - Workload run
+   * - R3
+     - Two stage lists disagreed, and the longer one put the second word of a
+       three-match probe past edge 9.
+     - high
+     - One stage table. The multiply-shift writes the bank queue at edge 3 and
+       the ordering check runs at the arbiter, beside the hash.
+     - Latency run (1 to 4 matches)
+   * - R4
+     - Three back-to-back probes with three matches each need five words, so
+       the last lands past the nine-edge bound.
+     - high
+     - The bound holds only with no earlier match in the compactor and the
+       output buffer not full. Bursts drain at one word per cycle.
+     - Latency run (burst drain rate)
+   * - R5
+     - An arbiter that passed a later probe ahead of an earlier build, in a
+       cycle barred to builds, left the probe waiting for a build queued
+       behind it.
+     - high
+     - The arbiter passes keys in acceptance order, build first on a tie, and
+       passes nothing when the oldest key is a barred build.
+     - Arbiter run; message model
+   * - R6
+     - A core reset alone cleared the acknowledge toggle while the request
+       toggle stayed set, so the access was repeated after the reset.
+     - high
+     - Either reset clears both toggles, each domain seeing the other's reset
+       through a registered copy. A pending access gets SLVERR on a core
+       reset. The minimum reset length covers the copy.
+     - Reset runs (each reset alone in each cycle of a transfer, then an
+       access in the first cycle after the reset)
+   * - R7
+     - With match_ready low every queue fills, and a probe that must continue
+       finds the next bank's queue full, round the whole ring.
+     - high
+     - Continuation entries per bank with credits held by the previous bank,
+       and a cap on issued probes below the number of entries.
+     - Pipeline model with full queues; backpressure run
+   * - R8
+     - A clear during traffic left chains and queued keys to write after the
+       sweep had passed their buckets.
+     - high
+     - CTRL.CLEAR drops the readys, drains every key and chain, then sweeps
+       with the ports to itself. STATUS.CLEARING covers both.
+     - Clear run (clear with chains in flight, probes that find nothing, a
+       SEED write after it)
+   * - R9
+     - A synchronous reset never reaches registers behind a closed clock gate.
+     - high
+     - Every clock gate's enable is ORed with its domain's reset, and the
+       reset length counts the gate's latch.
+     - Four-state simulation that no control output is unknown after reset;
+       counter reads right after reset in the reset runs
+   * - R10
+     - The fakeram pins lie on its long edge, so two macros of a bank cannot
+       be stacked in a 160 um core.
+     - medium
+     - The two macros of a bank are placed side by side, the west one
+       mirrored, with their pins facing a channel. Row width is checked
+       against the core.
+     - Floorplan check in CI; placed layout picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - With ring reads served before write-backs in every cycle, eight long
+       chains read every bank in every cycle and no write buffer drains.
+     - high
+     - Insert reads, ring reads included, are made only in even cycles and
+       write-backs only in odd cycles. Each read makes at most one write and
+       each odd cycle drains one, so a write buffer never grows past its
+       depth.
+     - Pipeline model (overflow seen with the rule removed); assertion in the
+       bank; cycle model (largest write buffer occupancy)
+   * - S2
+     - Eight probes fill all eight continuation entries, each bank then waits
+       for the next, and the slice hangs.
+     - high
+     - Issued and unfinished probes are capped at one below the number of
+       continuation entries, so one entry is always free. The entries are
+       deepened until the probe figure holds.
+     - Pipeline model with enough probes to fill the entries; backpressure
+       run; workload run (probe figure)
+   * - S3
+     - Two inserts that read one bucket in consecutive cycles both take the
+       same empty slot, and the later write-back erases the first key.
+     - high
+     - A bank's insert reads are at least two cycles apart (even cycles
+       only), so the earlier decide's bucket is in the write buffer or the
+       macro when the later read register loads.
+     - Pipeline model; traffic run with duplicate and colliding keys
+   * - S4
+     - An access pending at an AXI4-Lite reset was to be answered with SLVERR
+       after the reset, a response that the reset master never asked for.
+     - high
+     - On an AXI4-Lite reset the slave drops pending accesses with no
+       response. SLVERR is given only for a core reset alone. A write that
+       reached the core took effect whole.
+     - AXI4-Lite reset run
+   * - S5
+     - The skew between the two clock ports was not budgeted, so a crossing
+       that met hold at block level could fail in the chip.
+     - medium
+     - The interface states a skew of at most 10 ps between the clock ports,
+       the constraints add it to the setup and hold uncertainty of every path
+       between the clocks, and chip integration checks it.
+     - Sign-off timing of the func mode with those uncertainties

@@ -1,0 +1,39 @@
+# hjt_slice sign-off configuration
+include = "signoff/hjt_slice.limits.toml"
+design = "design.json"
+
+# clk and axil_clk come from one source with aligned rising edges
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/hjt_slice/base/1_2_yosys.v"
+def = "build/flow/results/asap7/hjt_slice/base/6_final.def"
+gds = "build/flow/results/asap7/hjt_slice/base/6_final.gds"
+
+# functional and scan shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hjt_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hjt_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+workload = "test=workload"
