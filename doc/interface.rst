@@ -148,8 +148,13 @@ started the chain. A probe never returns a dropped entry.
 
 The bucket of a key follows from SEED as given in the specification. The
 specification also gives the insert and probe rules exactly, so that a model of
-the table can predict, for each probe, the set of matches, and for a whole
-build sequence, the values of DROPPED, DISPLACEMENTS and OCCUPANCY.
+the table that inserts one key at a time predicts, for each probe, the set of
+matches, and OCCUPANCY, as long as no entry is dropped. Several insert chains
+are in flight at once, and a later chain can change a bucket before an
+earlier chain reaches it. The slot that an entry takes, DISPLACEMENTS, and
+which entries are dropped from a full run of buckets therefore depend on how
+the chains interleave. They equal the one-at-a-time model when each build is
+accepted only after STATUS.BUSY has fallen.
 
 The order in which the matches of different probes leave the match port is
 free. The matches of one probe leave in no fixed order either. The set of
@@ -294,8 +299,9 @@ output buffer not full, has its matches written into the output buffer no
 later than the ninth rising edge after the edge that accepted it: the first
 word at edge 8 and a second word, for a third or fourth match, at edge 9. A
 word written at edge 8 can appear on match_data at edge 10 at the earliest.
-The output buffer holds 128 words and takes one word per cycle, so a burst of
-matches drains at one word per cycle while match_ready is high.
+The output buffer holds 128 words in its memories and one more in the output
+register, and takes one word per cycle, so a burst of matches drains at one
+word per cycle while match_ready is high.
 
 The slice accepts one probe key per cycle, and one build key per two cycles
 up to 85% full, with valid held high and match_ready held high. The figures

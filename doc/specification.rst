@@ -203,7 +203,8 @@ bank k + 1. The credit is taken at the issue and given back when the probe
 stops, or when the continuing probe leaves the entry by its next issue. The
 ordering unit also caps the probes that have been issued and not finished at
 PROBE_CAP = NUM_BANKS x CONT_DEPTH - 1, so that at least one continuation
-entry is always free and the ring of entries can never fill and lock.
+entry is always free and the ring of entries can never fill and lock. New probes that several banks issue on one edge are counted against the cap
+together, so the ordering unit grants the cap to each bank separately.
 
 Compactor and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,11 +212,16 @@ Compactor and output buffer
 The compare of a probe loads the bank's match register with up to four
 matches. The compactor takes up to two matches per cycle from the banks' match
 registers, round robin over the banks, into its staging register, and writes
-each staged word into the output buffer on the next edge. A bank does not
-issue a probe read whose compare could find its match register still full.
+each staged word into the output buffer on the next edge. A bank's match
+register holds MATCH_DEPTH matches. A bank issues a probe read at an edge only
+if the matches already in its match register, plus four for every compare
+still to come, this one included, fit in MATCH_DEPTH. With MATCH_DEPTH = 12 a
+bank can issue a probe read on every edge.
 The output buffer is a 128-word FIFO over the two fakeregfile_128x64 macros,
 half 0 in u_rf_lo and half 1 in u_rf_hi, followed by the match output
 register.
+
+.. include:: sizing.rst
 
 Clear and sweep
 ~~~~~~~~~~~~~~~
