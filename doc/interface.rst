@@ -184,8 +184,9 @@ Address Name          Access Reset        Content
 The reset values are those after a core reset. An AXI4-Lite reset alone
 changes no register.
 
-* A read of any other address returns 0 with SLVERR. A write to any other
-  address changes nothing and gets SLVERR.
+* A read of any other address, or of an address whose bits 1:0 are not zero,
+  returns 0 with SLVERR. A write to such an address changes nothing and gets
+  SLVERR.
 * A write to a read-only register changes nothing and gets OKAY.
 * Write strobes apply per byte to CTRL and SEED. A byte whose strobe is 0 keeps
   its value, and CTRL.CLEAR is written only when strobe 0 is set.
@@ -202,8 +203,9 @@ Writing 1 to CLEAR empties the table. The slice first drops build_ready and
 probe_ready and waits until no key is left anywhere in it (stream buffers, hash
 stages, bank queues, insert chains and probes). Matches of the probes that
 finish during this drain are written into the output buffer as usual. It then
-zeroes the seven counters and STATUS.OVERFLOW, and writes every bucket of
-every bank empty, which takes 256 cycles of clk. STATUS.CLEARING is 1 from the
+zeroes the seven counters and STATUS.OVERFLOW on the first edge of the sweep,
+and writes every bucket of every bank empty, which takes 256 cycles of clk.
+STALLS counts again from the second edge of the sweep. STATUS.CLEARING is 1 from the
 write until the last bucket has been written, and the streams accept keys again
 in the cycle after it falls, if ENABLE is 1. A write of 1 to CLEAR while
 CLEARING is 1 has no further effect. Words already in the output buffer are
@@ -255,15 +257,16 @@ Both resets are synchronous and active low. Each is registered twice in its
 own domain before use, and each domain also sees the other's reset through
 one more register.
 
-========== ================== ================================================
-Reset      Minimum low time   Content cleared
-========== ================== ================================================
-rst_n      16 cycles of clk   table (by the sweep after release), CTRL, SEED,
-                              counters, STATUS, streams, output buffer, both
-                              sides of the clock-crossing handshake
-axil_rst_n 8 cycles of         AXI4-Lite slave state and both sides of the
-           axil_clk           clock-crossing handshake
-========== ================== ================================================
+========== ======================= =============================================
+Reset      Minimum low time        Content cleared
+========== ======================= =============================================
+rst_n      16 cycles of clk        table (by the sweep after release), CTRL,
+                                   SEED, counters, STATUS, streams, output
+                                   buffer, both sides of the clock-crossing
+                                   handshake
+axil_rst_n 8 cycles of axil_clk    AXI4-Lite slave state and both sides of the
+                                   clock-crossing handshake
+========== ======================= =============================================
 
 The two resets can be asserted together or alone, in any order.
 

@@ -251,12 +251,17 @@ zero before either domain leaves reset. Every clock gate's enable is ORed with
 its own domain's reset, so that a synchronous reset reaches the registers
 behind a closed gate.
 
-============ ======== ========= ======= ===========================================
-Mode         clk      axil_clk  scan_en Held by
-============ ======== ========= ======= ===========================================
-func         1.2195 ns 2.439 ns 0       case analysis
-shift        5.0 ns   5.0 ns    1       case analysis
-============ ======== ========= ======= ===========================================
+.. include:: resets.rst
+
+Modes
+~~~~~
+
+====== ========== ========= ======= =============
+Mode   clk        axil_clk  scan_en Held by
+====== ========== ========= ======= =============
+func   1.2195 ns  2.439 ns  0       case analysis
+shift  5.0 ns     5.0 ns    1       case analysis
+====== ========== ========= ======= =============
 
 The 850 MHz revision runs func at 1.176 ns and 2.352 ns.
 
@@ -271,12 +276,12 @@ latch (apart from the one inside each clock gate) or internally generated clock.
 Memories
 --------
 
-============================= ===================== ========= ===============================
-Instance                      Macro                 Count     Use
-============================= ===================== ========= ===============================
-u_bank[k].u_sram_lo, u_sram_hi fakeram_256x128      2 x NB    slots 0 and 1, slots 2 and 3
-u_out_buffer.u_rf_lo, u_rf_hi fakeregfile_128x64    2         match halves 0 and 1
-============================= ===================== ========= ===============================
+============================== ================== ======== ============================
+Instance                       Macro              Count    Use
+============================== ================== ======== ============================
+u_bank[k].u_sram_lo, u_sram_hi fakeram_256x128    2 x NB   slots 0 and 1, slots 2 and 3
+u_out_buffer.u_rf_lo, u_rf_hi  fakeregfile_128x64 2        match halves 0 and 1
+============================== ================== ======== ============================
 
 Both macros have only a typical timing view, so they carry a 10% derate and
 figures that rest on them are estimates. The fakeram reads on the rising edge

@@ -5,6 +5,7 @@ module hjt_compactor #(
 ) (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      scan_en,
   input  logic [NUM_BANKS*4-1:0]    bank_match_valid,
   input  logic [NUM_BANKS*27-1:0]   bank_probe_row,
   input  logic [NUM_BANKS*4*27-1:0] bank_build_row,
@@ -157,12 +158,10 @@ module hjt_compactor #(
     end
   end
 
-  // Tie test_enable low, since this unit has no scan_en port. The scan flow
-  // must move the gate's SE pin onto scan_en.
   hjt_clock_gate u_staging_gate (
     .clk         (clk),
     .enable      (load | reset),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 

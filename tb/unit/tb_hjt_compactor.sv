@@ -41,6 +41,7 @@ module tb_hjt_compactor #(
   hjt_compactor #(.NUM_BANKS(NUM_BANKS)) u_dut (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .bank_match_valid (bank_match_valid),
     .bank_probe_row   (bank_probe_row),
     .bank_build_row   (bank_build_row),
