@@ -19,6 +19,33 @@ sdc = ["constraints/hjt_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/hjt_slice_shift.sdc"]
 
+# Port budgets that the specification's limits leave open
+# Each reset is a synchronous data input of its own clock and goes straight
+# into a register, so half the period is left to the chip's reset tree.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+# scan_en is held by case analysis in func; the scan ports are quiet there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# every port in scan shift, at 5 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]

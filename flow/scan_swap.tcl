@@ -1,0 +1,54 @@
+# Scan flip-flops
+
+# Swap every flip-flop for its scan twin
+# The twin has two more pins, which swapMaster refuses, so each flip-flop is
+# made again under its own name. SE goes to scan_en now and SI is joined when
+# the chains are stitched after the first placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_port [$block findBTerm scan_en]
+set scan_enable [$scan_port getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    $scan_port connect $scan_enable
+}
+
+set swapped [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d+)(_ASAP7_75t_\w+)$} [$master getName] -> size suffix]} {
+        continue
+    }
+    set twin [$db findMaster SDFHx$size$suffix]
+    if {$twin eq "NULL"} {
+        error "scan_swap: [$master getName] has no scan twin"
+    }
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan findITerm $pin] connect $net
+        }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    dict incr swapped [$twin getName]
+}
+
+# Report the swap and fail on a flip-flop without a twin
+set total 0
+dict for {cell count} $swapped {
+    puts "scan_swap: $count x $cell"
+    incr total $count
+}
+puts "scan_swap: $total flip-flops made scan flip-flops"
+foreach inst [$block getInsts] {
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+        error "scan_swap: [$inst getName] is still a plain flip-flop"
+    }
+}
