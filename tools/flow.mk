@@ -1,0 +1,97 @@
+# Flow targets for hjt_slice
+
+FLOW_BUILD ?= $(or $(BUILD),build)/flow
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= $(or $(THREADS),8)
+PYTHON ?= python3
+SCAN_CHAIN_LIMIT ?= 1000
+export SCAN_CHAIN_LIMIT
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_OUT := $(abspath $(FLOW_BUILD))
+FLOW_RESULTS := $(FLOW_OUT)/results/asap7/hjt_slice/base
+FLOW_REPORTS := $(FLOW_OUT)/reports/asap7/hjt_slice/base
+FLOW_LOGS := $(FLOW_OUT)/logs/asap7/hjt_slice/base
+FLOW_DIGESTS := $(FLOW_OUT)/digests
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+SYNTH_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
+SYNTH_NETLIST := $(FLOW_OUT)/synth/hjt_slice.v
+PLACED_DEF := $(FLOW_OUT)/hjt_slice_placed.def
+
+# Slow corner libraries for synthesis, macros last
+SYNTH_LIBS := $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+    $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+        $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+        $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+        $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+    $(NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+    $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeregfile_128x64.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+SYNTH_INPUTS := $(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_ROOT)/constraints/hjt_slice_func.sdc $(FLOW_ROOT)/doc/interface.rst \
+    $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl)
+PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb \
+    $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl checks.tcl report.tcl image.tcl)
+
+ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_OUT) \
+    OPENROAD_EXE=$$(command -v laypnr) NUM_CORES=$(NUM_CORES) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+
+.PHONY: synth floorplan place flow-digests
+.DELETE_ON_ERROR:
+
+# Rewrite a digest only when the content of its inputs or settings changes,
+# so that a stage is redone on a real change and never on a touch alone
+$(FLOW_DIGESTS)/%.sha: flow-digests
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out flow-digests,$^); echo "$(DIGEST_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+flow-digests: ;
+
+$(FLOW_DIGESTS)/synth.sha: $(SYNTH_INPUTS)
+$(FLOW_DIGESTS)/synth.sha: DIGEST_SETTINGS = $(SYNTH_LIBS) $(shell gatesyn --version 2>&1)
+$(FLOW_DIGESTS)/floorplan.sha: $(FLOORPLAN_INPUTS)
+$(FLOW_DIGESTS)/floorplan.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1)
+$(FLOW_DIGESTS)/place.sha: $(PLACE_INPUTS)
+$(FLOW_DIGESTS)/place.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1) $(SCAN_CHAIN_LIMIT)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(FLOW_DIGESTS)/synth.sha
+	@echo "flow: synthesis"
+	@mkdir -p $(FLOW_OUT)/synth
+	DESIGN_NAME=hjt_slice SYNTH_DIR=$(FLOW_OUT)/synth NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	gatesyn $(FLOW_ROOT)/tools/synth.tcl > $(FLOW_OUT)/synth/synth.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(FLOW_OUT)/synth/synth.log || true
+
+# Floorplan, macros, taps and power grid
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan.sha
+	@echo "flow: floorplan"
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# Placement through detailed placement, with its reports and picture
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(FLOW_DIGESTS)/place.sha
+	@echo "flow: placement"
+	$(ORFS) do-place
+	@echo "flow: placed DEF and reports"
+	cd $(FLOW_OUT) && ODB_FILE=$(FLOW_RESULTS)/3_place.odb DEF_FILE=$@.new laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(FLOW_LOGS)/3_def.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_def.log; exit 1; }
+	cd $(FLOW_OUT) && PLACED_ODB=$(FLOW_RESULTS)/3_place.odb FUNC_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	    LIB_FILES="$(SYNTH_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT_FILE=$(FLOW_OUT)/hjt_slice_placed_report.txt laypnr -threads $(NUM_CORES) -exit $(FLOW_ROOT)/flow/report.tcl \
+	    > $(FLOW_LOGS)/3_report.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_report.log; exit 1; }
+	cd $(FLOW_OUT) && QT_QPA_PLATFORM=offscreen PLACED_DEF=$@.new IMAGE_FILE=$(FLOW_OUT)/hjt_slice_placed.png \
+	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/flow/image.tcl \
+	    > $(FLOW_LOGS)/3_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_image.log; exit 1; }
+	mv $@.new $@
+	@cat $(FLOW_OUT)/hjt_slice_placed_report.txt
