@@ -191,7 +191,8 @@ changes no register.
 * Write strobes apply per byte to CTRL and SEED. A byte whose strobe is 0 keeps
   its value, and CTRL.CLEAR is written only when strobe 0 is set.
 * The counters are 32 bits wide and wrap. STALLS counts at most one per
-  cycle.
+  cycle. BUILDS, PROBES and STALLS take an event into the count one edge after
+  the event.
 
 CTRL
 ~~~~

@@ -73,6 +73,8 @@ module hjt_csr #(
   clear_state_t                        clear_state;
   logic                                zero_counters;
   logic                                stalled;
+  logic                                build_counted;
+  logic                                probe_counted;
   logic [COUNTERS-1:0][STEP_BITS-1:0] step;
   logic [COUNTERS-1:0][31:0]          count;
 
@@ -223,10 +225,24 @@ module hjt_csr #(
     end
   end
 
+  // Register the events seen at the stream ports
+  // The stream inputs arrive late in the cycle, so their counts are taken one
+  // edge later to keep the port paths off the counter adders.
+  always_ff @(posedge clk) begin
+    if (core_reset | zero_counters) begin
+      build_counted <= 1'b0;
+      probe_counted <= 1'b0;
+      stalled <= 1'b0;
+    end else begin
+      build_counted <= build_accepted;
+      probe_counted <= probe_accepted;
+      stalled <= (build_valid & ~build_ready) | (probe_valid & ~probe_ready);
+    end
+  end
+
   // Counter steps
-  assign stalled = (build_valid & ~build_ready) | (probe_valid & ~probe_ready);
-  assign step[BUILDS] = STEP_BITS'(build_accepted);
-  assign step[PROBES] = STEP_BITS'(probe_accepted);
+  assign step[BUILDS] = STEP_BITS'(build_counted);
+  assign step[PROBES] = STEP_BITS'(probe_counted);
   assign step[MATCHES] = STEP_BITS'(matches_written);
   assign step[DROPPED] = ones(bank_dropped);
   assign step[DISPLACEMENTS] = ones(bank_displaced);

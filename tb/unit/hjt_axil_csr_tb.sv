@@ -466,6 +466,7 @@ module hjt_axil_csr_tb;
     logic        prior_sweep_active;
     logic        prior_ready;
     logic        stalled;
+    logic [2:0]  port_events;
     int          sweep_run;
     logic [7:0]  sweep_next;
     clk_cycle <= clk_cycle + 1;
@@ -478,6 +479,7 @@ module hjt_axil_csr_tb;
         for (int i = 0; i < 7; i++) begin
           model_count[i] = '0;
         end
+        port_events = '0;
         if (accept_enable) begin
           fail("accept_enable high in core reset");
         end
@@ -550,18 +552,21 @@ module hjt_axil_csr_tb;
         end
 
         // Counters, zeroed at the first sweep edge
-        step_bits[0] = 4'(build_accepted);
-        step_bits[1] = 4'(probe_accepted);
+        // The port events count one edge late
+        step_bits[0] = 4'(port_events[0]);
+        step_bits[1] = 4'(port_events[1]);
         step_bits[2] = 4'(matches_written);
         step_bits[3] = 4'($countones(bank_dropped));
         step_bits[4] = 4'($countones(bank_displaced));
         step_bits[5] = 4'($countones(bank_stored));
+        step_bits[6] = 4'(port_events[2]);
         stalled = (build_valid & ~build_ready) | (probe_valid & ~probe_ready);
-        step_bits[6] = 4'(stalled);
+        port_events = {stalled, probe_accepted, build_accepted};
         if (sweep_active && sweep_addr == 8'd0) begin
           for (int i = 0; i < 7; i++) begin
             model_count[i] = '0;
           end
+          port_events = '0;
           model_overflow = 1'b0;
         end else begin
           for (int i = 0; i < 7; i++) begin
