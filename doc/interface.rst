@@ -16,7 +16,7 @@ Parameters
 Name         Default Meaning
 ============ ======= =========================================================
 NUM_BANKS    4       table banks, 3 to 5; each holds 256 buckets of 4 entries
-SCAN_CHAINS  16      scan chains; the last one is clocked by axil_clk
+SCAN_CHAINS  27      scan chains; the last one is clocked by axil_clk
 ============ ======= =========================================================
 
 Ports

@@ -50,7 +50,7 @@ CONT_DEPTH                  1              2
 PROBE_CAP                   1              3
 WB_DEPTH                    not modelled   1
 Match register entries      not modelled   2
-States                      about 426,000  about 228,000
+States                      about 426,000  about 232,000
 Run time (3 threads)        15 s           60 s
 =========================== ============== ==============
 
@@ -95,9 +95,9 @@ Pipeline model
 
 One rule is one rising edge of clk. The next state of every register is
 computed from the state before the edge, as in the RTL: the arbiter and hash
-stages, the parity bit, and in each bank the queue, the continuation entries
-and credits, the ring reservation, the read stage, the read register, the
-write buffer and the match register. Two inputs are free at every edge:
+stages, the in-flight counts and the cap grants, the parity bit, and in each
+bank the queue, the continuation entries and credits, the ring reservation,
+the read stage, the read register, the write buffer and the match register. Two inputs are free at every edge:
 whether a key is offered to the arbiter, and whether the compactor takes the
 head of a match register (round robin over the banks). Keys are identified by
 their home bucket, so entries with the same home are duplicate keys and a
@@ -135,8 +135,8 @@ The checks are:
 Every cover point of the model is reached in the specified run: a
 displacement, a drop, the bypass replacing macro data, a reserved read after
 its chain ended, a hash stall on a full queue, a full write buffer, the probe
-cap reached, full continuation entries, a full match register, and a
-continuing probe waiting for a credit.
+cap reached, a waiting probe without a cap grant, full continuation entries, a
+full match register, and a continuing probe waiting for a credit.
 
 The pipeline model leaves out the clear sweep and both resets, the seed, the
 counters and the register interface, NUM_BANKS above 2, buckets of four
@@ -150,15 +150,18 @@ Results
 =================== ========================== ======================================= ========= =======
 Run                 Protection removed         Result                                  States    Time
 =================== ========================== ======================================= ========= =======
-messages            none                       no error                                425,984   15 s
-pipeline            none                       no error, every cover point reached     227,620   59 s
-hazard_write_buffer parity rule                write buffer overflows                  21,197    1 s
-hazard_owner        parity rule (WB_DEPTH 4)   two owners of one bucket                9,283     1 s
-hazard_lost_key     parity rule, owner check   read register misses the newest bucket  10,324    1 s
-hazard_probe_lock   probe cap                  "every request finishes" violated       232,934   57 s
-hazard_overtake     in-order arbiter           probe issued ahead of an earlier build  20,151    1 s
-finding_counters    none (counter check added) counters differ from a sequential fill  333,740   8 s
+messages            none                       no error                                425,984   12 s
+pipeline            none                       no error, every cover point reached     232,493   56 s
+hazard_write_buffer parity rule                write buffer overflows                  22,719    1 s
+hazard_owner        parity rule (WB_DEPTH 4)   two owners of one bucket                9,368     1 s
+hazard_lost_key     parity rule, owner check   read register misses the newest bucket  12,392    1 s
+hazard_probe_lock   probe cap                  "every request finishes" violated       233,636   69 s
+hazard_overtake     in-order arbiter           probe issued ahead of an earlier build  19,419    1 s
+finding_counters    none (counter check added) counters differ from a sequential fill  340,832   7 s
 =================== ========================== ======================================= ========= =======
+
+A run that fails stops at its first error, so its state count changes a
+little from run to run with the three threads.
 
 Counterexamples
 ---------------
@@ -204,7 +207,8 @@ the bank 0 probes and bank 0's two entries hold the bank 1 probes. Each bank
 now needs a credit for the other's entries, which are all held, and no probe
 can move. With PROBE_CAP = 3 at most three probes hold entries, so one entry
 is always free and its probe can move on (directed test
-``probe_ring_lock``).
+``probe_ring_lock``). The cap is reached in the specified run, and a waiting
+probe is then held back by its missing grant.
 
 Probe overtaking a build (hazard_overtake)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,9 +233,9 @@ empty slot, and the last home-1 build is then carried on without a
 displacement, so DISPLACEMENTS is 0. The table still holds every key and every
 probe still returns its exact set, because each bucket step keeps the Robin
 Hood order whatever the interleaving (directed test
-``overlapping_chains_counters``). At the model's size DROPPED and the dropped
-entries agreed with the one-at-a-time fill, which is not a proof for larger
-tables.
+``overlapping_chains_counters``). The interface description, section Table
+function, states this. At the model's size DROPPED and the dropped entries
+agreed with the one-at-a-time fill, which is not a proof for larger tables.
 
 Rules that the RTL follows
 --------------------------
@@ -243,10 +247,12 @@ them.
 1. The arbiter passes only the oldest key. An insert is counted in flight from
    its pass, and a probe from its pass until its last compare, so a build may
    pass only while no probe is in flight and a probe only while no insert is.
-2. An insert is reported finished one edge after the decide that ends its
-   chain (an empty slot or a drop), not after its last write-back. That
-   write-back is at most one edge after the decide, and a probe passed after
-   the report reads its bucket three edges after its pass at the earliest.
+2. An insert leaves the ordering unit's count at the edge that ends the
+   decide of its last bucket (an empty slot or a drop), not after its last
+   write-back. That write-back is at most one edge later, and a probe passed
+   after the count reaches zero reads its bucket three edges after its pass
+   at the earliest. A probe leaves both counts at the edge that ends its
+   last decide.
 3. WB_DEPTH = 1. Insert reads, ring reads included, are made only in even
    cycles, and write-backs only in odd cycles.
 4. The reserved ring read is made whether or not the chain continued, with
@@ -258,34 +264,37 @@ them.
    previous bank at that issue.
 6. Continuing probes are issued before new probes, and a new probe is issued
    only while the bank's continuation entries are empty.
-7. Up to NUM_BANKS probes can issue in one cycle, so the ordering unit lets
-   new probes issue only while the issued and unfinished probes plus
-   NUM_BANKS are at most PROBE_CAP. The count then never exceeds PROBE_CAP.
-   CONT_DEPTH must be at least 2 for a new probe to issue at all.
-8. A bank issues a probe read only while the entries held in its match
-   register plus its probe reads still to be compared are fewer than the
-   register's depth, so that no compare finds the register full.
-9. A bank counts as idle only with its queue, continuation entries, read
-   stage, read register, write buffer and pending events all empty, so that a
-   clear sweep never starts ahead of the last write-back of a chain.
+7. Up to NUM_BANKS probes can issue in one cycle, so the ordering unit grants
+   the cap to each bank separately. At every edge it counts the room left
+   under PROBE_CAP after that edge's issues and finishes, and registers one
+   grant for each place of room, first to the banks with a new probe waiting
+   and then to the others, each group in an order that rotates every edge. A
+   bank issues a new probe only with its grant, so the count never exceeds
+   PROBE_CAP.
+8. The match register keeps the matches of one compare together in an entry
+   of four slots, MATCH_DEPTH / 4 entries in all, because the compactor takes
+   one probe row per bank. A bank issues a probe read only if four matches for
+   every entry held and for every compare still to come, this one included,
+   fit in MATCH_DEPTH, so that no compare finds the register full.
+9. A bank counts as idle only with its queue, continuation entries,
+   reservation, read stage, decide stage and write buffer all empty, so that
+   a clear sweep never starts ahead of the last write-back of a chain.
 
 Changes to the specification
 ----------------------------
 
-The models show that these statements of the specification and the interface
-description need to change.
+These statements of the specification need to change to match the models
+and the RTL.
 
-* Interface description, section Table function. DISPLACEMENTS, and once an
-  entry is dropped also which entry is dropped, depend on how insert chains
-  overlap, so a model that inserts the builds one at a time predicts them only
-  while no two chains overlap (a build accepted after STATUS.BUSY returned
-  to 0 for the previous one). The set of matches of each probe and OCCUPANCY
-  are exact while DROPPED is 0.
 * Specification, section Arbiter and ordering rule. An insert is in flight
-  from its pass to one edge after the decide that ends its chain (rule 2).
-* Specification, section Queues and continuing probes. The cap holds the
-  issued probes to PROBE_CAP by letting new probes issue only while the count
-  plus NUM_BANKS is at most PROBE_CAP, and CONT_DEPTH is at least 2 (rule 7).
+  from its pass to the edge that ends the decide of its last bucket, which
+  can be one edge before its last write-back (rule 2).
+* Specification, section Queues and continuing probes. The order of the
+  per-bank cap grants is that of rule 7.
+* Specification, section Compactor and output buffer. The match register is
+  counted in entries of four (rule 8). This is stricter than counting the
+  matches held when several entries are partly filled, and the same while
+  the register holds one entry or none.
 * Specification, section Bank port schedule. The reserved cycle of an ended
   chain still makes a read, which the read register ignores (rule 4).
 * Specification, section Memories. The bank macros are at

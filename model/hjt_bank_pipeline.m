@@ -105,6 +105,8 @@ var
   inserts_in_flight: 0..NUM_REQUESTS;
   probes_in_flight: 0..NUM_REQUESTS;
   probes_issued: 0..NUM_REQUESTS;
+  grant: array [bank_t] of boolean;
+  grant_turn: bank_t;
   hash_product: hash_stage_t;
   hash_reduced: hash_stage_t;
 
@@ -121,7 +123,7 @@ var
   present: array [id_t] of boolean;
   match_turn: bank_t;
 
--- Helpers
+-- Common functions
 
 function bank_of(g: global_t): bank_t;
 begin
@@ -244,6 +246,10 @@ begin
   inserts_in_flight := 0;
   probes_in_flight := 0;
   probes_issued := 0;
+  for b: bank_t do
+    grant[b] := false;
+  end;
+  grant_turn := 0;
   hash_product.valid := false;
   undefine hash_product.request;
   hash_reduced.valid := false;
@@ -296,7 +302,7 @@ end;
 
 -- Starting tables and request lists
 
--- Colliding inserts: three inserts into a partly filled table, then a probe
+-- Colliding inserts: three inserts and two probes into a partly filled table
 ruleset h1: global_t; h2: global_t; h3: global_t; h4: global_t do
 startstate "colliding inserts"
 begin
@@ -468,9 +474,15 @@ begin
   return bank[b].credit > 0 & bank[b].match_count + in_flight < MATCH_DEPTH;
 end;
 
-function cap_allows(): boolean;
+function cap_allows(b: bank_t): boolean;
 begin
-  return !ISSUE_CAP | probes_issued + NUM_BANKS <= PROBE_CAP;
+  return !ISSUE_CAP | grant[b];
+end;
+
+function probe_waiting(b: bank_t): boolean;
+begin
+  return bank[b].queue_count > 0 & bank[b].continuation_count = 0
+       & requests[bank[b].queue[0].request].kind = PROBE;
 end;
 
 -- Ports that the schedule can pick
@@ -500,7 +512,7 @@ begin
     if requests[head].kind = INSERT & (!PARITY_RULE | !odd_cycle) then
       return PORT_QUEUE_INSERT;
     end;
-    if requests[head].kind = PROBE & probe_room(b) & cap_allows() then
+    if requests[head].kind = PROBE & probe_room(b) & cap_allows(b) then
       return PORT_QUEUE_PROBE;
     end;
   end;
@@ -521,11 +533,6 @@ begin
     end;
   end;
   return result;
-end;
-
-function queue_full(b: bank_t): boolean;
-begin
-  return bank[b].queue_count = QUEUE_DEPTH;
 end;
 
 -- One clock edge
@@ -552,9 +559,15 @@ var
   c: continuation_t;
   b: bank_t;
   taken: boolean;
+  waiting: array [bank_t] of boolean;
+  room: 0..PROBE_CAP;
+  ahead: 0..NUM_BANKS;
 begin
   -- port schedule and arbiter inputs from the state before the edge
   old := bank;
+  for k: bank_t do
+    waiting[k] := probe_waiting(k);
+  end;
   old_inserts_in_flight := inserts_in_flight;
   old_probes_in_flight := probes_in_flight;
   for k: bank_t do
@@ -798,6 +811,28 @@ begin
     end;
   end;
 
+  -- cap grants for the next cycle, banks with a new probe waiting first
+  room := 0;
+  if probes_issued < PROBE_CAP then
+    room := PROBE_CAP - probes_issued;
+  end;
+  ahead := 0;
+  for i: bank_t do
+    b := (grant_turn + i) % NUM_BANKS;
+    if waiting[b] then
+      grant[b] := ahead < room;
+      ahead := ahead + 1;
+    end;
+  end;
+  for i: bank_t do
+    b := (grant_turn + i) % NUM_BANKS;
+    if !waiting[b] then
+      grant[b] := ahead < room;
+      ahead := ahead + 1;
+    end;
+  end;
+  grant_turn := next_bank(grant_turn);
+
   odd_cycle := !odd_cycle;
 end;
 end;
@@ -852,6 +887,7 @@ invariant "drained write buffers leave the macro current"
 
 cover "write buffer in use" exists k: bank_t do bank[k].write_count = WB_DEPTH end;
 cover "probe cap reached" probes_issued = PROBE_CAP;
+cover "a waiting probe has no cap grant" exists k: bank_t do probe_waiting(k) & !grant[k] end;
 cover "continuation entries full" exists k: bank_t do bank[k].continuation_count = CONT_DEPTH end;
 cover "match register full" exists k: bank_t do bank[k].match_count = MATCH_DEPTH end;
 cover "probe waits for a credit"

@@ -109,7 +109,7 @@ var
   drops: 0..NUM_BUILDS;
   stores: 0..NUM_BUILDS;
 
--- Helpers
+-- Common functions
 
 function bank_of(g: global_t): bank_t;
 begin
@@ -559,7 +559,7 @@ begin
     order_count := order_count - 1;
   end;
 
-  -- acceptance, build first on a shared edge
+  -- acceptance, build first on the same edge
   if accept_build & builds_accepted - builds_passed < SKID_DEPTH then
     builds_accepted := builds_accepted + 1;
     order[order_count] := BUILD;
