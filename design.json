@@ -17,25 +17,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.2195, "target_ns": 1.2195},
-    {"port": "axil_clk", "period_ns": 2.439, "target_ns": 2.439}
+    {
+      "port": "clk",
+      "period_ns": 1.2195,
+      "target_ns": 1.2195
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 2.439,
+      "target_ns": 2.439
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hjt_slice_tb",
-    "files": ["tb/hjt_ref_model.sv", "tb/hjt_slice_tb.sv"],
+    "files": [
+      "tb/hjt_ref_model.sv",
+      "tb/hjt_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=traffic",
+      "+test=latency",
+      "+test=arbiter",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both",
+      "+test=backpressure",
+      "+test=clear",
+      "+test=errors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hjt_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hjt_slice_func.sdc"]},
-  "goal": {"figure": "bench_build_keys_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Multiplicador em Corpo Finito Utilizando Redes Neurais Discretas, section 4.1"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hjt_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_build_keys_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Multiplicador em Corpo Finito Utilizando Redes Neurais Discretas, section 4.1"
+    ]
+  }
 }

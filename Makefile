@@ -1,0 +1,42 @@
+# hjt_slice
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+THREADS ?= 8
+export THREADS
+
+-include tools/flow.mk
+-include tools/sim.mk
+-include tb/tb.mk
+-include tb/unit/unit.mk
+-include tb/unit/regs.mk
+-include model/model.mk
+-include scripts/checks.mk
+-include tools/eqcheck.mk
+
+.PHONY: help test lint signoff-quick early
+
+# Run what CI runs, step by step
+test:
+	scripts/ci_checks.sh
+
+help:
+	@echo "make test        what CI runs: lint, unit benches, top bench, sign-off of the sources, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make place       flow through global placement"
+	@echo "make signoff     the whole flow to GDS and the full sign-off"
+
+# Lint the RTL
+# Unused bits of wide words (hash bits, zero match fields) are normal here.
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL --top-module hjt_slice \
+	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/macros/*.v tb/cells/*.v
+
+# Check the sources with the sign-off command
+signoff-quick:
+	mkdir -p $(BUILD)/signoff-quick
+	signoff run signoff/hjt_slice.toml --only lock,design,bench --out $(BUILD)/signoff-quick
