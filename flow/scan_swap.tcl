@@ -52,3 +52,27 @@ foreach inst [$block getInsts] {
         error "scan_swap: [$inst getName] is still a plain flip-flop"
     }
 }
+
+# Open every clock gate in shift
+# Gates that synthesis adds have SE tied low. Moving SE onto scan_en keeps
+# the registers behind them on their chains while shifting.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net eq $scan_enable} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr moved
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set tie [[lindex [$old_net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+    }
+}
+puts "scan_swap: $moved clock gates moved onto scan_en"
