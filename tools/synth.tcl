@@ -36,6 +36,11 @@ link_design
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Gate the clocks of wide register enables
+# The bank queues hold most of the flip-flops, and a gate for each entry
+# replaces its hold multiplexers. Scan moves every gate's SE onto scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
+
 # Synthesize with stages for the equivalence check
 puts "synth: synthesize"
 synthesize -stages $out/stages
