@@ -37,6 +37,12 @@ lint:
 	  tb/macros/*.v tb/cells/*.v
 
 # Check the sources with the sign-off command
+SIGNOFF_QUICK ?= lock,design,bench,mutants
 signoff-quick:
 	mkdir -p $(BUILD)/signoff-quick
-	signoff run signoff/hjt_slice.toml --only lock,design,bench --out $(BUILD)/signoff-quick
+	signoff run signoff/hjt_slice.toml --only $(SIGNOFF_QUICK) -j $(THREADS) --out $(BUILD)/signoff-quick
+
+# Check constraints and taps on the placed design
+early: place
+	mkdir -p $(BUILD)/signoff-early
+	signoff run signoff/hjt_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early

@@ -291,3 +291,88 @@ The fakeregfile is a two-port memory with a read port (rclk, ren_in, raddr_in,
 rdata_out) and a write port (wclk, wen_in, waddr_in, wdata_in, wmask_in), both
 clocked by clk. The project writes its own simulation models of both macros
 from their LEF and Liberty pins, with ordinary (not ORed) writes.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.4:1, wider than tall, and the core is sized so
+that standard cells and macros fill 52% of it at the floorplan. The area is
+taken from the synthesized netlist with every flip-flop at the area of its
+scan twin:
+
+======================== ================ ==========================
+Quantity                 Value            Source
+======================== ================ ==========================
+Standard cells           12,122 um2       synthesis, scan twins
+Macros                   11,798 um2       8 x 1,404.5 + 2 x 280.9
+Core area                46,049 um2       (cells + macros) / 0.52
+Core                     253.8 x 181.4 um width = sqrt(1.4 x area)
+Margin to the die        2.16 um          room for the pins
+======================== ================ ==========================
+
+The plan's estimate of 7,000 um2 of cells gave a core of 225 x 160 um. The
+sized bank queues raised the cells to about 12,100 um2, and the core grew
+with them.
+
+The banks form a row along the north edge. Each bank places its two
+fakeram_256x128 side by side, the west one mirrored (MY), so that both pin
+edges face a vertical channel between them. The channel holds the bank's read
+register, decide logic and write buffer. The columns run west to east in the
+folded order 0, 1, 3, 2, so that no ring hop, the wrap from bank 3 to bank 0
+included, spans more than two columns. The row must fit the core:
+NUM_BANKS x (2 x 16.72 + 2 x 2 + channel) is at most the core width, which
+leaves channels of 26.0 um at four banks. Every macro has a keep-out of 2 um.
+The two fakeregfile_128x64 stand in the south-east corner under the match
+pins, 10 um apart.
+
+The south edge carries the build, probe and match pins in the order of the
+interface table, and the west edge carries AXI4-Lite, the clocks, the resets
+and the scan ports. Signals route on M2 to M7, since M1 holds the cell pins
+and rails and is reached by pin access.
+
+The power grid has followpin rails on M1 and M2, a mesh on M5 (5.4 um pitch)
+and M6 (5.4 um pitch), sparse straps on M7 (21.6 um pitch) that carry the
+mesh up, because M6 and M8 both run horizontally, and straps on M8 and M9
+(1.6 um wide, 21.6 um pitch) that are the block's supply pins. Every macro is
+joined from the M5 stripes that cross its M4 supply pins.
+
+Clock structure
+---------------
+
+The clock trees of clk and axil_clk are built separately, with the macros'
+clock pins hung on the register tree and the insertion delays of the two
+trees balanced to each other, so that the single-cycle crossings see the same
+clock edge on both sides. Clock gates (ICGx1) stand in front of the bank
+queues' entries, the read, write-buffer and carried-entry registers, the
+compactor's staging register and the counters. Each gate's test enable is on
+scan_en.
+
+Budgets
+-------
+
+================================ =========================================================
+Item                             Budget
+================================ =========================================================
+Placed cells                     about 50,000 at NUM_BANKS = 4 (55,924 and 5,235 taps
+                                 after placement, because the queues hold 18,000 flip-flops)
+Synthesized cells                at most 100,000 (50,598 after synthesis)
+Flip-flops and scan chains       24,549 flip-flops, 27 chains of at most 1,000
+SLVT                             at most 32% of standard cells
+Utilization                      52% at the floorplan, cells and macros over the core
+Static IR drop                   at most 2.5% on each rail, with 4 mW per fakeram_256x128
+                                 and 2 mW per fakeregfile_128x64
+Setup uncertainty                36.6 ps on clk and 73.2 ps on axil_clk, kept at 850 MHz
+Hold uncertainty                 8 ps, with hold checked at the FF corner too
+Clock port skew                  10 ps, added to every path between the clocks
+Derates                          5% early and late on cells and nets, 10% on the macros
+Ports                            input 40% of the clk period on build and probe, output
+                                 40% on their readys, 45% each way on match, 55% of the
+                                 axil_clk period each way on AXI4-Lite, 50% on the resets
+Decide cycle                     scan flop clock-to-output (80 to 95 ps at SS), about
+                                 800 ps of logic and 100 ps of ring wire
+Hold padding                     about 1,400 macro inputs at about 20 ps each at FF
+================================ =========================================================
+
+NUM_BANKS stays at 4. Five banks would take 12 macros against the 10 of the
+requirements, and the cycle model shows that their backlog costs nearly as
+many flip-flops (19,680 against 21,788). Three banks need queues of 94 entries.

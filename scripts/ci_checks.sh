@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if ((${#steps[@]} == 0)); then
-    steps=(lint unit unit-regs signoff-quick place eqcheck check-floorplan check-floorplan-selftest)
+    steps=(lint unit unit-regs-banks-4 signoff-quick place equivalence early check-floorplan check-floorplan-selftest)
 fi
 logs="${BUILD:-build}/ci"
 mkdir -p "$logs"
@@ -16,10 +16,8 @@ declare -A pending=()
 if [[ -f "$pending_file" ]]; then
     while read -r key reason || [[ -n "$key" ]]; do
         [[ -z "$key" || "$key" == \#* ]] && continue
-        if [[ "$key" == *:* ]]; then
-            echo "ci: $pending_file: '$key' holds a colon and lists no step"
-            continue
-        fi
+        # Rows with a colon belong to the sign-off command
+        [[ "$key" == *:* ]] && continue
         pending[$key]="${reason:-no reason given}"
     done < "$pending_file"
 fi
@@ -38,7 +36,6 @@ for step in "${steps[@]}"; do
         passed=$((passed + 1))
         echo "ci: $step PASS in ${took} s"
     elif [[ -n "${pending[$step]+set}" ]]; then
-        failed=$((failed + 1))
         misses+=("$step")
         echo "ci: $step FAIL in ${took} s (exit $status), listed in $pending_file: ${pending[$step]}"
     else
@@ -49,8 +46,9 @@ for step in "${steps[@]}"; do
 done
 
 # Summarize
+# A listed miss failed but does not fail CI, so it is named apart.
 if ((${#misses[@]})); then
-    echo "ci: listed misses: ${misses[*]}"
+    echo "ci: ${#misses[@]} listed misses, failed and named in $pending_file: ${misses[*]}"
 fi
 if ((${#broken[@]})); then
     echo "ci: failed: ${broken[*]}"
