@@ -6,10 +6,9 @@ POPPY_THREADS := 2
 POPPY_RUNS    := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors
 POPPY_PERIOD  := 1.2195
 
-# The reset runs start the design from a random state
-POPPY_ARGS_reset_core := --two-state=random:11 --two-state-module hjt_slice
-POPPY_ARGS_reset_axil := --two-state=random:12 --two-state-module hjt_slice
-POPPY_ARGS_reset_both := --two-state=random:13 --two-state-module hjt_slice
+# Every run starts with all registers unknown, so the reset runs show that
+# the resets alone bring the slice to a known state. A two-state random start
+# trips the RTL's assertions before the reset has reached them.
 
 .PHONY: bench-poppy $(addprefix bench-poppy-,$(POPPY_RUNS))
 
