@@ -49,6 +49,28 @@ The worst endpoints now lie in the ordering unit (the probe cap grant,
 +127.5 ps), the output buffer's write ready (+129.6 ps) and the hash product
 (+130.9 ps). At 1.176 ns each keeps about 84 ps.
 
+Cells by unit after placement::
+
+    unit                cells   area (um2)
+    u_bank[0]           11384       5645.3
+    u_bank[1]           11387       5642.8
+    u_bank[2]           11391       5643.8
+    u_bank[3]           11399       5642.9
+    u_csr                1322        219.9
+    u_hash                985        159.1
+    u_compactor           651        115.6
+    u_out_buffer          521        638.4
+    hjt_slice             413         28.6
+    u_order               281         39.7
+    u_build_in            254         56.3
+    u_probe_in            254         56.3
+    u_axil_regs           218         50.2
+    layout               5474        425.8
+    taps                 5235        152.7
+
+The areas of u_bank and u_out_buffer include their macros. The cells named
+layout are the buffers and tie cells that placement and repair added.
+
 Not checked
 -----------
 
