@@ -62,7 +62,8 @@
       "+test=reset_both",
       "+test=backpressure",
       "+test=clear",
-      "+test=errors"
+      "+test=errors",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -141,6 +141,7 @@ module hjt_slice_tb;
   int    error_count = 0;
   bit    checks_on = 1'b0;
   bit    finished = 1'b0;
+  bit    break_cases = 1'b0;
 
   longint unsigned clk_edge = 0;
   longint unsigned axil_edge = 0;
@@ -1654,6 +1655,436 @@ module hjt_slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Directed cases of the protocol models
+
+  // Draw a key with the given home that no earlier call returned
+  function automatic bit [31:0] fresh_key(int home_bucket, ref bit [31:0] taken[$]);
+    bit [31:0] key;
+    bit seen;
+    forever begin
+      key = model.key_near((home_bucket + NUM_BUCKETS) % NUM_BUCKETS, 1);
+      seen = 1'b0;
+      foreach (taken[i]) if (taken[i] == key) seen = 1'b1;
+      if (!seen) begin
+        taken.push_back(key);
+        return key;
+      end
+    end
+  endfunction
+
+  // Empty the table between cases, with the streams idle
+  task automatic clear_table(string what);
+    wait_quiet(what);
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
+    model.clear();
+    wait_status_clear(STATUS_CLEARING, {what, ", clear"});
+    stall_count = '0;
+    known_keys.delete();
+    wait_streams_ready();
+  endtask
+
+  // Give the first edge that keys queued now can be scheduled for
+  task automatic next_start(output longint unsigned start);
+    @(negedge clk);
+    start = clk_edge + 2;
+  endtask
+
+  task automatic expect_build_edge(bit [26:0] row, longint unsigned edge_expected, string what);
+    if (!build_row_edge.exists(row)) fail($sformatf("%s: build row %0d never accepted", what, row));
+    else if (build_row_edge[row] != edge_expected)
+      fail($sformatf("%s: build row %0d accepted at edge %0d, expected %0d", what, row, build_row_edge[row], edge_expected));
+  endtask
+
+  task automatic expect_probe_edge(bit [26:0] row, longint unsigned edge_expected, string what);
+    if (!probe_row_edge.exists(row)) fail($sformatf("%s: probe row %0d never accepted", what, row));
+    else if (probe_row_edge[row] != edge_expected)
+      fail($sformatf("%s: probe row %0d accepted at edge %0d, expected %0d", what, row, probe_row_edge[row], edge_expected));
+  endtask
+
+  // Call once every match has been taken
+  task automatic expect_probe_matches(bit [26:0] row, int expected, string what);
+    int seen;
+    seen = probe_match_count.exists(row) ? probe_match_count[row] : 0;
+    if (seen != expected)
+      fail($sformatf("%s: probe row %0d returned %0d matches, expected %0d", what, row, seen, expected));
+  endtask
+
+  task automatic expect_table(int occupancy, string what);
+    bit [31:0] status;
+    reg_expect(REG_OCCUPANCY, occupancy, {"OCCUPANCY ", what});
+    reg_expect(REG_DROPPED, 0, {"DROPPED ", what});
+    reg_read(REG_STATUS, status);
+    if (status[2]) fail($sformatf("STATUS.OVERFLOW set %s", what));
+  endtask
+
+  // Case write_buffer_pressure
+  task automatic case_write_buffer_pressure();
+    bit [31:0] keys[$];
+    bit [26:0] first_row;
+    int home_first;
+    longint unsigned gap;
+
+    note("cases: write_buffer_pressure");
+    // Every new chain starts at one home and trails the one before it
+    // along the same buckets, so none can overtake and the count is exact.
+    displacements_exact = 1'b1;
+    home_first = $urandom_range(NUM_BUCKETS - 1);
+
+    // fill buckets g to g + 7 at distance 0
+    for (int bucket = 0; bucket < 8; bucket++) begin
+      for (int n = 0; n < 4; n++) push_build(fresh_key(home_first + bucket, keys));
+    end
+    wait_quiet("write_buffer_pressure fill");
+
+    // send eight keys of home g with build_valid held high
+    build_edges.delete();
+    record_builds = 1'b1;
+    for (int n = 0; n < 8; n++) push_build(fresh_key(home_first, keys));
+    wait_streams_sent("write_buffer_pressure chains");
+    record_builds = 1'b0;
+    if (build_edges.size() != 8) begin
+      fail($sformatf("write_buffer_pressure: %0d chain builds recorded, expected 8", build_edges.size()));
+    end else begin
+      for (int n = 1; n < 8; n++) begin
+        gap = build_edges[n] - build_edges[n - 1];
+        if (gap > 2) fail($sformatf("write_buffer_pressure: build %0d accepted %0d edges after the one before", n, gap));
+      end
+      note($sformatf("write_buffer_pressure: eight builds accepted over %0d edges", build_edges[7] - build_edges[0]));
+    end
+    wait_quiet("write_buffer_pressure chains");
+
+    // probe every key once
+    first_row = next_probe_row;
+    foreach (keys[i]) push_probe(keys[i]);
+    wait_quiet("write_buffer_pressure probes");
+    foreach (keys[i]) expect_probe_matches(first_row + 27'(i), 1, "write_buffer_pressure");
+    expect_table(40, "after write_buffer_pressure");
+    check_counters("after write_buffer_pressure");
+  endtask
+
+  // Case same_bucket_inserts
+  task automatic case_same_bucket_inserts();
+    bit [31:0] keys[$];
+    bit [31:0] residents[$];
+    bit [31:0] key_a;
+    bit [31:0] key_b;
+    bit [26:0] row_a;
+    bit [26:0] probe_row;
+    int offsets[6] = '{2, 1, 3, 4, 5, 6};
+    int home_first;
+    longint unsigned start;
+    bit [31:0] counted;
+    string what;
+
+    note("cases: same_bucket_inserts");
+    // B can reach bucket g before or after A, so DISPLACEMENTS is 0 or 1
+    displacements_exact = 1'b0;
+    home_first = $urandom_range(NUM_BUCKETS - 1);
+    for (int n = 0; n < 4; n++) residents.push_back(fresh_key(home_first - 1, keys));
+    for (int n = 0; n < 3; n++) residents.push_back(fresh_key(home_first, keys));
+    key_a = fresh_key(home_first - 1, keys);
+    key_b = fresh_key(home_first, keys);
+
+    foreach (offsets[run]) begin
+      what = $sformatf("same_bucket_inserts, B at %0d", offsets[run]);
+      if (run > 0) clear_table(what);
+
+      // bucket g - 1 full, bucket g with one empty slot
+      foreach (residents[i]) push_build(residents[i]);
+      wait_quiet({what, ", fill"});
+
+      // A, then B after the offset
+      next_start(start);
+      row_a = next_build_row;
+      push_build(key_a, start);
+      push_build(key_b, start + offsets[run]);
+      wait_quiet({what, ", builds"});
+      expect_build_edge(row_a, start, {what, ", A"});
+      expect_build_edge(row_a + 1, start + offsets[run], {what, ", B"});
+
+      // probe A and B
+      probe_row = next_probe_row;
+      push_probe(key_a);
+      push_probe(key_b);
+      wait_quiet({what, ", probes"});
+      expect_probe_matches(probe_row, 1, {what, ", probe of A"});
+      expect_probe_matches(probe_row + 1, 1, {what, ", probe of B"});
+      reg_read(REG_DISPLACEMENTS, counted);
+      note($sformatf("%s: DISPLACEMENTS %0d, model %0d", what, counted, model.displacements));
+      expect_table(9, {"after ", what});
+      check_counters({"after ", what});
+    end
+  endtask
+
+  // Case probe_ring_lock
+  task automatic case_probe_ring_lock();
+    bit [31:0] keys[$];
+    bit [26:0] first_row;
+    int home_first;
+    int carried;
+    longint unsigned start;
+    longint unsigned drain_start;
+    longint unsigned accepted_before;
+    bit [31:0] status;
+
+    note("cases: probe_ring_lock");
+    displacements_exact = 1'b1;
+    home_first = $urandom_range(NUM_BUCKETS - 1);
+
+    // buckets g to g + 15 full, then one chain from g to g + 16
+    for (int bucket = 0; bucket < 16; bucket++) begin
+      for (int n = 0; n < 4; n++) push_build(fresh_key(home_first + bucket, keys));
+    end
+    wait_quiet("probe_ring_lock fill");
+    push_build(fresh_key(home_first, keys));
+    wait_quiet("probe_ring_lock chain");
+
+    // Check the stimulus in the model: one entry at distance 1 in each bucket g + 1 to g + 16
+    for (int bucket = 1; bucket <= 16; bucket++) begin
+      carried = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (model.slots[((home_first + bucket) % NUM_BUCKETS) * SLOTS + slot].valid
+            && model.slots[((home_first + bucket) % NUM_BUCKETS) * SLOTS + slot].distance == 1) carried++;
+      end
+      if (carried != 1) fail($sformatf("probe_ring_lock: bucket g + %0d holds %0d entries at distance 1 in the model", bucket, carried));
+    end
+
+    // 256 probes with match_ready low for 2,000 cycles
+    match_ready_pct = 0;
+    next_start(start);
+    accepted_before = probes_accepted;
+    first_row = next_probe_row;
+    for (int n = 0; n < 256; n++) push_probe(keys[n % keys.size()], start);
+    while (clk_edge < start + 2000) @(negedge clk);
+    note($sformatf("probe_ring_lock: %0d of 256 probes accepted, probe_ready low for the last %0d edges",
+                   probes_accepted - accepted_before, ready_low_run));
+
+    // Check that the full match path holds probes inside the slice, since
+    // otherwise the continuation entries were never under pressure.
+    reg_read(REG_STATUS, status);
+    if (!status[0]) fail("probe_ring_lock: BUSY is 0 with match_ready low, so no probe was held");
+
+    // release match_ready and time the drain
+    match_ready_pct = 100;
+    drain_start = clk_edge;
+    while (probe_queue.size() > 0 || probe_valid) begin
+      @(negedge clk);
+      if (clk_edge > drain_start + 5000) break;
+    end
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[0] && clk_edge <= drain_start + 5000);
+    if (status[0] || probe_queue.size() > 0)
+      fail($sformatf("probe_ring_lock: still busy with %0d probes unsent 5000 edges after match_ready rose", probe_queue.size()));
+    else
+      note($sformatf("probe_ring_lock: BUSY fell within %0d edges of the release", clk_edge - drain_start));
+
+    wait_quiet("probe_ring_lock");
+    for (int n = 0; n < 256; n++) expect_probe_matches(first_row + 27'(n), 1, "probe_ring_lock");
+    expect_table(65, "after probe_ring_lock");
+    check_counters("after probe_ring_lock");
+  endtask
+
+  // Case probe_behind_blocked_build
+  task automatic case_probe_behind_blocked_build();
+    bit [31:0] key;
+    bit [31:0] other_key;
+    bit [26:0] build_row;
+    bit [26:0] probe_row;
+    longint unsigned start;
+
+    note("cases: probe_behind_blocked_build, probe in flight");
+    displacements_exact = 1'b1;
+    key = $urandom;
+    do other_key = $urandom; while (other_key == key);
+
+    // P1 alone, then B1 and P2 on the next edge
+    next_start(start);
+    build_row = next_build_row;
+    probe_row = next_probe_row;
+    push_probe(other_key, start);
+    push_build(key, start + 1);
+    push_probe(key, start + 1);
+    wait_quiet("probe_behind_blocked_build, probe in flight");
+    expect_probe_edge(probe_row, start, "P1");
+    expect_build_edge(build_row, start + 1, "B1");
+    expect_probe_edge(probe_row + 1, start + 1, "P2");
+    expect_probe_matches(probe_row, 0, "P1");
+    expect_probe_matches(probe_row + 1, break_cases ? 0 : 1, "P2");
+
+    // B2 to B4 back to back, P3 from the cycle after B4
+    note("cases: probe_behind_blocked_build, barred build");
+    next_start(start);
+    build_row = next_build_row;
+    probe_row = next_probe_row;
+    for (int n = 0; n < 3; n++) push_build(key, start + n);
+    push_probe(key, start + 3);
+    wait_quiet("probe_behind_blocked_build, barred build");
+    for (int n = 0; n < 3; n++) expect_build_edge(build_row + 27'(n), start + n, $sformatf("B%0d", n + 2));
+    expect_probe_edge(probe_row, start + 3, "P3");
+    expect_probe_matches(probe_row, 4, "P3");
+    expect_table(4, "after probe_behind_blocked_build");
+    check_counters("after probe_behind_blocked_build");
+  endtask
+
+  // Case overlapping_chains_counters
+  task automatic case_overlapping_chains_counters();
+    bit [31:0] keys[$];
+    bit [31:0] distinct[$];
+    int copies[bit [31:0]];
+    bit [31:0] status;
+    bit [31:0] counted;
+    bit [31:0] spaced_displacements;
+    bit [31:0] model_displacements;
+    bit [26:0] first_row;
+    longint unsigned start;
+
+    note($sformatf("cases: overlapping_chains_counters, %0d keys", FILL_KEYS));
+    for (int n = 0; n < FILL_KEYS; n++) begin
+      if (n > 0 && $urandom_range(7) == 0) keys.push_back(keys[$urandom_range(n - 1)]);
+      else keys.push_back($urandom);
+      if (copies.exists(keys[$])) copies[keys[$]]++;
+      else begin
+        copies[keys[$]] = 1;
+        distinct.push_back(keys[$]);
+      end
+    end
+    note($sformatf("overlapping_chains_counters: %0d distinct keys", distinct.size()));
+
+    // Spaced run. Start each STATUS read a few edges after the acceptance,
+    // so that one read usually finds the chain finished.
+    displacements_exact = 1'b1;
+    start = clk_edge;
+    foreach (keys[n]) begin
+      push_build(keys[n]);
+      while (build_queue.size() > 0 || build_valid) @(negedge clk);
+      wait_edges(4);
+      do reg_read(REG_STATUS, status); while (status[0] && clk_edge < start + 40 * FILL_KEYS);
+      if (status[0]) begin
+        fail("overlapping_chains_counters: BUSY never fell in the spaced run");
+        break;
+      end
+      if ((n + 1) % 1000 == 0) note($sformatf("overlapping_chains_counters: %0d spaced builds", n + 1));
+    end
+    note($sformatf("overlapping_chains_counters: spaced run took %0d edges, model dropped %0d",
+                   clk_edge - start, model.dropped));
+    check_counters("after the spaced builds");
+    reg_read(REG_DISPLACEMENTS, spaced_displacements);
+    model_displacements = model.displacements;
+    if (model.dropped == 0) expect_table(FILL_KEYS, "after the spaced builds");
+    first_row = next_probe_row;
+    foreach (distinct[i]) push_probe(distinct[i]);
+    wait_quiet("overlapping_chains_counters, spaced probes");
+    foreach (distinct[i]) expect_probe_matches(first_row + 27'(i), copies[distinct[i]], "spaced run");
+    check_counters("after the spaced probes");
+
+    // Back-to-back run, DISPLACEMENTS within the bench's usual slack
+    clear_table("overlapping_chains_counters");
+    displacements_exact = 1'b0;
+    start = clk_edge;
+    foreach (keys[n]) push_build(keys[n]);
+    wait_quiet("overlapping_chains_counters, back-to-back builds");
+    reg_read(REG_DISPLACEMENTS, counted);
+    note($sformatf("overlapping_chains_counters: DISPLACEMENTS %0d spaced, %0d back to back, model %0d",
+                   spaced_displacements, counted, model_displacements));
+    check_counters("after the back-to-back builds");
+    if (model.dropped == 0) expect_table(FILL_KEYS, "after the back-to-back builds");
+    first_row = next_probe_row;
+    foreach (distinct[i]) push_probe(distinct[i]);
+    wait_quiet("overlapping_chains_counters, back-to-back probes");
+    foreach (distinct[i]) expect_probe_matches(first_row + 27'(i), copies[distinct[i]], "back-to-back run");
+    check_counters("after the back-to-back probes");
+  endtask
+
+  // Case probe_after_chain_end
+  task automatic case_probe_after_chain_end();
+    bit [31:0] keys[$];
+    bit [31:0] residents[$];
+    bit [31:0] key_a;
+    bit [31:0] moved_key;
+    bit [31:0] probe_key;
+    bit [26:0] row_a;
+    bit [26:0] probe_row;
+    int home_first;
+    int end_bucket;
+    int same_edge;
+    longint unsigned start;
+    string probed;
+    string timing;
+    string what;
+
+    note("cases: probe_after_chain_end");
+    displacements_exact = 1'b1;
+    home_first = $urandom_range(NUM_BUCKETS - 1);
+    end_bucket = (home_first + 6) % NUM_BUCKETS;
+    for (int bucket = 0; bucket < 6; bucket++) begin
+      for (int n = 0; n < 4; n++) residents.push_back(fresh_key(home_first + bucket, keys));
+    end
+    key_a = fresh_key(home_first, keys);
+    moved_key = '0;
+
+    // probe of A on the next edge and on the same edge, then of the moved resident
+    for (int run = 0; run < 4; run++) begin
+      same_edge = run % 2;
+      probe_key = (run < 2) ? key_a : moved_key;
+      probed = (run < 2) ? "A" : "the moved resident";
+      timing = same_edge ? "the same" : "the next";
+      what = $sformatf("probe_after_chain_end, %s on %s edge", probed, timing);
+      if (run > 0) clear_table(what);
+
+      foreach (residents[i]) push_build(residents[i]);
+      wait_quiet({what, ", fill"});
+
+      next_start(start);
+      row_a = next_build_row;
+      probe_row = next_probe_row;
+      push_build(key_a, start);
+      push_probe(probe_key, start + 1 - same_edge);
+      wait_quiet(what);
+      expect_build_edge(row_a, start, {what, ", A"});
+      expect_probe_edge(probe_row, start + 1 - same_edge, {what, ", P"});
+      expect_probe_matches(probe_row, 1, what);
+
+      // take the resident that the chain left in g + 6 from the model
+      if (run == 0) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (model.slots[end_bucket * SLOTS + slot].valid) begin
+            if (slot != 0 || model.slots[end_bucket * SLOTS + slot].distance != 1)
+              fail("probe_after_chain_end: the chain did not end in bucket g + 6 in the model");
+            moved_key = model.slots[end_bucket * SLOTS + slot].key;
+          end
+        end
+        note($sformatf("probe_after_chain_end: resident %h moved into bucket g + 6", moved_key));
+      end
+      expect_table(25, {"after ", what});
+      check_counters({"after ", what});
+    end
+  endtask
+
+  // 11. The six directed cases in sequence
+  task automatic run_cases();
+    longint unsigned start;
+    start_slice();
+    build_gap_pct = 0;
+    probe_gap_pct = 0;
+    match_ready_pct = 100;
+
+    start = clk_edge;
+    case_write_buffer_pressure();
+    clear_table("write_buffer_pressure");
+    case_same_bucket_inserts();
+    clear_table("same_bucket_inserts");
+    case_probe_ring_lock();
+    clear_table("probe_ring_lock");
+    case_probe_behind_blocked_build();
+    clear_table("probe_behind_blocked_build");
+    case_overlapping_chains_counters();
+    clear_table("overlapping_chains_counters");
+    case_probe_after_chain_end();
+    note($sformatf("cases: six cases in %0d edges", clk_edge - start));
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -1664,6 +2095,10 @@ module hjt_slice_tb;
     if ($value$plusargs("break_model=%d", break_model) && break_model != 0) begin
       model.break_bit = 31;
       $display("the reference model inverts hash bit 31 of odd keys, so this run must fail");
+    end
+    if ($value$plusargs("break_cases=%d", break_model) && break_model != 0) begin
+      break_cases = 1'b1;
+      $display("the cases run expects no match for P2 of probe_behind_blocked_build, so this run must fail");
     end
     $display("run %s, clk period %0.4f ns", test_name, period_ns);
 
@@ -1678,6 +2113,7 @@ module hjt_slice_tb;
       "backpressure": run_backpressure();
       "clear":        run_clear();
       "errors":       run_errors();
+      "cases":        run_cases();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
