@@ -46,9 +46,13 @@ model, the full RTL, the top-level testbench (10 runs pass in Verilator), unit
 testbenches, constraints for the func and shift modes, and the flow through
 placement with scan stitching on the designed floorplan.
 
-Open: clock trees, routing, GDS, the full sign-off, the hand-off views and
-the 850 MHz revision. The block is not signed off. Every known miss is listed
-in `signoff/pending` with its figure and cause.
+Open: the project's own clock tree, repair and routing stages, GDS, the full
+sign-off, the hand-off views and the 850 MHz revision. An exploration with the
+flow's stock clock tree and router (run route-explore-1) routed the placed
+design with no overflow and no router violation, and kept +50.5 ps of setup
+slack at global route, but its two clock trees are 250 ps apart and hold is
+not repaired. The block is not signed off. Every known miss is listed in
+`signoff/pending` with its figure and cause.
 
 ## Using the repository
 
