@@ -10,29 +10,29 @@ POPPY_PERIOD  := 1.2195
 # the resets alone bring the slice to a known state. A two-state random start
 # trips the RTL's assertions before the reset has reached them.
 
-.PHONY: bench-poppy $(addprefix bench-poppy-,$(POPPY_RUNS))
+.PHONY: bench-fourstate $(addprefix bench-fourstate-,$(POPPY_RUNS))
 
 # List the macro and cell models, the RTL in the order of design.json and the bench
 $(POPPY_FILES): design.json
 	@mkdir -p $(POPPY_DIR)
 	@python3 -c 'import json, glob; print("\n".join(sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v")) + json.load(open("design.json"))["files"] + ["tb/hjt_ref_model.sv", "tb/hjt_slice_tb.sv"]))' > $@
 
-$(addprefix bench-poppy-,$(POPPY_RUNS)): bench-poppy-%: $(POPPY_FILES)
-	@echo "bench-poppy: run $*"
+$(addprefix bench-fourstate-,$(POPPY_RUNS)): bench-fourstate-%: $(POPPY_FILES)
+	@echo "bench-fourstate: run $*"
 	@poppy sim -f $(POPPY_FILES) --top hjt_slice_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
 	  $(POPPY_ARGS_$*) +test=$* +period_ns=$(POPPY_PERIOD) > $(POPPY_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && tail -n 1 $(POPPY_DIR)/$*.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$*.log; then \
-	  echo "bench-poppy-$*: PASS"; \
+	  echo "bench-fourstate-$*: PASS"; \
 	else \
 	  grep -E 'BENCH FAIL|ERROR' $(POPPY_DIR)/$*.log | head -8; \
-	  echo "bench-poppy-$*: FAIL (exit $$status), see $(POPPY_DIR)/$*.log"; exit 1; \
+	  echo "bench-fourstate-$*: FAIL (exit $$status), see $(POPPY_DIR)/$*.log"; exit 1; \
 	fi
 
-bench-poppy: $(POPPY_FILES)
+bench-fourstate: $(POPPY_FILES)
 	@passed=0; failed=0; \
 	for run in $(POPPY_RUNS); do \
-	  if $(MAKE) --no-print-directory bench-poppy-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if $(MAKE) --no-print-directory bench-fourstate-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "bench-poppy: $$passed passed, $$failed failed"; \
+	echo "bench-fourstate: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
