@@ -15,7 +15,7 @@ export THREADS
 -include tb/unit/regs.mk
 -include model/model.mk
 -include scripts/checks.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 
 .PHONY: help test lint signoff-quick early
 
