@@ -41,7 +41,7 @@ Command                      Result
 ``make bench``               builds the bench in Verilator and runs every run
 ``make bench-RUN``           one run, for example ``make bench-latency``
 ``make bench-break``         the errors run with a broken model, which must fail
-``make bench-fourstate``         every run in the simulator named in ``tools/``
+``make bench-fourstate``     every run in the four-state simulator named in ``tools/``
 ============================ ===============================================================
 
 The Verilator targets are in ``tb/tb.mk`` and write their logs to
