@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=clear",
       "+test=errors",
-      "+test=cases"
+      "+test=cases",
+      "+test=probes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -160,6 +160,22 @@ Runs
        run checks beyond the scoreboard and counters, such as acceptance
        edges, match counts per probe and the 5,000-edge limit on the drain.
      - S1, S2, S3, R5, R7, Table function (DISPLACEMENTS)
+   * - probes
+     - 64 keys with one home fill that bucket and the 15 after it. Probes of
+       absent keys homed on the first four of these buckets, one in each
+       bank, then find every bucket full and run 14 to 16 buckets, so that
+       the probe cap and the continuation entries of every bank are under
+       load. 800 such probes, a fifth of them keys in the table, go in with
+       match_ready high, and 1,200 more with match_ready low until
+       probe_ready has been low for 200 edges, after which it is released.
+       Then, for each of the 32 key bits in turn, the table is cleared and
+       SEED is set to T x x^-j in GF(2^32), with j the key bit and T a
+       random value below 2^22. The hash of two keys that differ only in bit
+       j then differs only below the home bits, so the pair shares one home.
+       In each bank one key of a pair is built and both keys are probed,
+       then the other key is built and both are probed again. Each probe
+       must return exactly the builds of its own key.
+     - R7, S2, Table function (key compare)
 
 Every run ends by reading all seven counters and STATUS.OVERFLOW and comparing
 them with the model and with the bench's own count of stall cycles.
@@ -231,14 +247,18 @@ backpressure               pass      0.8 s
 clear                      pass      0.5 s
 errors                     pass      0.4 s
 cases                      pass      8 s     90,600 edges, of which 66,000 are the spaced fill
+probes                     pass      1.6 s   800 long probes sent and drained in 4,648 edges,
+                                             811 probes unsent and 194 matches waiting at the
+                                             release, 12 matches from 16 probes for each key bit
 break (errors, bad model)  fails             as it must
 cases, ``+break_cases=1``  fails             as it must, with one error
 ========================== ========= ======= ===================================================
 
-The eleven runs take 14 to 16 s of simulation together, against a limit of
-40 s. The cases run also passes in the simulator named in ``tools/``, where
-the RTL's assertions are evaluated as well. The other runs were not repeated
-there with this version of the bench.
+The eleven runs before probes took 14 to 16 s of simulation together, and the
+twelve took 9.8 s in the latest ``make bench``, against a limit of 40 s. The
+cases run also passes in the simulator named in ``tools/``, where the RTL's
+assertions are evaluated as well. The other runs, probes among them, were not
+repeated there with this version of the bench.
 
 Figures of the cases run:
 
@@ -268,6 +288,13 @@ larger of 2% and 4 elsewhere.
 Not checked
 -----------
 
+* That the ordering unit's grants of one edge stay within the probe cap. The
+  probes run reaches the cap, but a grant of one probe too many leaves at
+  most NUM_BANKS x CONT_DEPTH probes in the ring, which locks only if every
+  one of them then waits in a continuation entry. No run has produced that,
+  so such a fault passes the bench.
+* The order in which the compactor serves the banks. It changes only the
+  order of the words, which is free.
 * That no ready depends combinationally on an input.
 * Scan shift, and scan_out beyond being driven.
 * Parameters other than NUM_BANKS = 4 and SCAN_CHAINS = 27.

@@ -2085,6 +2085,119 @@ module hjt_slice_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // 12. Long probes at the probe cap, and keys one bit apart in one home
+
+  // x^-1 modulo x^32 + x^7 + x^3 + x^2 + 1
+  localparam bit [31:0] X_INVERSE = 32'h8000_0046;
+
+  // Give a seed that hashes key bit bit_index below the home bits, so that
+  // keys differing only in that bit share their home. It is the product of
+  // x^-bit_index and a random value under 2^22.
+  function automatic bit [31:0] seed_pairing_bit(int bit_index);
+    bit [31:0] power;
+    power = 32'h1;
+    for (int i = 0; i < bit_index; i++) power = model.gf_mul(power, X_INVERSE);
+    return model.gf_mul({10'b0, 22'($urandom)} | 32'h1, power);
+  endfunction
+
+  // Fill 16 buckets from one home and send probes that run through all of them
+  task automatic long_probes_at_cap();
+    bit [31:0] keys[$];
+    bit [31:0] built[$];
+    bit [31:0] absent[$];
+    int home_first;
+    int window;
+
+    home_first = $urandom_range(NUM_BUCKETS - 1);
+    note($sformatf("probes: 64 keys homed at bucket %0d fill it and the 15 after it", home_first));
+    for (int n = 0; n < 64; n++) push_build(fresh_key(home_first, keys));
+    built = keys;
+    wait_quiet("long probes, fill");
+    expect_table(64, "after the long-probe fill");
+
+    // Draw absent keys homed on four neighbouring buckets, one in each bank.
+    // Each of their probes finds every bucket full and runs 14 to 16 buckets.
+    for (int n = 0; n < 64; n++) absent.push_back(fresh_key(home_first + n % NUM_BANKS, keys));
+
+    note("probes: 800 long probes from every bank with match_ready high");
+    match_ready_pct = 100;
+    for (int n = 0; n < 800; n++) begin
+      if (n % 5 == 4) push_probe(built[$urandom_range(built.size() - 1)]);
+      else push_probe(absent[n % absent.size()]);
+    end
+    wait_quiet("long probes");
+    check_counters("after the long probes");
+
+    note("probes: long probes with match_ready low until probe_ready stays low");
+    match_ready_pct = 0;
+    for (int n = 0; n < 1200; n++) begin
+      if (n % 2 == 0) push_probe(built[$urandom_range(built.size() - 1)]);
+      else push_probe(absent[$urandom_range(absent.size() - 1)]);
+    end
+    window = 0;
+    while (ready_low_run < 200) begin
+      @(negedge clk);
+      if (++window > QUIET_TIMEOUT) begin
+        fail("long probes: the slice never stopped accepting probes with match_ready low");
+        break;
+      end
+    end
+    note($sformatf("probes: %0d probes queued and %0d matches waiting at the release", probe_queue.size(),
+                   model.expected_total));
+    match_ready_pct = 100;
+    wait_quiet("long probes after the release");
+    check_counters("after the long probes with backpressure");
+  endtask
+
+  // Build and probe both keys of a pair in every bank, for every key bit
+  task automatic near_key_pairs();
+    bit [31:0] seed;
+    bit [31:0] low_keys[NUM_BANKS];
+    bit [31:0] high_keys[NUM_BANKS];
+
+    note("probes: pairs of keys one bit apart with one home, in every bank");
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      clear_table($sformatf("pairs on key bit %0d", bit_index));
+      seed = seed_pairing_bit(bit_index);
+      reg_write(REG_SEED, seed);
+      model.seed = seed;
+
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        do begin
+          low_keys[bank] = $urandom & ~(32'h1 << bit_index);
+        end while (model.bank_of(model.home(low_keys[bank])) != bank);
+        high_keys[bank] = low_keys[bank] | (32'h1 << bit_index);
+        if (model.home(high_keys[bank]) != model.home(low_keys[bank]))
+          fail($sformatf("bench: keys %h and %h have different homes under seed %h", low_keys[bank],
+                         high_keys[bank], seed));
+      end
+
+      // Probe each key of a pair with one key built, then with both
+      foreach (low_keys[bank]) push_build(low_keys[bank]);
+      foreach (low_keys[bank]) begin
+        push_probe(high_keys[bank]);
+        push_probe(low_keys[bank]);
+      end
+      foreach (high_keys[bank]) push_build(high_keys[bank]);
+      foreach (low_keys[bank]) begin
+        push_probe(low_keys[bank]);
+        push_probe(high_keys[bank]);
+      end
+      wait_quiet($sformatf("pairs on key bit %0d", bit_index));
+      check_counters($sformatf("after the pairs on key bit %0d", bit_index));
+    end
+  endtask
+
+  task automatic run_probes();
+    start_slice();
+    build_gap_pct = 0;
+    probe_gap_pct = 0;
+    match_ready_pct = 100;
+    long_probes_at_cap();
+    near_key_pairs();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -2114,6 +2227,7 @@ module hjt_slice_tb;
       "clear":        run_clear();
       "errors":       run_errors();
       "cases":        run_cases();
+      "probes":       run_probes();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -5,7 +5,7 @@ BENCH_DIR    := build/tb
 BENCH_BIN    := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 BENCH_JOBS   := 2
 BENCH_PERIOD := 1.2195
-BENCH_RUNS   := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases
+BENCH_RUNS   := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases probes
 
 BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
