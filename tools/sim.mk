@@ -3,7 +3,7 @@
 POPPY_DIR     := build/tb/poppy
 POPPY_FILES   := $(POPPY_DIR)/files.f
 POPPY_THREADS := 2
-POPPY_RUNS    := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases
+POPPY_RUNS    := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases probes
 POPPY_PERIOD  := 1.2195
 
 # Every run starts with all registers unknown, so the reset runs show that
