@@ -36,13 +36,16 @@ Nothing is routed yet, so no figure below is signed off.
 | Placed cells | about 50,000 | 55,924 and 5,235 taps | place-1 |
 | SRAM macros | 10 | 10 | place-1 |
 | Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941 | place-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passes | sign-off mutant check, 7698ffb |
+| Equivalence, placed netlist to RTL | proved | proved in 36 s | CI trial, 912a2ac |
 | Static IR drop | at most 2.5% per rail | not run | |
 | Setup and hold, routed, SS and FF | no violation | not run | |
 
 ## Status
 
 Closed: the specification, the interface, the protocol models and the cycle
-model, the full RTL, the top-level testbench (10 runs pass in Verilator), unit
+model, the full RTL, the top-level testbench (12 runs pass in Verilator and
+in the four-state simulator), unit
 testbenches, constraints for the func and shift modes, and the flow through
 placement with scan stitching on the designed floorplan.
 
@@ -61,7 +64,8 @@ RTL, runs the unit testbenches, runs the sign-off command on the sources
 (`lock`, `design`, `bench`), runs the flow through global and detailed
 placement, proves the placed netlist equal to the RTL, runs the sign-off
 command's early checks on the placed design, and holds the placed design to
-the floorplan and scan targets.
+the floorplan and scan targets. A run from a clean clone with an empty HOME
+took about 28 minutes, most of it in the mutant check and the early sign-off.
 
 | Command | What it does |
 |---|---|
