@@ -95,3 +95,57 @@ $(PLACED_DEF): $(FLOW_DIGESTS)/place.sha
 	    > $(FLOW_LOGS)/3_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_image.log; exit 1; }
 	mv $@.new $@
 	@cat $(FLOW_OUT)/hjt_slice_placed_report.txt
+
+# Stages after placement
+# They run with AFTER_PLACE=1, which turns on the settings of flow/config.mk
+# for the clock tree, routing and final report.
+LATE_ORFS = $(ORFS) AFTER_PLACE=1
+CTS_INPUTS := $(PLACED_DEF) $(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+    $(addprefix $(FLOW_ROOT)/flow/,config.mk parasitics.tcl cts_macros.tcl cts.tcl)
+ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk
+FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb \
+    $(addprefix $(FLOW_ROOT)/flow/,config.mk final.tcl route_report.tcl route_image.tcl)
+
+.PHONY: cts route final
+
+$(FLOW_DIGESTS)/cts.sha: $(CTS_INPUTS)
+$(FLOW_DIGESTS)/cts.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1)
+$(FLOW_DIGESTS)/route.sha: $(ROUTE_INPUTS)
+$(FLOW_DIGESTS)/route.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1)
+$(FLOW_DIGESTS)/final.sha: $(FINAL_INPUTS)
+$(FLOW_DIGESTS)/final.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1) $(shell klayout -v 2>&1)
+
+# Clock trees, their balance and timing repair
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/cts.sha
+	@echo "flow: clock trees"
+	$(LATE_ORFS) do-cts
+	@grep -E "^cts: (mean|[0-9]+ delay)" $(FLOW_LOGS)/4_1_cts.log
+
+# Global and detailed routing
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route.sha
+	@echo "flow: routing"
+	$(LATE_ORFS) do-route
+	@grep -E "GRT-9038|DRT-0199" $(FLOW_LOGS)/5_1_grt.log $(FLOW_LOGS)/5_2_route.log || true
+
+# Final report, DEF, GDS, timing per corner and picture
+FINAL_REPORT := $(FLOW_OUT)/hjt_slice_routed_report.txt
+final: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_DIGESTS)/final.sha
+	@echo "flow: final report and GDS"
+	rm -f $@ $(FLOW_RESULTS)/6_1_merged.gds
+	$(LATE_ORFS) do-finish
+	$(LATE_ORFS) do-gds
+	@echo "flow: timing per corner"
+	cd $(FLOW_OUT) && ROUTED_ODB=$(FLOW_RESULTS)/6_final.odb ROUTED_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    FUNC_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	    SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	    REPORT_FILE=$(FINAL_REPORT) laypnr -threads $(NUM_CORES) -exit $(FLOW_ROOT)/flow/route_report.tcl \
+	    > $(FLOW_LOGS)/6_timing.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_timing.log; exit 1; }
+	@echo "flow: routed picture"
+	cd $(FLOW_OUT) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$(FLOW_RESULTS)/6_final.def \
+	    IMAGE_FILE=$(FLOW_OUT)/hjt_slice_routed.png LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	    openroad -no_splash -exit $(FLOW_ROOT)/flow/route_image.tcl \
+	    > $(FLOW_LOGS)/6_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_image.log; exit 1; }
+	@cat $(FINAL_REPORT)
