@@ -53,3 +53,40 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT ?= 1000
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/checks.tcl
+
+# Clock tree, routing and final report
+# These settings reach only the stages after placement, which the make
+# include runs with AFTER_PLACE=1. Placement was closed at the slow corner
+# alone, and the second corner would change its result.
+ifeq ($(AFTER_PLACE),1)
+
+# Corners
+# Both macros have a typical view only, which is read at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock wire estimate
+# Clock wires are estimated with the values of M5 (19 ohm/um) in place of the
+# platform's 51 ohm/um, which overstates the delay of the trees' long runs.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Clock tree
+# The macros' clock pins are taken off the tree before it is built and hung on
+# the register tree after, and the axil_clk tree is delayed to the clk tree.
+# Timing repair then runs in the hook, after the port delays are read again
+# against the propagated clocks.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_macros.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_R
+
+# Repair
+# Hold is padded 10 ps beyond the 8 ps of uncertainty to cover the gap
+# between the flow's wire estimates and the extraction at sign-off.
+export HOLD_SLACK_MARGIN = 10
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+endif
