@@ -10,9 +10,9 @@ Seed, control and counters sit behind AXI4-Lite. The block is taken from RTL to
 GDS in ASAP7 at 820 MHz, and then to 850 MHz by timing ECO on the routed
 database.
 
-![Placed layout, run place-1 at commit ba26129](doc/images/hjt_slice_placed.png)
+![Routed layout, run route-1 at commit a5c8479](doc/images/hjt_slice_routed.png)
 
-The picture is the placed design of run place-1 (commit ba26129): the four
+The picture is the routed design of run route-1 (commit a5c8479): the four
 banks stand along the north edge in the column order 0, 1, 3, 2, each as a
 mirrored pair of macros around its logic channel, and the output buffer
 macros sit in the south-east under the match pins.
@@ -20,7 +20,8 @@ macros sit in the south-east under the match pins.
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`.
-Nothing is routed yet, so no figure below is signed off.
+Only the timing checks of the sign-off command have been run on the routed
+design, so the block is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -38,8 +39,8 @@ Nothing is routed yet, so no figure below is signed off.
 | Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941 | place-1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passes | sign-off mutant check, 7698ffb |
 | Equivalence, placed netlist to RTL | proved | proved in 36 s | CI trial, 912a2ac |
-| Static IR drop | at most 2.5% per rail | not run | |
-| Setup and hold, routed, SS and FF | no violation | not run | |
+| Setup and hold, routed, SS and FF | no violation | setup +200.0 / +385.2 ps, hold +21.2 / +6.1 ps (sign-off slack check) | route-1, a5c8479 |
+| Static IR drop | at most 2.5% per rail | not run by the sign-off command; the flow's own estimate with stock sources reads about 4% | route-1 |
 
 ## Status
 
@@ -49,13 +50,16 @@ in the four-state simulator), unit
 testbenches, constraints for the func and shift modes, and the flow through
 placement with scan stitching on the designed floorplan.
 
-Open: the project's own clock tree, repair and routing stages, GDS, the full
-sign-off, the hand-off views and the 850 MHz revision. An exploration with the
-flow's stock clock tree and router (run route-explore-1) routed the placed
-design with no overflow and no router violation, and kept +50.5 ps of setup
-slack at global route, but its two clock trees are 250 ps apart and hold is
-not repaired. The block is not signed off. Every known miss is listed in
-`signoff/pending` with its figure and cause.
+Routed (run route-1): the flow's own clock tree hooks balance axil_clk to clk
+(means 24.8 ps apart at SS, 1.6 ps at FF), repair setup and hold at both
+corners, route with no router violation and write a GDS. The sign-off
+command's slack, clocks and electrical checks pass on it.
+
+Open: the rest of the full sign-off (IR drop, DRC, LVS, gate-level simulation,
+coverage and the others), the project's own scan shift and four-state scripts,
+the hand-off views, the RTL freeze and the 850 MHz revision. The block is not
+signed off. Every known miss is listed in `signoff/pending` with its figure
+and cause.
 
 ## Using the repository
 
@@ -73,6 +77,7 @@ took about 28 minutes, most of it in the mutant check and the early sign-off.
 | `make bench` | the top-level testbench in Verilator |
 | `make model` | the protocol models (outside CI, needs rumur) |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
+| `make final` | clock trees, repair, routing and GDS after placement |
 | `make check-floorplan` | the floorplan and scan target check |
 
 You need these tools:
