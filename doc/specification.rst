@@ -347,6 +347,15 @@ queues' entries, the read, write-buffer and carried-entry registers, the
 compactor's staging register and the counters. Each gate's test enable is on
 scan_en.
 
+The macros are taken off clk before the tree is built, and each is then hung
+on a buffer of its own, driven from the tree net whose arrival is nearest the
+mean register latency. axil_clk is delayed by buffers at its root until its
+mean latency at the slow corner is within half a buffer (about 16 ps) of
+clk's. In run route-1 the routed means were 24.8 ps apart at SS and 1.6 ps at
+FF. The constraints are read again on the propagated trees, and setup and hold
+are repaired at both corners with scan_en left free, so that the shift paths
+get hold repair too.
+
 Budgets
 -------
 
@@ -370,7 +379,8 @@ Ports                            input 40% of the clk period on build and probe,
                                  axil_clk period each way on AXI4-Lite, 50% on the resets
 Decide cycle                     scan flop clock-to-output (80 to 95 ps at SS), about
                                  800 ps of logic and 100 ps of ring wire
-Hold padding                     about 1,400 macro inputs at about 20 ps each at FF
+Hold padding                     about 1,400 macro inputs at about 20 ps each at FF; run
+                                 route-1 added 8,233 hold buffers, most of them on scan paths
 ================================ =========================================================
 
 NUM_BANKS stays at 4. Five banks would take 12 macros against the 10 of the
