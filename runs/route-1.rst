@@ -1,7 +1,7 @@
 Clock trees and routing of place-1 (route-1)
 ============================================
 
-Run route-1 took the placement of run place-1 through the flow's own clock
+Run route-1 (commit a5c8479) took the placement of run place-1 through the flow's own clock
 tree step, global and detailed routing, the final report and the GDS merge
 (``make final``), with both corners loaded from the clock tree on. The
 placement it started from is the same as that of place-1 (the placed DEF is

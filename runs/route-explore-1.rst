@@ -40,5 +40,5 @@ Not checked
 -----------
 
 Hold repair at the fast corner, the two trees' balance, GDS and every
-sign-off check. The run is not part of the committed flow, which stops
-after placement.
+sign-off check. The run was made before the flow had stages after
+placement, so it does not rebuild from the committed files; run route-1 does.
