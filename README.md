@@ -31,23 +31,22 @@ design, so the block is not signed off.
 | Probe throughput | 1,000 keys per 1,000 cycles | 1000 | bench workload, 980ce7f |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.28% | check-floorplan on place-1 |
-| Aspect ratio | 1.4:1 | 1.399 (253.8 x 181.4 um) | place-1 |
-| SLVT share | at most 32% of cells | 0.9% | place-1 |
-| Placed cells | about 50,000 | 55,924 and 5,235 taps | place-1 |
-| SRAM macros | 10 | 10 | place-1 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941 | place-1 |
+| Utilization at the floorplan | 52% | 52.28% | check-floorplan on place-1, ba26129 |
+| Aspect ratio | 1.4:1 | 1.399 (253.8 x 181.4 um) | place-1, ba26129 |
+| SLVT share | at most 32% of cells | 0.9% | place-1, ba26129 |
+| Placed cells | about 50,000 | 55,924 and 5,235 taps | place-1, ba26129 |
+| SRAM macros | 10 | 10 | place-1, ba26129 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941 | place-1, ba26129 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passes | sign-off mutant check, 7698ffb |
 | Equivalence, placed netlist to RTL | proved | proved in 36 s | CI trial, 912a2ac |
 | Setup and hold, routed, SS and FF | no violation | setup +200.0 / +385.2 ps, hold +21.2 / +6.1 ps (sign-off slack check) | route-1, a5c8479 |
-| Static IR drop | at most 2.5% per rail | not run by the sign-off command; the flow's own estimate with stock sources reads about 4% | route-1 |
+| Static IR drop | at most 2.5% per rail | not run by the sign-off command; the flow's own estimate with stock sources reads about 4% | route-1, a5c8479 |
 
 ## Status
 
 Closed: the specification, the interface, the protocol models and the cycle
 model, the full RTL, the top-level testbench (12 runs pass in Verilator and
-in the four-state simulator), unit
-testbenches, constraints for the func and shift modes, and the flow through
+in the four-state simulator), unit testbenches, constraints for the func and shift modes, and the flow through
 placement with scan stitching on the designed floorplan.
 
 Routed (run route-1): the flow's own clock tree hooks balance axil_clk to clk
