@@ -19,6 +19,7 @@ NLDM := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))'))
 SYNTH_NETLIST := $(FLOW_OUT)/synth/hjt_slice.v
 PLACED_DEF := $(FLOW_OUT)/hjt_slice_placed.def
+FLOORPLAN_DEF := $(FLOW_OUT)/hjt_slice_floorplan.def
 
 # Slow corner libraries for synthesis, macros last
 SYNTH_LIBS := $(NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -77,6 +78,13 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan.sha
 	@echo "flow: floorplan"
 	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# Floorplan as DEF, for the utilization check
+$(FLOORPLAN_DEF): $(FLOW_RESULTS)/2_floorplan.odb
+	@echo "flow: floorplan DEF"
+	cd $(FLOW_OUT) && ODB_FILE=$< DEF_FILE=$@.new laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(FLOW_LOGS)/2_def.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_def.log; exit 1; }
+	mv $@.new $@
 
 # Placement through detailed placement, with its reports and picture
 place: $(PLACED_DEF)
