@@ -10,12 +10,15 @@ export THREADS
 
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 -include tb/tb.mk
 -include tb/unit/unit.mk
 -include tb/unit/regs.mk
 -include model/model.mk
 -include scripts/checks.mk
+-include scripts/targets.mk
 -include tools/equivalence.mk
+-include tools/resetx.mk
 
 .PHONY: help test lint signoff-quick early
 
@@ -27,7 +30,10 @@ help:
 	@echo "make test        what CI runs: lint, unit benches, top bench, sign-off of the sources, flow to global placement, equivalence, early sign-off, floorplan check"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       flow through global placement"
+	@echo "make scan-shift  shift a pattern through every scan chain of the placed netlist (NETLIST=... for another)"
 	@echo "make signoff     the whole flow to GDS and the full sign-off"
+	@echo "make targets     utilization at the floorplan, SLVT share and placed cells of the current layout"
+	@echo "make reset-x     four-state simulation that the resets alone bring every control output to a known value"
 
 # Lint the RTL
 # Unused bits of wide words (hash bits, zero match fields) are normal here.

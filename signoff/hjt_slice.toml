@@ -46,6 +46,21 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# Port bits that the interface fixes
+[[allow]]
+what = "unread_input"
+names = ["build_data[59]", "build_data[60]", "build_data[61]", "build_data[62]", "build_data[63]",
+         "probe_data[59]", "probe_data[60]", "probe_data[61]", "probe_data[62]", "probe_data[63]",
+         "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
+reason = "bits 63:59 of build_data and probe_data are zero by the interface, and AXI4-Lite protection is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["match_data[54]", "match_data[55]", "match_data[56]", "match_data[57]", "match_data[58]", "match_data[59]", "match_data[60]", "match_data[61]", "match_data[62]",
+         "match_data[118]", "match_data[119]", "match_data[120]", "match_data[121]", "match_data[122]", "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]",
+         "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bits 62:54 of each match half are zero by the interface, and the slave answers only OKAY or SLVERR"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
