@@ -178,7 +178,7 @@ chip enable across the ring, so that the next bank reads the carried entry's
 bucket at T + 2, which is even again. The displacement step is therefore two
 cycles. A read of bank k at T reserves bank k + 1's port at T + 2, and the
 reservation is registered at T + 1, so the next bank knows its address
-select a cycle ahead. When the chain ends, the reserved cycle stays idle.
+select a cycle ahead. When the chain ends, the reserved cycle serves nothing else, and its read is discarded.
 
 Because each insert read makes at most one write and every odd cycle drains
 one, a write buffer entry made at an even edge is written at the next odd
@@ -330,11 +330,17 @@ interface table, and the west edge carries AXI4-Lite, the clocks, the resets
 and the scan ports. Signals route on M2 to M7, since M1 holds the cell pins
 and rails and is reached by pin access.
 
-The power grid has followpin rails on M1 and M2, a mesh on M5 (5.4 um pitch)
-and M6 (5.4 um pitch), sparse straps on M7 (21.6 um pitch) that carry the
-mesh up, because M6 and M8 both run horizontally, and straps on M8 and M9
-(1.6 um wide, 21.6 um pitch) that are the block's supply pins. Every macro is
-joined from the M5 stripes that cross its M4 supply pins.
+The power grid has followpin rails on M1 and M2, a mesh on M5 and M6 (5.4 um
+pitch), straps on M7 (10.8 um pitch) that carry the mesh up, because M6 and
+M8 both run horizontally, and straps on M8 and M9 (1.6 um wide, 10.8 um
+pitch) that are the block's supply pins. Every macro is joined from the M5
+stripes that cross its M4 supply pins. Each fakeregfile_128x64 draws about
+6.5 mW (2 mW by the budget and 4.5 mW of its own Liberty power) through a
+macro 8.4 um wide, so it gets M5 stripes of its own at 1.08 um pitch, and the
+M7 straps are close enough that no M6 stripe carries its current more than
+about 5 um. With M7 to M9 at 21.6 um pitch and no stripes of its own, the
+register file at the east edge saw 4.1% of static drop against the 2.5%
+budget (run route-1). The present grid gives 1.2% (run grid-1).
 
 Clock structure
 ---------------
