@@ -9,6 +9,7 @@ THREADS ?= 8
 export THREADS
 
 -include tools/flow.mk
+-include tools/views.mk
 -include tools/sim.mk
 -include tools/scan.mk
 -include tb/tb.mk
@@ -20,7 +21,7 @@ export THREADS
 -include tools/equivalence.mk
 -include tools/resetx.mk
 
-.PHONY: help test lint signoff-quick early
+.PHONY: help test lint signoff-quick early signoff signoff-full
 
 # Run what CI runs, step by step
 test:
@@ -32,6 +33,7 @@ help:
 	@echo "make place       flow through global placement"
 	@echo "make scan-shift  shift a pattern through every scan chain of the placed netlist (NETLIST=... for another)"
 	@echo "make signoff     the whole flow to GDS and the full sign-off"
+	@echo "make views       hand-off views of the routed block (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
 	@echo "make targets     utilization at the floorplan, SLVT share and placed cells of the current layout"
 	@echo "make reset-x     four-state simulation that the resets alone bring every control output to a known value"
 
@@ -52,3 +54,15 @@ signoff-quick:
 early: place
 	mkdir -p $(BUILD)/signoff-early
 	signoff run signoff/hjt_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
+
+# Rebuild every result and sign it off
+# The steps run as in CI, so a step that fails stops nothing after it, and a
+# miss listed in signoff/pending is named but does not fail the target.
+SIGNOFF_STEPS ?= final views signoff-full scan-shift-final targets placed_cells reset-x \
+    scan-shift-selftest targets-selftest reset-x-selftest check-floorplan
+signoff:
+	scripts/ci_checks.sh $(SIGNOFF_STEPS)
+
+# Run every check of the sign-off command on the final layout
+signoff-full: final
+	signoff run signoff/hjt_slice.toml -j $(THREADS)

@@ -197,8 +197,8 @@ streams, core reset          build_ready, probe_ready and match_valid low from t
                              edge of a core reset, readys low until 256 edges after rst_n
                              rises and high again by edge 272
 AXI4-Lite                    bvalid and rvalid held, with their response, until taken
-AXI4-Lite                    no bvalid or rvalid without an access outstanding, counted
-                             from the fourth edge of an AXI4-Lite reset
+AXI4-Lite                    bvalid and rvalid low from the second edge of an AXI4-Lite
+                             reset, and never high without an access outstanding
 AXI4-Lite, resets            awready, wready and arready low from the fourth edge of
                              axil_clk in either reset
 AXI4-Lite                    bresp and rresp OKAY or SLVERR, rdata 0 with SLVERR
@@ -285,18 +285,121 @@ overlapping_chains_counters shows. The bench therefore compares DISPLACEMENTS
 exactly only in runs where no chain can overtake another, and within the
 larger of 2% and 4 elsewhere.
 
+Scan shift
+----------
+
+The scan shift run checks that every chain of a netlist shifts. It runs on
+a netlist, because the chains exist only once layout has swapped and
+stitched the flip-flops. ``tb/scan/scan_chains.py`` first traces the chains.
+It walks back from each bit of scan_out through buffers and inverters, and
+across each flip-flop from QN to SI, until it reaches a port. This gives the
+length, the clock and the order of every chain. The bench
+``tb/scan/scan_shift_tb.sv`` then holds both resets inactive and scan_en
+high, and shifts all chains at once, each on its own clock, with clk at 5 ns
+and axil_clk at 10 ns and aligned rising edges. Every register starts
+unknown, the cells run with zero delay, and the LVT and SLVT cells use the
+kit's RVT models, which are the only ones it has.
+
+Each chain gets a pattern of its own: a walking one for 32 bits, a walking
+zero for 32 bits, then a 32-bit LFSR (x^32 + x^22 + x^2 + x + 1) seeded from
+the chain's index. The run goes on until the longest chain has flushed and
+returned 320 more bits. A chain passes when the trace reaches its own scan_in,
+the bench measures the traced length, and every bit from that length on
+equals the pattern, inverted when the length is odd, with no X. The run also
+fails when the trace finds fewer chains than SCAN_CHAINS, a flip-flop on no
+chain or without scan, a chain longer than 1,000 flip-flops, a chain on both
+clocks or on another clock than the interface gives, an odd number of
+inverters between two flip-flops, or a cell without a model. Timing repair
+puts pairs of inverters on some links (330 on the current netlists).
+
+=================================== =============================================
+Command                             Netlist
+=================================== =============================================
+``make scan-shift``                 the placed netlist (CI)
+``make scan-shift NETLIST=FILE``    another netlist
+``make scan-shift-final``           the final netlist (``make signoff``)
+``make scan-shift-selftest``        broken copies, each of which must fail
+=================================== =============================================
+
+The selftest first runs the unbroken placed netlist, which must pass, then
+six faults: SI of two chains swapped, an SI left open, one flip-flop of the
+axil_clk chain moved to clk, ten flip-flops looped off a chain, a wrong
+expected length, and an interface that asks for 28 chains. Each must fail with
+the lines that name it, and every other chain must still pass. On the placed
+and final netlists of run grid-1 all 27 chains pass (25 of 941, one of 918,
+and one of 106 flip-flops on axil_clk, 24,549 in all) in about 10 s, and the
+selftest takes about 80 s. The macros are not on the chains, but their
+enables come from shifting flip-flops, so their models warn of reads of an
+address being written during shift. Shift timing is left to the sign-off's
+shift mode, and capture with scan_en low is not checked.
+
+Reset from an unknown state
+---------------------------
+
+``make reset-x`` runs ``tb/resetx/hjt_resetx_tb.sv`` in four states, from all
+registers unknown and from three random two-state starts, on the RTL and on
+the placed netlist. Both resets are held for their minimum lengths, and the
+bench then checks that no control output (build_ready, probe_ready,
+match_valid, the AXI4-Lite readys and valids) is unknown, and that every
+register reads its reset value. ``tb/resetx/README.rst`` gives the sequence
+and the outputs that count as data. ``make reset-x-selftest`` runs it on a
+copy of the RTL whose counter clock gates no longer open in reset, from an
+unknown and from a random start, and with axil_rst_n one cycle short of its
+minimum. Each of the three must fail. Removing only the reset term of the
+counters' gate is not caught, since the sweep after every core reset zeroes
+the counters through the same gate before a read can reach them.
+
+Targets of the layout
+---------------------
+
+``make targets`` measures what the sign-off command leaves to the project,
+from the DEF files of the current build:
+
+================ ============== ================================ ================
+Check            Layout         Limit                            Step
+================ ============== ================================ ================
+utilization      floorplan      52% of the core, 50 to 54%       ``targets``
+slvt             placed, final  at most 32% of standard cells    ``targets``
+placed_cells     placed         50,000, 45,000 to 55,000         ``placed_cells``
+================ ============== ================================ ================
+
+Utilization counts the synthesized cells and macros over the core, taps left
+out as in the specification's derivation. Two points is about 8% of the cell
+area, so a core that was not resized after the netlist grew by that much
+fails. Placed cells leave out taps, fill and decap. ``make targets-selftest``
+writes, for each limit, one copy just inside, which must pass, and one just
+outside, which must fail, and a placed DEF cut short, which must fail every
+check.
+
 Not checked
 -----------
 
+Each mutant of the sign-off draws that the bench does not catch falls under
+one of these items.
+
 * That the ordering unit's grants of one edge stay within the probe cap. The
-  probes run reaches the cap, but a grant of one probe too many leaves at
-  most NUM_BANKS x CONT_DEPTH probes in the ring, which locks only if every
-  one of them then waits in a continuation entry. No run has produced that,
-  so such a fault passes the bench.
+  bench sees only the probes that issue, and the credits alone keep two banks
+  from both issuing a new probe when one place is left under the cap. Every
+  issued probe holds one credit until it stops, so two credits are then free.
+  A bank without a credit has a probe in the next bank's continuation
+  entries, since at most two of its own probes are between their issue and
+  that entry. Two banks that both issue need empty continuation entries and
+  hold both free credits. The bank before a bank with empty entries always
+  holds a credit, so each of the two would have to be the bank before the
+  other. A grant too many can therefore change only the edge on which one
+  queued probe issues, which is free, and the ring never locks.
 * The order in which the compactor serves the banks. It changes only the
   order of the words, which is free.
+* Whether a clock gate opens, or a macro's chip enable rises, in a cycle that
+  loads or accesses nothing. Such a fault costs power and changes no port.
+  The bench reads no internal signal, because the sign-off command also runs
+  it on flattened netlists, where the hierarchy of the RTL is gone.
+* The queue and continuation terms of each bank's idle output. STATUS.BUSY
+  also follows the ordering unit's counts of keys in flight, which include
+  every request in a queue or a continuation entry, so these terms change
+  nothing at the ports.
 * That no ready depends combinationally on an input.
-* Scan shift, and scan_out beyond being driven.
+* Shift timing in simulation, and capture with scan_en low.
 * Parameters other than NUM_BANKS = 4 and SCAN_CHAINS = 27.
 * Internal timing of the stages (edges 1 to 9) other than through the port
   latency, and the bank port schedule, write buffer and bypass other than

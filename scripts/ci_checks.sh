@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 steps=("$@")
 if ((${#steps[@]} == 0)); then
-    steps=(lint unit unit-regs-banks-4 signoff-quick place equivalence early check-floorplan check-floorplan-selftest)
+    steps=(lint unit unit-regs-banks-4 signoff-quick place equivalence early check-floorplan check-floorplan-selftest
+        scan-shift scan-shift-selftest targets-placed placed_cells targets-selftest reset-x reset-x-selftest)
 fi
 logs="${BUILD:-build}/ci"
 mkdir -p "$logs"

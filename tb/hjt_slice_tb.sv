@@ -504,6 +504,11 @@ module hjt_slice_tb;
     writes_open = ((aw_count < w_count) ? aw_count : w_count) - b_count;
     reads_open = ar_count - r_count;
 
+    // no response once the first edge of an AXI4-Lite reset has passed
+    if (checks_on && (axil_low_count == 1 || axil_low_count == 2)
+        && (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1))
+      fail("bvalid or rvalid high after the first edge of an AXI4-Lite reset");
+
     if (checks_on && axil_low_count != 1 && axil_low_count != 2) begin
       if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
         fail("an AXI4-Lite ready or valid output is unknown");
