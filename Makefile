@@ -21,7 +21,7 @@ export THREADS
 -include tools/equivalence.mk
 -include tools/resetx.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full
+.PHONY: help test lint signoff-quick early signoff signoff-full images
 
 # Run what CI runs, step by step
 test:
@@ -66,3 +66,9 @@ signoff:
 # Run every check of the sign-off command on the final layout
 signoff-full: final
 	signoff run signoff/hjt_slice.toml -j $(THREADS)
+
+# Shrink the layout pictures for the documents
+# The committed pictures are made here from the flow's pictures.
+images:
+	convert $(BUILD)/flow/hjt_slice_placed.png -resize 900x -colors 256 doc/images/hjt_slice_placed.png
+	convert $(BUILD)/flow/hjt_slice_routed.png -resize 900x -colors 256 doc/images/hjt_slice_routed.png
