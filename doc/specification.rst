@@ -386,9 +386,21 @@ Ports                            input 40% of the clk period on build and probe,
 Decide cycle                     scan flop clock-to-output (80 to 95 ps at SS), about
                                  800 ps of logic and 100 ps of ring wire
 Hold padding                     about 1,400 macro inputs at about 20 ps each at FF; run
-                                 route-1 added 8,233 hold buffers, most of them on scan paths
+                                 grid-1 added 7,928 hold buffers, most of them on scan paths
 ================================ =========================================================
 
 NUM_BANKS stays at 4. Five banks would take 12 macros against the 10 of the
 requirements, and the cycle model shows that their backlog costs nearly as
 many flip-flops (19,680 against 21,788). Three banks need queues of 94 entries.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9780353, the last change to ``rtl/``. The first
+full sign-off (runs route-1 and grid-1) called for changes to the power grid
+and the sign-off configuration, and for none to the RTL. Its open items are
+the mutant bar, whose survivors change only power, a free order or nothing at
+the ports, and the placed cell count, which the queue sizing sets. After the
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message. The 850 MHz revision changes the
+routed database by ECO and leaves the RTL as it is.

@@ -10,65 +10,74 @@ Seed, control and counters sit behind AXI4-Lite. The block is taken from RTL to
 GDS in ASAP7 at 820 MHz, and then to 850 MHz by timing ECO on the routed
 database.
 
-![Routed layout, run route-1 at commit a5c8479](doc/images/hjt_slice_routed.png)
+![Routed layout, run grid-1 at commit 34cd774](doc/images/hjt_slice_routed.png)
 
-The picture is the routed design of run route-1 (commit a5c8479): the four
+The picture is the routed design of run grid-1 (commit 34cd774): the four
 banks stand along the north edge in the column order 0, 1, 3, 2, each as a
 mirrored pair of macros around its logic channel, and the output buffer
 macros sit in the south-east under the match pins.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in `runs/`.
-Only the timing checks of the sign-off command have been run on the routed
-design, so the block is not signed off.
+Figures are from the runs named in the last column, recorded in `runs/`. The
+full sign-off of run grid-1 ends SIGNOFF OPEN: 27 checks pass, and the mutant
+check misses its bar and is listed in `signoff/pending`. The block is not
+signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS | setup slack +127.5 ps after placement, ideal clocks | place-1, ba26129 |
+| Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS and FF | setup +115.4 ps at SS, hold +3.9 ps at FF (sign-off slack check, both modes) | grid-1, 34cd774 |
 | Core clock, ECO revision | 850 MHz (1.176 ns) | not run | |
 | Build throughput | 500 keys per 1,000 cycles to 85% full | 500, and 500 in every tenth of the fill | bench workload, 980ce7f |
 | Probe throughput | 1,000 keys per 1,000 cycles | 1000 | bench workload, 980ce7f |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.28% | check-floorplan on place-1, ba26129 |
-| Aspect ratio | 1.4:1 | 1.399 (253.8 x 181.4 um) | place-1, ba26129 |
-| SLVT share | at most 32% of cells | 0.9% | place-1, ba26129 |
-| Placed cells | about 50,000 | 55,924 and 5,235 taps | place-1, ba26129 |
-| SRAM macros | 10 | 10 | place-1, ba26129 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941 | place-1, ba26129 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), control passes | sign-off mutant check, 7698ffb |
-| Equivalence, placed netlist to RTL | proved | proved in 36 s | CI trial, 912a2ac |
-| Setup and hold, routed, SS and FF | no violation | setup +200.0 / +385.2 ps, hold +21.2 / +6.1 ps (sign-off slack check) | route-1, a5c8479 |
-| Static IR drop | at most 2.5% per rail | not run by the sign-off command; the flow's own estimate with stock sources reads about 4% | route-1, a5c8479 |
+| Utilization at the floorplan | 52% | 52.0% (`make targets`) | grid-1, 34cd774 |
+| Aspect ratio | 1.4:1 | 1.399 (253.8 x 181.4 um) | grid-1, 34cd774 |
+| SLVT share | at most 32% of cells | 1.0% placed, 0.3% final (`make targets`) | grid-1, 34cd774 |
+| Placed cells | about 50,000 | 55,924 and 5,235 taps (listed miss) | grid-1, 34cd774 |
+| SRAM macros | 10 | 10 | grid-1, 34cd774 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941, each shifts a pattern in the final netlist (`make scan-shift-final`) | grid-1, 34cd774 |
+| Static IR drop | at most 2.5% per rail | 1.22% on VDD, 0.65% on VSS (sign-off ir check) | grid-1, 34cd774 |
+| DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-1, 34cd774 |
+| Coverage | 90% of lines and branches | 100% and 100% | grid-1, 34cd774 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, listed miss), control 95% | grid-1, 34cd774 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass | grid-1, 34cd774 |
+| Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | grid-1, 34cd774 |
 
 ## Status
 
-Closed: the specification, the interface, the protocol models and the cycle
-model, the full RTL, the top-level testbench (12 runs pass in Verilator and
-in the four-state simulator), unit testbenches, constraints for the func and shift modes, and the flow through
-placement with scan stitching on the designed floorplan.
+The RTL is frozen at commit 9780353. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit
+message.
 
-Routed (run route-1): the flow's own clock tree hooks balance axil_clk to clk
-(means 24.8 ps apart at SS, 1.6 ps at FF), repair setup and hold at both
-corners, route with no router violation and write a GDS. The sign-off
-command's slack, clocks and electrical checks pass on it.
+Closed: the specification, the interface, the protocol and cycle models, the
+RTL, the testbenches, constraints for the func and shift modes, the flow to
+GDS on the designed floorplan and power grid, the hand-off views
+(`make views`), and the project's own checks (scan shift, reset from an
+unknown state, utilization, SLVT share and placed cells), each with a
+selftest that plants bad inputs.
 
-Open: the rest of the full sign-off (IR drop, DRC, LVS, gate-level simulation,
-coverage and the others), the project's own scan shift and four-state scripts,
-the hand-off views, the RTL freeze and the 850 MHz revision. The block is not
-signed off. Every known miss is listed in `signoff/pending` with its figure
-and cause.
+Open: the mutant bar (five survivors that change only power, a free order or
+nothing at the ports), the placed cell count, and the 850 MHz revision. Every
+known miss is listed in `signoff/pending` with its figure and cause. The hold
+slack at FF is positive but small (3.9 ps), which a chip that times the block
+flat should watch.
 
 ## Using the repository
 
 The test command is `make test`, which CI runs through `.ci/run`. It lints the
 RTL, runs the unit testbenches, runs the sign-off command on the sources
-(`lock`, `design`, `bench`), runs the flow through global and detailed
-placement, proves the placed netlist equal to the RTL, runs the sign-off
-command's early checks on the placed design, and holds the placed design to
-the floorplan and scan targets. A run from a clean clone with an empty HOME
-took about 28 minutes, most of it in the mutant check and the early sign-off.
+(`lock`, `design`, `bench`, `mutants`), runs the flow through placement,
+proves the placed netlist equal to the RTL, runs the sign-off command's early
+checks, and runs the project's own floorplan, scan shift, target and reset
+checks with their selftests. A miss listed in `signoff/pending` is named but
+does not fail the run.
+
+`make signoff` rebuilds everything from the sources: the flow to GDS, the
+hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`, about
+40 minutes) and the project's own checks on the final layout. Only the sign-off
+command's SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
@@ -78,6 +87,9 @@ took about 28 minutes, most of it in the mutant check and the early sign-off.
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make final` | clock trees, repair, routing and GDS after placement |
 | `make check-floorplan` | the floorplan and scan target check |
+| `make views` | the hand-off views into `build/views/` |
+| `make signoff` | everything from the sources, and the full sign-off |
+| `make scan-shift`, `make reset-x`, `make targets` | the project's own checks |
 
 You need these tools:
 
@@ -85,7 +97,8 @@ You need these tools:
 - the synthesis, layout, simulation and equivalence tools described in
   `tools/README.rst`, with OpenROAD-flow-scripts in `$FLOW_HOME` and the
   ASAP7 platform;
-- Verilator, OpenROAD, Python 3 and, for `make model`, rumur.
+- Verilator, OpenROAD, Python 3, ImageMagick for `make images` and, for
+  `make model`, rumur.
 
 `build/` holds every result and is never committed. Make it a link to a folder
 outside the checkout if you want results to survive a clean checkout.
@@ -97,4 +110,6 @@ outside the checkout if you want results to survive a clean checkout.
 - `doc/interface.rst`: ports, registers and what you see at them.
 - `doc/design_review.rst`: faults found in the plan and what covers them.
 - `doc/models.rst`, `doc/verification.rst`: the models and the test plan.
+- `doc/integration.rst`: the hand-off views and how chip integration reads them.
 - `runs/`: the runs table and a record of each run that decided something.
+  `runs/signoff.csv` is written by the sign-off command's `--record`.
