@@ -26,14 +26,16 @@ Abstract and power
 ------------------
 
 The signal pins are on M4 on the west edge and on M5 on the south edge. VDD
-and VSS are straps on M8 and M9, 1.6 um wide at a 10.8 um pitch, which are
-the block's supply pins. The obstructions follow the block's own shapes, so
-you can run your M8 and M9 straps between the block's and drop vias onto its
-M8 pins. The block's own static drop, fed over all its M9 pins, is 1.2% on
-VDD and 0.7% on VSS at the workload's power (run grid-1). The requirement of
-2.5% for each rail is the block's share. The drop of the chip's grid down to
-the M9 pins comes on top, so the chip must keep its own part within what is
-left.
+and VSS are straps on M8 and M9, 1.6 um wide at a 10.8 um pitch, which are the
+block's supply pins. The obstructions follow the block's own shapes, so you
+can run your M8 and M9 straps between the block's and drop vias onto its M8
+pins. Most signal pins overlap an obstruction shape of their layer, as
+OpenROAD's own abstract writer also gives them, and pin access from a real top
+has not been tried. The block's own static drop, fed over all its M9 pins, is
+1.2% on VDD and 0.7% on VSS at the workload's power (run grid-1). The block's
+limit is 2.5% for each rail, measured from its M9 pins. The drop of the chip's
+grid down to those pins adds to the block's, so the chip's budget must leave
+room for both.
 
 Timing models
 -------------

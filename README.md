@@ -72,7 +72,8 @@ RTL, runs the unit testbenches, runs the sign-off command on the sources
 proves the placed netlist equal to the RTL, runs the sign-off command's early
 checks, and runs the project's own floorplan, scan shift, target and reset
 checks with their selftests. A miss listed in `signoff/pending` is named but
-does not fail the run.
+does not fail the run. A run from a clean clone with an empty HOME took
+23 minutes (commit f3a020c).
 
 `make signoff` rebuilds everything from the sources: the flow to GDS, the
 hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`, about
