@@ -57,8 +57,10 @@ early: place
 
 # Rebuild every result and sign it off
 # The steps run as in CI, so a step that fails stops nothing after it, and a
-# miss listed in signoff/pending is named but does not fail the target.
-SIGNOFF_STEPS ?= final views signoff-full scan-shift-final targets placed_cells reset-x \
+# miss listed in signoff/pending is named but does not fail the target. The
+# equivalence step also writes the placed netlist that the scan and reset
+# checks read.
+SIGNOFF_STEPS ?= final views signoff-full equivalence scan-shift-final targets placed_cells reset-x \
     scan-shift-selftest targets-selftest reset-x-selftest check-floorplan
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
