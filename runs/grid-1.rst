@@ -82,10 +82,14 @@ the probe input ports, timed from an input delay of zero, and a write data pin
 of the east register file. The flow's own report of the same layout reads
 +107.0 ps of setup at SS and +5.9 ps of hold at FF.
 
-The denser straps cost 84 ps of setup at SS, at the same placement. They
-take twice as many M7 tracks, and the repair after the tree also ended with
-1,044 fewer cells. Which of the two cost the slack was not traced. The
-layout picture in ``doc/images/hjt_slice_routed.png`` is of this run.
+The worst setup path moved. In route-1 it was the match_ready input (+200.0
+ps, set by the port budget), and the counters' carry chains were not among the
+five worst clk paths of its report. In grid-1 the chain of BUILDS ends at
++115.4 ps with about 940 ps of logic, and its capture flip-flop, behind the
+counter's clock gate, is clocked 59 ps before the launch flip-flop. The clock
+tree is built afresh on each run, so the skew at these gated registers changed
+with the grid, while the synthesized logic did not. The layout picture in
+``doc/images/hjt_slice_routed.png`` is of this run.
 
 Not checked
 -----------
