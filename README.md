@@ -76,9 +76,12 @@ does not fail the run. A run from a clean clone with an empty HOME took
 23 minutes (commit f3a020c).
 
 `make signoff` rebuilds everything from the sources: the flow to GDS, the
-hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`, about
-40 minutes) and the project's own checks on the final layout. Only the sign-off
-command's SIGNOFF PASS signs the block off.
+hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`) and
+the project's own checks on the final layout. From a clean clone it took 60
+minutes (commit 9c17997), 45 of them in the full sign-off, which ended SIGNOFF
+OPEN on the listed mutant item, and every other step passed but the listed
+placed cell count. Only the sign-off command's SIGNOFF PASS signs the block
+off.
 
 | Command | What it does |
 |---|---|
