@@ -1,10 +1,17 @@
 Power grid over the register files and the full sign-off (grid-1)
 =================================================================
 
-Run grid-1 (commit 34cd774) rebuilt the block from the floorplan with a
-denser power grid (``make final``), and the sign-off command then ran every
-check on it (``signoff run signoff/hjt_slice.toml -j 8 --record``). The
-synthesized netlist and the placement are those of run route-1.
+Run grid-1 (commit 34cd774) rebuilt the block from the floorplan with a denser
+power grid (``make final``). The sign-off command then ran every check on it
+(``signoff run signoff/hjt_slice.toml -j 8 --record``) from the tree of commit
+67e3d15, whose flow inputs equal those of 34cd774 and whose testbench has one
+more check (bvalid and rvalid low in an AXI4-Lite reset). That run also had
+``patience = 4`` in the configuration, a trial to let the mutant proofs
+finish, which changed no survivor and was not committed. A ``make signoff``
+from a clean clone of commit 9c17997, without it, rebuilt the same layout (its
+final DEF equal but for the header lines) and gave the same figures, with the
+record check passing. The synthesized netlist and the placement are those of
+run route-1.
 
 Cause
 -----

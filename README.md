@@ -20,9 +20,10 @@ macros sit in the south-east under the match pins.
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`. The
-full sign-off of run grid-1 ends SIGNOFF OPEN: 27 checks pass, and the mutant
-check misses its bar and is listed in `signoff/pending`. The block is not
-signed off.
+layout of run grid-1 was made at commit 34cd774, and its full sign-off ran at
+commit 67e3d15 with the same flow inputs. It ends SIGNOFF OPEN: 27 checks
+pass, and the mutant check misses its bar and is listed in `signoff/pending`.
+The block is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -40,8 +41,8 @@ signed off.
 | Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941, each shifts a pattern in the final netlist (`make scan-shift-final`) | grid-1, 34cd774 |
 | Static IR drop | at most 2.5% per rail | 1.22% on VDD, 0.65% on VSS (sign-off ir check) | grid-1, 34cd774 |
 | DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-1, 34cd774 |
-| Coverage | 90% of lines and branches | 100% and 100% | grid-1, 34cd774 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, listed miss), control 95% | grid-1, 34cd774 |
+| Coverage | 90% of lines and branches | 100% and 100% | grid-1 sign-off, 67e3d15 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, listed miss), control 95% (19 of 20) | grid-1 sign-off, 67e3d15 |
 | Equivalence, final netlist | proved | equiv and rtl checks pass | grid-1, 34cd774 |
 | Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | grid-1, 34cd774 |
 
