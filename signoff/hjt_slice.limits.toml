@@ -76,3 +76,8 @@ min = 1000
 [[goal]]
 figure = "bench_build_keys_per_kcycle"
 min = 500
+
+# outline at the 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 48300
