@@ -368,8 +368,9 @@ Budgets
 ================================ =========================================================
 Item                             Budget
 ================================ =========================================================
-Placed cells                     about 50,000 at NUM_BANKS = 4 (55,924 and 5,235 taps
-                                 after placement, because the queues hold 18,000 flip-flops)
+Placed cells                     about 56,000 standard cells after detailed placement,
+                                 taps and fill left out, within 5% (the requirements
+                                 estimate about 50,000, see Placed cells below)
 Synthesized cells                at most 100,000 (50,598 after synthesis)
 Flip-flops and scan chains       24,549 flip-flops, 27 chains of at most 1,000
 SLVT                             at most 32% of standard cells
@@ -392,6 +393,81 @@ Hold padding                     about 1,400 macro inputs at about 20 ps each at
 NUM_BANKS stays at 4. Five banks would take 12 macros against the 10 of the
 requirements, and the cycle model shows that their backlog costs nearly as
 many flip-flops (19,680 against 21,788). Three banks need queues of 94 entries.
+
+Placed cells
+~~~~~~~~~~~~
+
+The requirements estimate about 50,000 placed cells at NUM_BANKS = 4, a figure
+given before the cycle model sized the bank queues. With queues of 67 entries
+the frozen netlist places 55,924 standard cells, so the plan is about 56,000.
+The table counts them by unit after detailed placement (run place-1). Tie
+cells are counted as logic, and the buffers and inverters of a unit are those
+of the synthesized netlist. The 5,235 taps are not counted.
+
+================================== ========== =========== ====== ===================== ======
+Unit                               Flip-flops Clock gates Logic  Buffers and inverters Cells
+================================== ========== =========== ====== ===================== ======
+Bank queues, 4 x 67 entries        18,052     1,340       8,660  740                   28,792
+Rest of the four banks             5,388      248         7,448  3,677                 16,761
+Registers (hjt_axil_regs, hjt_csr) 414        14          906    206                   1,540
+Hash front end                     158        10          718    99                    985
+Compactor                          112        1           526    12                    651
+Output buffer                      141        7           226    145                   519
+Stream inputs (two)                242        16          128    122                   508
+Ring and top level                 1          0           160    252                   413
+Ordering unit                      41         0           184    56                    281
+Placement buffers                  0          0           0      5,474                 5,474
+Total                              24,549     1,636       18,956 10,783                55,924
+================================== ========== =========== ====== ===================== ======
+
+The flip-flops follow from the register widths. A queue entry holds the key,
+the row ID and the bucket (67 bits), and the kind is kept once per queue,
+because a bank never holds inserts and probes at the same time. With its head,
+tail and count, a queue of 67 entries takes 4,513 flip-flops. The rest of a
+bank holds 1,347: the read register and the write buffer (534, a 256-bit
+bucket each with its address), the match register (423 for twelve build row
+IDs, three probe row IDs and a valid bit per match), the continuation entries
+(222) and the decide and ring registers (168). The other units hold 1,109,
+about half of them in the counters of hjt_csr and the two skid buffers.
+
+Synthesis gates every register enable of 16 bits or more, and each gate it
+adds clocks at most 16 flip-flops. A queue entry therefore has five gates of
+13 or 14 flip-flops.
+
+The read side of a queue is a 67-to-1 multiplexer on each of its 67 bits,
+selected by the decoded head, which synthesis builds from 2,071 cells per
+bank, about one cell for two stored bits. The write side needs only the 94
+cells per bank that decode the tail into the gate enables, because the entries
+load the hash stage's output directly behind their gates. The other logic of a
+bank (about 1,860 cells) is the decide cycle, the bypass compare, the port
+scheduler and the match register. In the other units, most of the logic is the
+GF(2^32) product and the multiply-shift of the hash front end and the counters
+and read multiplexer of the registers. Of the banks' inverters, 1,023 invert
+the outputs of the write buffers, since the scan flip-flops have only QN. The
+output buffer's logic includes 145 tie cells, because the repair after global
+placement gives every constant pin of the register files a tie cell of its
+own.
+
+Placement adds 5,474 buffers and inverters, nearly all of them during global
+placement. Of these, 1,184 carry the hash stage's key, row ID and bucket to
+the 268 queue entries, where each bit has 268 loads, 966 drive the queues'
+read multiplexers, and 1,124 form the scan_en tree to its 26,185 scan and
+gate enable pins. The other 2,200 are spread over the banks, the ports and
+the other units.
+
+The queues are what puts the count near 56,000 and not 50,000. With their
+gates, multiplexers and the placement buffers on their nets they take about
+30,900 cells, 115 per entry, and the build figure needs 67 entries at
+NUM_BANKS = 4 (see Chosen sizes).
+
+The target check (``make placed_cells``) counts the standard cells of the
+placed DEF, taps, fill and decap left out, and passes from 53,200 to 58,800
+cells. Rebuilds of the frozen netlist give the same count, but the placement
+buffers (about 10% of the cells) change with the floorplan, the placement
+settings and the constraints, and the band lets them move by half. A netlist
+change of more than about 2,800 cells fails, as the netlist of run place-0
+(62,768) would have. A DEF written straight after global placement holds 196
+fewer cells (the tie cells and 51 slew buffers of the repair) and passes too.
 
 RTL freeze
 ----------

@@ -20,9 +20,14 @@ set utilization_target 52.0
 set utilization_window 2.0
 set slvt_limit 32.0
 
-# About 50,000 placed cells, held to 10% either way
-set placed_target 50000
-set placed_window 0.10
+# About 56,000 placed cells, held to 5% either way
+# The count is of standard cells after detailed placement, taps and fill left
+# out. Rebuilds of one netlist give the same count, but the 5,474 buffers that
+# placement and its repair add change with any change to the floorplan, the
+# placement settings or the constraints. The band lets them move by half,
+# about 2,800 cells, and fails a netlist that grew or shrank by more.
+set placed_target 56000
+set placed_window 0.05
 
 set passed 0
 set failed 0

@@ -97,7 +97,7 @@ switch $fault {
     }
     cells_high - cells_low {
         # Add buffers or remove cells up to the edge of the window, then one more
-        set edge [expr {$fault eq "cells_high" ? 55000 : 45000}]
+        set edge [expr {$fault eq "cells_high" ? 58800 : 53200}]
         set cells [logic_cells]
         set count [llength $cells]
         set buffer [$db findMaster BUFx2_ASAP7_75t_R]
