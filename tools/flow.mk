@@ -107,10 +107,10 @@ $(PLACED_DEF): $(FLOW_DIGESTS)/place.sha
 # Stages after placement
 # They run with AFTER_PLACE=1, which turns on the settings of flow/config.mk
 # for the clock tree, routing and final report.
-LATE_ORFS = $(ORFS) AFTER_PLACE=1
+LATE_ORFS = $(ORFS) AFTER_PLACE=1 POST_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/tools/route_repair.tcl
 CTS_INPUTS := $(PLACED_DEF) $(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
     $(addprefix $(FLOW_ROOT)/flow/,config.mk parasitics.tcl cts_macros.tcl cts.tcl)
-ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk
+ROUTE_INPUTS := $(FLOW_RESULTS)/4_cts.odb $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/tools/route_repair.tcl
 FINAL_INPUTS := $(FLOW_RESULTS)/5_route.odb \
     $(addprefix $(FLOW_ROOT)/flow/,config.mk final.tcl route_report.tcl route_image.tcl)
 
