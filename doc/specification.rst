@@ -295,20 +295,35 @@ from their LEF and Liberty pins, with ordinary (not ORed) writes.
 Floorplan
 ---------
 
-The die is a rectangle of 1.4:1, wider than tall, and the core is sized so
-that standard cells and macros fill 52% of it at the floorplan. The area is
-taken from the synthesized netlist with every flip-flop at the area of its
-scan twin:
+The die and the core are rectangles of 1.4:1, wider than tall. They were
+derived once from the frozen netlist, so that standard cells and macros fill
+52% of the core at the floorplan, and are fixed in the flow settings
+(DIE_AREA, CORE_AREA) since the RTL freeze. A change in synthesis therefore
+never moves the outline, the pins or the abstract that chip integration holds,
+and the 850 MHz revision keeps them exactly. The area is taken from the
+synthesized netlist with every flip-flop at the area of its scan twin:
 
-======================== ================ ==========================
-Quantity                 Value            Source
-======================== ================ ==========================
-Standard cells           12,122 um2       synthesis, scan twins
-Macros                   11,798 um2       8 x 1,404.5 + 2 x 280.9
-Core area                46,049 um2       (cells + macros) / 0.52
-Core                     253.8 x 181.4 um width = sqrt(1.4 x area)
-Margin to the die        2.16 um          room for the pins
-======================== ================ ==========================
+======================== ==================== ==================================
+Quantity                 Value                Source
+======================== ==================== ==================================
+Standard cells           12,122 um2           synthesis, scan twins
+Macros                   11,798 um2           8 x 1,404.5 + 2 x 280.9
+Core area at 52%         46,000 um2           (cells + macros) / 0.52
+Core                     253.638 x 181.170 um 671 rows of 0.27 um, and 4,697
+                                              sites of 0.054 um (7 per row, so
+                                              exactly 1.4:1)
+Margin to the die        3.024 um east and    56 sites and 8 rows, in the ratio
+                         west, 2.16 um north  1.4:1, room for the pins
+                         and south
+Die                      259.686 x 185.490 um 48,169 um2, 1.4:1
+======================== ==================== ==================================
+
+The 671 rows are the nearest whole count to the height of a 1.4:1 core of
+46,000 um2 (181.3 um), and the netlist fills 52.1% of the core. The floorplan
+step stops when a netlist fills less than 50% or more than 54% of the fixed
+core, and the floorplan check (``make check-floorplan``) fails when the die or
+the core differs from the fixed figures or the utilization leaves 52% by more
+than one point. The specification's limits hold the die to at most 48,300 um2.
 
 The plan's estimate of 7,000 um2 of cells gave a core of 225 x 160 um. The
 sized bank queues raised the cells to about 12,100 um2, and the core grew

@@ -27,6 +27,11 @@ export FUNC_SDC = $(PROJECT_DIR)/constraints/hjt_slice_func.sdc
 export SDC_FILE = $(FUNC_SDC)
 
 # Floorplan
+# The outline is fixed from the frozen netlist: 4,697 sites by 671 rows of
+# core (1.4:1), with 56 sites and 8 rows of margin for the pins, so that the
+# die is 1.4:1 too. The hook checks that the netlist still fills it.
+export DIE_AREA = 0 0 259.686 185.49
+export CORE_AREA = 3.024 2.16 256.662 183.33
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -82,9 +87,16 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_R
 
 # Repair
-# Hold is padded 10 ps beyond the 8 ps of uncertainty to cover the gap
-# between the flow's wire estimates and the extraction at sign-off.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair on estimated wires, after the clock tree and after global
+# routing, keeps 5 ps beyond the 8 ps of uncertainty. The estimates miss the
+# extracted hold slack of single ends by up to 12 ps either way (run grid-1),
+# so the last repair is made on extracted wires after detailed routing.
+export HOLD_SLACK_MARGIN = 5
+
+# Hold margin of the last repair, on the extracted wires of the routed design
+# Flat timing at the chip has read hold inside a block 4 to 6 ps worse than
+# the block alone, so 10 ps are kept at the block's own sign-off.
+export ROUTED_HOLD_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

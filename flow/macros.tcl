@@ -82,10 +82,37 @@ foreach bank $columns {
 set sample [dict get $regfiles lo]
 set rf_width [expr {double([[$sample getMaster] getWidth]) / $dbu}]
 set rf_channel 10.0
+
 set x [expr {$core_ux - 2 * $rf_width - $rf_channel}]
 place_macro -macro_name [[dict get $regfiles lo] getName] -location [list $x $core_ly] -orientation MY
 place_macro -macro_name [[dict get $regfiles hi] getName] \
     -location [list [expr {$x + $rf_width + $rf_channel}] $core_ly] -orientation R0
+
+# Move each register file west onto the track offsets of run grid-1
+# The signal pins are 24 nm wide on the macro's edge, and the M4 supply pins
+# end 48 nm from it. Where the router reaches a pin depends on the offset of
+# that edge from the M3 and M5 tracks, which repeat every 0.144 um. At other
+# offsets its pin access ran into the ends of the supply pins and detailed
+# routing left over 300 violations at one macro (runs grid-2 and grid-3). The
+# edges of run grid-1, which routed clean, lay 0 (west macro, mirrored) and
+# 0.064 um (east macro) past a multiple of 0.144 um from the die origin.
+set period [expr {round(0.144 * $dbu)}]
+dict for {half inst} $regfiles {
+    set wanted [expr {round(($half eq "lo" ? 0.0 : 0.064) * $dbu)}]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            break
+        }
+    }
+    set box [$inst getBBox]
+    set edge [expr {[[$iterm getBBox] xMax] == [$box xMax] ? [$box xMax] : [$box xMin]}]
+    set shift [expr {(($edge - $wanted) % $period + $period) % $period}]
+    lassign [$inst getLocation] inst_x inst_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$inst_x - $shift}] $inst_y
+    puts [format "macros: %s moved %.3f um west, pin edge at %.3f um" [$inst getName] \
+        [expr {double($shift) / $dbu}] [expr {double($edge - $shift) / $dbu}]]
+}
 
 # Fix every macro where it stands
 foreach inst [$block getInsts] {

@@ -45,7 +45,7 @@ proc finish {} {
 }
 
 # Every check below needs the placed design
-set checks {utilization aspect keep-outs "cells in halos" "bank pairs" "bank columns" "bank row"
+set checks {utilization aspect outline keep-outs "cells in halos" "bank pairs" "bank columns" "bank row"
     "regfiles south" "pin edges" "south order" "scan flops" "scan stitching" "chain domains"
     "chain length" "axil chain" "routing settings" "signal layers"}
 set missing {}
@@ -166,6 +166,33 @@ if {![file readable $synth_netlist]} {
 set aspect [expr {$core_width / $core_height}]
 result aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] \
     [format "%.4f (%.3f / %.3f um), target %.1f +/- %.3f" $aspect $core_width $core_height $target_aspect $aspect_tolerance]
+
+# Fixed outline
+# The die and core are set in the flow settings from the frozen netlist, and
+# the die is 1.4:1 like the core.
+set outline_ok 1
+set figure ""
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+    if {![dict exists $settings $name]} {
+        set outline_ok 0
+        append figure "$name not set in the flow settings; "
+        continue
+    }
+    set wanted [dict get $settings $name]
+    set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    foreach a $wanted b $found {
+        if {$a eq "" || $b eq "" || abs($a - $b) > 0.0005} {
+            set outline_ok 0
+        }
+    }
+    append figure [format "%s %s (set %s); " [string tolower [string map {_AREA ""} $name]] \
+        [join [lmap value $found {format %.3f $value}]] $wanted]
+}
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($die_aspect - $target_aspect) > $aspect_tolerance} {
+    set outline_ok 0
+}
+result outline $outline_ok [format "%sdie %.4f:1" $figure $die_aspect]
 
 # Macro keep-outs
 # Two halos may touch but not overlap, so macros stand at least two keep-outs apart.

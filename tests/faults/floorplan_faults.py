@@ -59,7 +59,14 @@ def route_on_m8(text):
     return re.subn(pattern, r"\1\n      + ROUTED M8 ( 100000 100000 ) ( 110000 * ) ;", text, count=1)
 
 
+def grow_die(text):
+    # Widen the die by one site, as a floorplan derived from a new netlist would
+    pattern = r"DIEAREA \( (-?\d+) (-?\d+) \) \( (\d+) (\d+) \) ;"
+    return re.subn(pattern, lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {int(m.group(3)) + 54} {m.group(4)} ) ;", text)
+
+
 FAULTS = [
+    ("die_grown", grow_die, "outline"),
     ("macro_turned", turn_macro, "bank pairs"),
     ("pin_on_west", move_pin_west, "pin edges"),
     ("south_swapped", swap_south_pins, "south order"),
