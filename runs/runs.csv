@@ -4,3 +4,7 @@ place-1,2026-12-23,ba26129,detailed placement,1.2195,SS ideal clocks,+0.1275,0,n
 route-explore-1,2026-12-23,ba26129,detailed route,1.2195,SS propagated clocks (global route),+0.0505,0,452 endpoints before repair,0 edges short,0 router violations,55924,5235,12720,253.8 x 181.4,stock clock tree and global route on place-1; trees unbalanced by about 250 ps
 route-1,2026-12-23,a5c8479,GDS,1.2195,SS and FF extracted,+0.1982,0,+0.0070 FF (sign-off +0.0061),0 edges short,0 router violations,66205,5235,13561,253.8 x 181.4,own clock hooks; axil_clk delayed by 8 BUFx4; tree means 24.8 ps apart at SS and 1.6 at FF; 8233 hold buffers; sign-off slack clocks electrical pass
 grid-1,2026-12-23,34cd774,GDS and full sign-off,1.2195,SS and FF extracted,+0.1154,0,+0.0039 FF (sign-off),0 edges short,0 router violations 0 DRC,65161,5235,13447,253.8 x 181.4,register files on a macro grid of M5 at 1.08 um and M7 to M9 straps at 10.8 um; IR drop 1.22% VDD and 0.65% VSS; full sign-off OPEN with only mutants listed
+grid-2,2026-12-23,none,detailed route,1.2195,SS and FF extracted,not read,not read,not read,0 edges short,351 router violations,not counted,5228,not read,253.638 x 181.170,outline fixed at 1.4:1; register file pin edges off grid-1's track offsets; final report stopped on shorts
+grid-3,2026-12-23,none,detailed route,1.2195,SS and FF extracted,not read,not read,not read,0 edges short,338 router violations,not counted,5228,not read,253.638 x 181.170,register file pin edges on a 0.432 um pitch; violations at the east macro
+grid-4,2026-12-23,none,detailed route,1.2195,SS and FF extracted,not read,not read,not read,0 edges short,336 router violations,not counted,5228,not read,253.638 x 181.170,register file pins midway between M3 tracks; violations at the west macro
+grid-5,2026-12-23,3769c10,GDS and full sign-off,1.2195,SS and FF extracted,+0.1893,0,+0.0102 FF (sign-off),0 edges short,0 router violations 0 DRC,67016,5228,13572,253.638 x 181.170,register file pin edges at grid-1's offsets; hold repaired on extracted wires after routing; 6546 hold buffers; IR drop 1.15%; full sign-off OPEN with only mutants listed

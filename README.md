@@ -10,9 +10,9 @@ Seed, control and counters sit behind AXI4-Lite. The block is taken from RTL to
 GDS in ASAP7 at 820 MHz, and then to 850 MHz by timing ECO on the routed
 database.
 
-![Routed layout, run grid-1 at commit 34cd774](doc/images/hjt_slice_routed.png)
+![Routed layout, run grid-5 at commit 3769c10](doc/images/hjt_slice_routed.png)
 
-The picture is the routed design of run grid-1 (commit 34cd774): the four
+The picture is the routed design of run grid-5 (commit 3769c10): the four
 banks stand along the north edge in the column order 0, 1, 3, 2, each as a
 mirrored pair of macros around its logic channel, and the output buffer
 macros sit in the south-east under the match pins.
@@ -20,30 +20,30 @@ macros sit in the south-east under the match pins.
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`. The
-layout of run grid-1 was made at commit 34cd774, and its full sign-off ran at
-commit 67e3d15 with the same flow inputs. It ends SIGNOFF OPEN: 27 checks
-pass, and the mutant check misses its bar and is listed in `signoff/pending`.
-The block is not signed off.
+layout of run grid-5 was made at commit 3769c10, and its full sign-off
+(`signoff run signoff/hjt_slice.toml -j 6 --record`) ran in a worktree of that
+commit. It ends SIGNOFF OPEN: 26 checks pass, and the mutant check misses its
+bar and is listed in `signoff/pending`. The block is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS and FF | setup +115.4 ps at SS, hold +3.9 ps at FF (sign-off slack check, both modes) | grid-1, 34cd774 |
+| Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF (sign-off slack check, both modes) | grid-5, 3769c10 |
 | Core clock, ECO revision | 850 MHz (1.176 ns) | not run | |
 | Build throughput | 500 keys per 1,000 cycles to 85% full | 500, and 500 in every tenth of the fill | bench workload, 980ce7f |
 | Probe throughput | 1,000 keys per 1,000 cycles | 1000 | bench workload, 980ce7f |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.0% (`make targets`) | grid-1, 34cd774 |
-| Aspect ratio | 1.4:1 | 1.399 (253.8 x 181.4 um) | grid-1, 34cd774 |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core (floorplan step) | grid-5, 3769c10 |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um and die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | grid-5, 3769c10 |
 | SLVT share | at most 32% of cells | 1.0% placed, 0.3% final (`make targets`) | grid-1, 34cd774 |
-| Placed cells | about 50,000 | 55,924 and 5,235 taps (listed miss) | grid-1, 34cd774 |
-| SRAM macros | 10 | 10 | grid-1, 34cd774 |
+| Placed cells | about 50,000 | 55,924 and 5,235 taps, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`) | place-1, ba26129 |
+| SRAM macros | 10 | 10 | grid-5, 3769c10 |
 | Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941, each shifts a pattern in the final netlist (`make scan-shift-final`) | grid-1, 34cd774 |
-| Static IR drop | at most 2.5% per rail | 1.22% on VDD, 0.65% on VSS (sign-off ir check) | grid-1, 34cd774 |
-| DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-1, 34cd774 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail (sign-off ir check) | grid-5, 3769c10 |
+| DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-5, 3769c10 |
 | Coverage | 90% of lines and branches | 100% and 100% | grid-1 sign-off, 67e3d15 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, listed miss), control 95% (19 of 20) | grid-1 sign-off, 67e3d15 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass | grid-1, 34cd774 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass | grid-5, 3769c10 |
 | Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | grid-1, 34cd774 |
 
 ## Status
