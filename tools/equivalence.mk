@@ -12,24 +12,29 @@ EQCHECK_LIBERTY = $(subst $(EQCHECK_SPACE),$(EQCHECK_COMMA)$(EQCHECK_SPACE),$(st
 
 equivalence: eqcheck
 
-# Write the placed netlist from the placed DEF
-# The flow writes its placed layout only as DEF, so OpenROAD reads it back.
-$(PLACED_NETLIST): $(PLACED_DEF) $(FLOW_ROOT)/tools/eqcheck_netlist.tcl.in
-	@echo "eqcheck: placed netlist from $(PLACED_DEF)"
+# Write the netlist of a placed DEF
+# The flow writes its placed layouts only as DEF, so OpenROAD reads them back.
+$(FLOW_OUT)/hjt_slice_%.v: $(FLOW_OUT)/hjt_slice_%.def $(FLOW_ROOT)/tools/eqcheck_netlist.tcl.in
+	@echo "eqcheck: $* netlist from $<"
 	@mkdir -p $(EQCHECK_OUT)
-	sed -e 's|@LEF_FILES@|$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)|' -e 's|@PLACED_DEF@|$(PLACED_DEF)|' \
-	    -e 's|@NETLIST@|$@.new|' $(FLOW_ROOT)/tools/eqcheck_netlist.tcl.in > $(EQCHECK_OUT)/netlist.tcl
-	openroad -no_splash -threads $(EQCHECK_THREADS) -exit $(EQCHECK_OUT)/netlist.tcl > $(EQCHECK_OUT)/netlist.log 2>&1 \
-	    || { tail -20 $(EQCHECK_OUT)/netlist.log; exit 1; }
+	sed -e 's|@LEF_FILES@|$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)|' -e 's|@PLACED_DEF@|$<|' \
+	    -e 's|@NETLIST@|$@.new|' $(FLOW_ROOT)/tools/eqcheck_netlist.tcl.in > $(EQCHECK_OUT)/netlist_$*.tcl
+	openroad -no_splash -threads $(EQCHECK_THREADS) -exit $(EQCHECK_OUT)/netlist_$*.tcl > $(EQCHECK_OUT)/netlist_$*.log 2>&1 \
+	    || { tail -20 $(EQCHECK_OUT)/netlist_$*.log; exit 1; }
 	mv $@.new $@
+
+# The reset check reads the netlist of the same layout
+RESETX_NETLIST ?= $(LAYOUT_NETLIST)
+RESETX_PLACED_DEF ?= $(LAYOUT_DEF)
 
 # Take the scan outputs off a copy of each netlist
 # The chains drive scan_out only after stitching, while the RTL ties it low.
 # Synthesis lists the port on the line of scan_in and OpenROAD on a line of
 # its own, so both spellings are removed and the header is checked after.
 $(EQCHECK_OUT)/hjt_slice_placed.v: $(PLACED_NETLIST)
+$(EQCHECK_OUT)/hjt_slice_global.v: $(GLOBAL_NETLIST)
 $(EQCHECK_OUT)/hjt_slice_synth.v: $(SYNTH_NETLIST)
-$(EQCHECK_OUT)/hjt_slice_placed.v $(EQCHECK_OUT)/hjt_slice_synth.v:
+$(EQCHECK_OUT)/hjt_slice_placed.v $(EQCHECK_OUT)/hjt_slice_global.v $(EQCHECK_OUT)/hjt_slice_synth.v:
 	@echo "eqcheck: $(notdir $@) without scan_out"
 	@mkdir -p $(EQCHECK_OUT)
 	sed -z -e 's/,[ \n]*scan_out)/)/' -e 's/\([(,]\)[ \n]*scan_out,/\1/' \
@@ -72,10 +77,33 @@ define eqcheck_job
 	    fi
 endef
 
-eqcheck: $(EQCHECK_OUT)/hjt_slice.ref.v $(EQCHECK_OUT)/hjt_slice_placed.v $(SYNTH_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in
-	$(call eqcheck_job,placed)
+eqcheck: $(EQCHECK_OUT)/hjt_slice.ref.v $(EQCHECK_OUT)/hjt_slice_$(LAYOUT).v $(SYNTH_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in
+	$(call eqcheck_job,$(LAYOUT))
 
 # Prove the synthesized netlist alone
 # A failure of the placed netlist that this passes lies in layout.
 eqcheck-synth: $(EQCHECK_OUT)/hjt_slice.ref.v $(EQCHECK_OUT)/hjt_slice_synth.v $(FLOW_ROOT)/tools/eqcheck.yaml.in
 	$(call eqcheck_job,synth)
+
+# Prove a netlist of the 850 MHz ECO
+# eco.mk runs this job after each round, named after the round, and
+# eqcheck-eco proves the netlist that the last round handed on. The copy
+# without scan_out is made as for the placed netlist.
+define eqcheck_eco_job
+	@echo "eqcheck: $(2) without scan_out"
+	@mkdir -p $(EQCHECK_OUT)
+	sed -z -e 's/,[ \n]*scan_out)/)/' -e 's/\([(,]\)[ \n]*scan_out,/\1/' \
+	    -e 's/\n\( *\)output \(\[[0-9]*:0\] *\)\?scan_out;/\n\1wire \2scan_out;/' $(2) > $(EQCHECK_OUT)/hjt_slice_$(1).v.new
+	@if sed -n '/^module/,/);/p' $(EQCHECK_OUT)/hjt_slice_$(1).v.new | grep -q -w scan_out \
+	    || grep -q -E '^ *output .*\<scan_out;' $(EQCHECK_OUT)/hjt_slice_$(1).v.new; then \
+	    echo "eqcheck: scan_out is still a port of $(EQCHECK_OUT)/hjt_slice_$(1).v.new"; exit 1; fi
+	mv $(EQCHECK_OUT)/hjt_slice_$(1).v.new $(EQCHECK_OUT)/hjt_slice_$(1).v
+	$(call eqcheck_job,$(1))
+endef
+
+ECO_NETLIST ?= $(abspath $(or $(BUILD),build)/eco/hjt_slice.v)
+
+.PHONY: eqcheck-eco
+
+eqcheck-eco: $(EQCHECK_OUT)/hjt_slice.ref.v $(ECO_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in
+	$(call eqcheck_eco_job,eco,$(ECO_NETLIST))

@@ -47,11 +47,12 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME
 .DELETE_ON_ERROR:
 
 # Rewrite a digest only when the content of its inputs or settings changes,
-# so that a stage is redone on a real change and never on a touch alone
+# so that a stage is redone on a real change and never on a touch alone.
+# Every make call writes its own scratch copy, since CI runs several at once.
 $(FLOW_DIGESTS)/%.sha: flow-digests
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out flow-digests,$^); echo "$(DIGEST_SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out flow-digests,$^); echo "$(DIGEST_SETTINGS)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: $* inputs changed"; fi
 flow-digests: ;
 
 $(FLOW_DIGESTS)/synth.sha: $(SYNTH_INPUTS)
@@ -103,6 +104,31 @@ $(PLACED_DEF): $(FLOW_DIGESTS)/place.sha
 	    > $(FLOW_LOGS)/3_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_image.log; exit 1; }
 	mv $@.new $@
 	@cat $(FLOW_OUT)/hjt_slice_placed_report.txt
+
+# Global placement, where CI stops
+# The chains are stitched, but the cells are not yet on rows. The netlist of
+# the DEF is written by the equivalence include.
+GLOBAL_DEF := $(FLOW_OUT)/hjt_slice_global.def
+GLOBAL_NETLIST := $(FLOW_OUT)/hjt_slice_global.v
+GLOBAL_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl)
+
+$(FLOW_DIGESTS)/place-global.sha: $(GLOBAL_INPUTS)
+$(FLOW_DIGESTS)/place-global.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1) $(SCAN_CHAIN_LIMIT)
+
+.PHONY: place-global
+place-global: $(GLOBAL_DEF) $(GLOBAL_NETLIST)
+$(GLOBAL_DEF): $(FLOW_DIGESTS)/place-global.sha
+	@echo "flow: global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@echo "flow: global placement DEF"
+	cd $(FLOW_OUT) && ODB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb DEF_FILE=$@.new laypnr -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(FLOW_LOGS)/3_3_def.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_3_def.log; exit 1; }
+	mv $@.new $@
+
+# Layout that the project's checks read, placed or global
+LAYOUT ?= placed
+LAYOUT_DEF := $(FLOW_OUT)/hjt_slice_$(LAYOUT).def
+LAYOUT_NETLIST := $(FLOW_OUT)/hjt_slice_$(LAYOUT).v
 
 # Stages after placement
 # They run with AFTER_PLACE=1, which turns on the settings of flow/config.mk

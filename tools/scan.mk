@@ -2,7 +2,7 @@
 
 SCAN_BUILD    := $(or $(BUILD),build)/scan
 SCAN_FLOW     := $(or $(FLOW_BUILD),$(or $(BUILD),build)/flow)
-SCAN_NETLIST  ?= $(or $(NETLIST),$(SCAN_FLOW)/hjt_slice_placed.v)
+SCAN_NETLIST  ?= $(or $(NETLIST),$(LAYOUT_NETLIST),$(SCAN_FLOW)/hjt_slice_placed.v)
 SCAN_FINAL    := $(SCAN_FLOW)/results/asap7/hjt_slice/base/6_final.v
 SCAN_RUN      ?= $(SCAN_BUILD)/$(basename $(notdir $(SCAN_NETLIST)))
 SCAN_EXPECTED ?= $(SCAN_RUN)/expected.txt
@@ -21,7 +21,7 @@ SCAN_LIBRARY   = $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v $(SCAN_KIT)/empty.v)
 
 scan-shift:
 	@if [ ! -f $(SCAN_NETLIST) ]; then \
-	  echo "scan-shift: FAIL, no netlist $(SCAN_NETLIST) (make equivalence writes the placed one, make final the final one)"; exit 1; fi
+	  echo "scan-shift: FAIL, no netlist $(SCAN_NETLIST) (make place-global writes the global one, make equivalence the placed one, make final the final one)"; exit 1; fi
 	@if [ -z "$(SCAN_LIBRARY)" ]; then echo "scan-shift: FAIL, no cell models in $(SCAN_KIT)"; exit 1; fi
 	@mkdir -p $(SCAN_RUN)
 	@rm -f $(addprefix $(SCAN_RUN)/,expected.txt order.txt trace.txt vt_cells.v trace.log shift.log)
