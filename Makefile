@@ -20,22 +20,30 @@ export THREADS
 -include scripts/targets.mk
 -include tools/equivalence.mk
 -include tools/resetx.mk
+-include tools/eco.mk
 
 .PHONY: help test lint signoff-quick early signoff signoff-full images
 
-# Run what CI runs, step by step
+# Run what CI runs, in lanes side by side
 test:
 	scripts/ci_checks.sh
 
 help:
-	@echo "make test        what CI runs: lint, unit benches, top bench, sign-off of the sources, flow to global placement, equivalence, early sign-off, floorplan check"
+	@echo "make test        what CI runs: lint, unit benches, sign-off of the sources with coverage and mutants, flow to global placement, equivalence, early sign-off, floorplan, scan, target and reset checks"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make place       flow through global placement"
+	@echo "make place-global  flow through global placement, with the chains stitched (CI stops here)"
+	@echo "make place       flow through detailed placement, with its report and picture"
+	@echo "make flow-checks-selftest  plant faults in copies of the project and expect the flow's design checks to stop each"
 	@echo "make scan-shift  shift a pattern through every scan chain of the placed netlist (NETLIST=... for another)"
 	@echo "make signoff     the whole flow to GDS and the full sign-off"
-	@echo "make views       hand-off views of the routed block (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
+	@echo "make views       hand-off views of both revisions (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
+	@echo "make views-820   the views of the 820 MHz layout alone, from make final"
+	@echo "make views-850   the views of the 850 MHz layout alone, from make eco (or ECO_DEF, ECO_GDS, ... of your own)"
+	@echo "make views-selftest  faults that the view checks must catch, on the views already made"
 	@echo "make targets     utilization at the floorplan, SLVT share and placed cells of the current layout"
 	@echo "make reset-x     four-state simulation that the resets alone bring every control output to a known value"
+	@echo "make eco         850 MHz revision: timing ECO rounds on the routed 820 MHz database, each proved equal to the RTL"
+	@echo "make eco-signoff slack, electrical, clock, frozen and goal checks of the 850 MHz revision"
 
 # Lint the RTL
 # Unused bits of wide words (hash bits, zero match fields) are normal here.
@@ -45,15 +53,15 @@ lint:
 	  tb/macros/*.v tb/cells/*.v
 
 # Check the sources with the sign-off command
-SIGNOFF_QUICK ?= lock,design,bench,mutants
+SIGNOFF_QUICK ?= lock,design,bench,coverage,mutants
 signoff-quick:
 	mkdir -p $(BUILD)/signoff-quick
 	signoff run signoff/hjt_slice.toml --only $(SIGNOFF_QUICK) -j $(THREADS) --out $(BUILD)/signoff-quick
 
 # Check constraints and taps on the placed design
-early: place
+early: $(LAYOUT_DEF)
 	mkdir -p $(BUILD)/signoff-early
-	signoff run signoff/hjt_slice.toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
+	signoff run signoff/hjt_slice.toml --early $(LAYOUT_DEF) -j $(THREADS) --out $(BUILD)/signoff-early
 
 # Rebuild every result and sign it off
 # The steps run as in CI, so a step that fails stops nothing after it, and a

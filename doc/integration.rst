@@ -1,26 +1,51 @@
 Integration of hjt_slice
 ========================
 
-``hjt_slice`` is handed to chip integration as a routed block with its
-abstract, timing models, netlist, parasitics and constraints. ``make views``
-builds them into ``build/views/`` from the final layout, and checks each one
-as it is written. The interface description gives the ports, the registers
-and what you see at them.
+``hjt_slice`` is handed to chip integration as a routed block in two
+revisions, one for each speed bin. Each revision comes with its abstract,
+timing models, netlist, parasitics and constraints. ``make views`` builds both
+sets into ``build/views/820/`` and ``build/views/850/`` and checks each view
+as it is written. The interface description gives the ports, the registers and
+what you see at them.
+
+Revisions
+---------
+
+======== ========= ========= ============================================ ==================
+Bin      clk       axil_clk  Layout                                       Views
+======== ========= ========= ============================================ ==================
+820 MHz  1219.5 ps 2439 ps   final stage of the flow                      ``build/views/820``
+850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz database ``build/views/850``
+======== ========= ========= ============================================ ==================
+
+Both revisions ship. The ECO changes standard cells only, so the two
+revisions have the same outline, pins, macros, power grid and clock trees, and
+a chip can take either one in the same place. ``make views`` checks that the
+two abstracts have the same size and the same pin shapes, that the two
+netlists have the same ports, and that the functional constraints differ in
+their period alone.
+
+Take all the views of a chip from one folder. The timing models of the two
+revisions have the same cell name (``hjt_slice``), but their libraries are
+named after the revision and the corner (``hjt_slice_820_SS``,
+``hjt_slice_850_FF`` and so on), so you can see which set a session has read.
 
 Views
 -----
 
-============================================= ==============================================
-File                                          Content
-============================================= ==============================================
-``hjt_slice.gds``                             the final layout, cells and macros merged
-``hjt_slice.lef``                             the abstract: pins, supply straps, obstructions
-``hjt_slice.v``                               the routed netlist, without fill, tap and decap
-``hjt_slice_SS.lib``, ``_TT.lib``, ``_FF.lib`` timing models of the functional mode
-``hjt_slice_SS.spef``, ``_TT.spef``,          the extracted parasitics
-``_FF.spef``
-``hjt_slice_func.sdc``, ``hjt_slice_shift.sdc`` the block's own constraints by mode
-============================================= ==============================================
+Each folder holds the same files.
+
+================================================= ===============================================
+File                                              Content
+================================================= ===============================================
+``hjt_slice.gds``                                 the final layout, cells and macros merged
+``hjt_slice.lef``                                 the abstract: pins, supply straps, obstructions
+``hjt_slice.v``                                   the routed netlist, without fill, tap and decap
+``hjt_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``    timing models of the functional mode
+``hjt_slice_SS.spef``, ``_TT.spef``, ``_FF.spef`` the extracted parasitics
+``hjt_slice_func.sdc``, ``hjt_slice_shift.sdc``   the block's own constraints by mode
+``summary.txt``                                   model values, port budgets and worst slacks
+================================================= ===============================================
 
 Abstract and power
 ------------------
@@ -37,32 +62,145 @@ limit is 2.5% for each rail, measured from its M9 pins. The drop of the chip's
 grid down to those pins adds to the block's, so the chip's budget must leave
 room for both.
 
+Clocks
+------
+
+clk and axil_clk must come from one source with aligned rising edges, axil_clk
+at half the rate. The skew between the two clock ports, as the chip's clock
+tree delivers them, must stay within 10 ps in either direction. The block's
+constraints already add these 10 ps to every path between the two clocks, in
+both revisions, so you must check the skew at the two ports in the chip's own
+timing and must not add it again inside the block.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, not from the clock port. Balance the chip's tree so that the
+block's registers and those of its neighbours see the same edge. The timing
+models carry the block's insertion delay for that (about 370 ps at SS and
+220 ps at FF on clk, from run grid-1).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers of the port's clock. An input may arrive that
+late, and an output leaves that much of the cycle to the logic outside. Every
+port also has a minimum delay of 0 ps, so data at an input must not change
+before the mean clock arrival.
+
+============================================ ===== ========= ===== ========= =========
+Ports                                        Dir   Clock     Share 820 MHz   850 MHz
+============================================ ===== ========= ===== ========= =========
+build_valid, build_data, probe_valid,        in    clk       40%   487.8 ps  470.4 ps
+probe_data
+build_ready, probe_ready                     out   clk       40%   487.8 ps  470.4 ps
+match_ready                                  in    clk       45%   548.8 ps  529.2 ps
+match_valid, match_data                      out   clk       45%   548.8 ps  529.2 ps
+rst_n                                        in    clk       50%   609.8 ps  588.0 ps
+s_axil_* inputs                              in    axil_clk  55%   1341.5 ps 1293.6 ps
+s_axil_* outputs                             out   axil_clk  55%   1341.5 ps 1293.6 ps
+axil_rst_n                                   in    axil_clk  50%   1219.5 ps 1176.0 ps
+scan_in, scan_out, chains 0 to 25            both  clk       40%   487.8 ps  470.4 ps
+scan_in[26], scan_out[26]                    both  axil_clk  40%   975.6 ps  940.8 ps
+============================================ ===== ========= ===== ========= =========
+
+scan_en has no budget, because the tester changes it only while both clocks
+are stopped. ``summary.txt`` lists the budgets as the timer reads them back
+from each folder's functional constraints.
+
+Port margins
+------------
+
+The table gives the worst slack of the paths between the ports and the
+block's registers, in the functional mode with the block's parasitics and
+constraints. It is the margin that the block leaves to the chip beyond the
+budgets above, the 8 ps of hold uncertainty and the setup uncertainty of the
+specification. The 820 MHz figures are from run grid-1. The 850 MHz figures
+are from the same layout timed at 1176 ps, before the ECO.
+
+**Figures to replace: the 850 MHz columns below come from the layout before
+the ECO and must be replaced with those that make views-850 prints for the
+final ECO run.**
+
+========================= ========= ========= ========= =========
+Worst slack (ps)          820 SS    820 FF    850 SS    850 FF
+========================= ========= ========= ========= =========
+clk inputs, setup         +163.6    +376.7*   +139.7    +352.8*
+clk inputs, hold          +29.9     +4.2      +29.9     +4.2
+clk outputs, setup        +389.4    +521.5    +365.5    +497.6
+clk outputs, hold         +126.5    +58.2     +126.5    +58.2
+axil_clk inputs, setup    +738.1    +880.4    +698.9    +841.2
+axil_clk inputs, hold     +25.9     +8.3      +25.9     +8.3
+axil_clk outputs, setup   +776.8    +902.0    +737.7    +862.9
+axil_clk outputs, hold    +120.8    +52.6     +120.8    +52.6
+all paths, setup          +115.4    +376.7*   +71.9     +352.8*
+all paths, hold           +25.7     +4.2      +25.7     +4.2
+========================= ========= ========= ========= =========
+
+Hold at the clk inputs is the tightest margin. At FF it is 4.2 ps, on
+probe_data[52] into the probe skid buffer, so the neighbour's data must not
+change more than 4.2 ps before the mean clock arrival at the block. Flat
+timing at the chip can read a few ps worse than the block alone, and the
+chip's tree must take that into account. Hold does not depend on the period,
+so both revisions have the same hold figures until the ECO changes a cell on
+those paths.
+
+``summary.txt`` of each folder prints this table for SS, TT, FF and shift in
+reStructuredText, with the start and end of each worst path, so that you can
+paste the figures of a new run.
+
+Estimates
+---------
+
+The macros (fakeram_256x128 and fakeregfile_128x64) have a typical timing view
+only, which every corner reads with a 10% derate each way. Every figure that
+rests on that view is an estimate:
+
+* the slack of every path into or out of a macro, which ``summary.txt`` marks
+  with a star;
+* the setup slack of the clk inputs at TT and FF, and with it the worst setup
+  slack at those corners, whose worst path runs from match_ready to the
+  read address of a register file (starred in the table above);
+* the setup and hold arcs of match_ready in the timing models, the only input
+  that reaches a macro.
+
+No output is driven by a macro, so the clock-to-output arcs and the output
+margins do not rest on the macro view. The clock insertion delays include the
+macros' clock pins, whose load also comes from the typical view.
+
 Timing models
 -------------
 
 Each model is written with only its corner loaded, from the functional
-constraints without their driving cell, so that no arc counts the driver of
-the clock port. Their setup and hold arcs already include the block's
-derates, but their clock-to-output arcs are nominal. You must therefore
-derate the hjt_slice instances by 5% each way, as the block does, and add no
-check derate. The clock ports must reach the block within 10 ps of each
-other, as the interface description says, and the models include the
-block's own insertion delay (about 370 ps at SS and 200 ps at FF).
+constraints of its revision without their driving cell, so that no arc counts
+the driver of the clock port. Their setup and hold arcs already include the
+block's derates, but their clock-to-output arcs are nominal. You must
+therefore derate the hjt_slice instances by 5% each way, as the block does,
+and add no check derate.
 
-The three SPEF files come from one extraction, because ASAP7 has one set of
-extraction rules, and they equal the parasitics that the sign-off times. Read
-the SPEF again after the SDC, because the SDC sets the port loads after the
-first read.
+A model holds no clock period, so ``make views`` ties each one to its
+revision in two ways: by the library name, and by the minimum period of its
+clock pins, which must fit the revision's clocks. The clk minimum period is
+the period less the worst setup slack of the clk registers. In run grid-1 it
+is 1104.1 ps at SS, which fits both 1219.5 and 1176 ps.
+
+The three SPEF files of a folder come from one extraction, because ASAP7 has
+one set of extraction rules, and they equal the parasitics that the sign-off
+times. Read the SPEF again after the SDC, because the SDC sets the port loads
+after the first read.
 
 Constraints
 -----------
 
-The SDC files are the block's own constraints. They source
-``/opt/signoff/sdc.tcl``, and they count the port budgets from the mean clock
-arrival only if ``::clock_tree_built`` is 1 before you read them. Twenty
-outputs (match_data 62:54 and 126:118, s_axil_bresp[0] and s_axil_rresp[0])
-are tied low by one cell and have no arcs. The ignored inputs (build_data and
-probe_data 63:59, s_axil_awprot and s_axil_arprot) have no load.
+The SDC files are the block's own constraints. The functional copy in each
+folder has the period of its revision written out, so you read it as it
+stands, whatever CLK_PERIOD_PS is set to in your session. axil_clk and the
+port budgets follow from that period. The shift copy is the same in both
+folders. Both copies source ``/opt/signoff/sdc.tcl``, and they count the port
+budgets from the mean clock arrival only if ``::clock_tree_built`` is 1 before
+you read them. Twenty outputs (match_data 62:54 and 126:118, s_axil_bresp[0]
+and s_axil_rresp[0]) are tied low by one cell and have no arcs. The ignored
+inputs (build_data and probe_data 63:59, s_axil_awprot and s_axil_arprot) have
+no load.
 
 Time the shift mode with the netlist and SPEF, using copies of the sequential
 libraries without the clock gates' ``when`` condition. Otherwise OpenSTA

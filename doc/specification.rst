@@ -292,6 +292,32 @@ rdata_out) and a write port (wclk, wen_in, waddr_in, wdata_in, wmask_in), both
 clocked by clk. The project writes its own simulation models of both macros
 from their LEF and Liberty pins, with ordinary (not ORed) writes.
 
+The macros are enabled only for the accesses below, so an idle bank or an
+empty output buffer makes no access. The two macros of a bank share their
+chip enable, write enable and address, so both are enabled on the same edges.
+A bank macro's chip enable is high only on an edge on which the port serves
+one of the requests of the port schedule, which gives these counts. Once a
+core reset has reached them, the enables of every macro are never unknown.
+
+======================== ======================================================
+Access                   Count on each macro of a bank
+======================== ======================================================
+Sweep write              256 zero words in every sweep
+Write-back               one for each entry stored in the bank and each
+                         resident displaced there
+Insert read              one for each bucket of the bank that a chain visits,
+                         and one more for the bucket after the last bucket of
+                         a chain, which the reserved ring cycle reads and
+                         discards
+Probe read               one for each bucket of the bank that a probe visits
+======================== ======================================================
+
+Each fakeregfile_128x64 writes once for each word that enters the output
+buffer. Its read port is enabled only to fetch the word at the head of the
+buffer for the match output register. Each word is read once, and read again
+on every edge on which the output register is held by match_ready while the
+word waits behind it. With match_ready high, every word is read exactly once.
+
 Floorplan
 ---------
 
@@ -495,3 +521,98 @@ the ports, and the placed cell count, which the queue sizing sets. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message. The 850 MHz revision changes the
 routed database by ECO and leaves the RTL as it is.
+
+850 MHz revision
+----------------
+
+The 850 MHz revision is the routed 820 MHz database with timing fixes made
+by ECO. Both revisions ship. The RTL, the flow scripts and the constraints
+are those of the 820 MHz revision, so ``make`` still rebuilds the 820 MHz
+database, and ``make eco`` works on a copy of it. The outline, pins, macros,
+power grid and clock trees stay as they are.
+
+Clocks
+~~~~~~
+
+Only the functional mode changes. The functional constraints take the period
+from ``CLK_PERIOD_PS``, which is 1176 in this revision, and scale axil_clk
+and every port budget with it. The uncertainties stay at their 820 MHz
+values, which exceed 3% of the shorter period.
+
+======== ========== ================= ================ ==============================
+Clock    Period     Setup uncertainty Hold uncertainty From the other clock, setup
+                                                       and hold
+======== ========== ================= ================ ==============================
+clk      1.176 ns   36.6 ps           8 ps             46.6 ps and 18 ps
+axil_clk 2.352 ns   73.2 ps           8 ps             83.2 ps and 18 ps
+======== ========== ================= ================ ==============================
+
+The build and probe inputs and their readys get 470.4 ps, the match port
+529.2 ps, the AXI4-Lite port 1,293.6 ps and the resets half of their own
+clock period (588 ps and 1,176 ps). The scan shift mode keeps 5 ns on both
+clocks.
+
+ECO rounds
+~~~~~~~~~~
+
+Round 0 writes the 820 MHz database through unchanged, proves its netlist
+equal to the RTL and times it at 850 MHz with the sign-off's slack,
+electrical and clock checks, in both modes at SS, TT and FF, on parasitics
+that the sign-off extracts. Each later round mends one class of what fails
+there, and runs only when that class fails:
+
+========= ===================================================================
+Round     Class and fix
+========= ===================================================================
+round0    none: the 820 MHz database, timed at 850 MHz
+round1    setup at SS: cells on the failing paths go to a faster threshold
+          flavour (RVT to LVT, then SLVT), then to a larger size where that
+          shortens the failing paths
+round2    hold at FF: a buffer before each failing register or macro pin,
+          where its setup slack allows
+========= ===================================================================
+
+A round aims at 5 ps of setup slack or 2 ps of hold slack, in the router's
+own timing on the parasitics that the sign-off extracted after the round
+before. On run grid-1 that timing read the same setup slack as the sign-off
+and 0.3 ps more hold slack.
+
+A class that meets is not touched. The clock trees, registers and macros are
+never changed, so a failing clock check can't be mended by a round and stops
+the ECO, as does a failing electrical check, for which no round exists.
+
+After each round that runs, its netlist is proved equal to the RTL by the
+equivalence check before the next round starts, and the layout is timed
+again. Resized and new cells are legalized with every other cell held in
+place. Fill and decap are taken out only around them and put back after, and
+only the nets whose pins were added or moved are routed again. A threshold
+swap keeps the footprint, so it needs no placement or routing.
+
+Touched cells
+~~~~~~~~~~~~~
+
+Sizing, threshold swaps, buffers, clones and moves together may touch at
+most 5% of the standard cells of the routed 820 MHz database, counted over
+all rounds. A cell is touched when it is added, resized (a threshold swap
+included) or moved, and a cell that is both resized and moved counts twice,
+as in the sign-off's frozen check. The count that the 5% is taken of
+includes clock tree, hold and tie cells, and leaves out the macros, the tap
+cells, and the fill and decap cells of the final stage, which carry no
+logic.
+
+========================================== ========
+Cells of the 820 MHz database (run grid-1) Count
+========================================== ========
+Standard cells, counted                    65,161
+Tap cells, left out                        5,235
+Fill and decap cells, left out             106,865
+Macros, left out                           10
+Touched cells allowed (5%)                 3,258
+========================================== ========
+
+The SLVT share stays within 32% of the counted cells (20,851 in run grid-1).
+``make eco`` counts the cells of the database that it starts from and writes
+the touched cells of each round and in all to ``build/eco/touched.txt``. The
+goal on the touched share in the revision's sign-off configuration divides by
+the count above, so when the 820 MHz database changes, you must renew the
+count in this table and in that goal.

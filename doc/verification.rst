@@ -3,10 +3,13 @@ Verification of hjt_slice
 
 The top-level testbench ``hjt_slice_tb`` drives ``hjt_slice`` only through its
 ports, with the default parameters, and checks every result against a
-reference model of the table. It was written from the interface description
-and the specification, without the RTL. The model is the package
-``hjt_ref_model_pkg`` in ``tb/hjt_ref_model.sv``, and the bench is
-``tb/hjt_slice_tb.sv``.
+reference model of the table. It also counts the accesses of every macro in
+the macros' simulation models, which stand at the block's boundary in the RTL
+and in every netlist alike. It was written from the interface description and
+the specification, without the RTL, except for the access rules of the
+specification's Memories section, which were written down from the frozen RTL
+and then checked here. The model is the package ``hjt_ref_model_pkg`` in
+``tb/hjt_ref_model.sv``, and the bench is ``tb/hjt_slice_tb.sv``.
 
 Reference model
 ---------------
@@ -18,6 +21,8 @@ applies the insert rules 1 to 4 (with the drop at distance 16) and the probe
 rules of the specification. It counts BUILDS, PROBES, MATCHES, DROPPED,
 DISPLACEMENTS and OCCUPANCY and keeps STATUS.OVERFLOW. A clear empties the
 table and zeroes the counters, and a core reset also restores the reset seed.
+The model also counts the reads of each bank's macros that its inserts and
+probes make. A core reset zeroes these counts and a clear keeps them.
 
 The model is also the scoreboard. The bench gives every build and every probe
 its own row ID, so that a match is identified by its pair (probe row, build
@@ -96,8 +101,12 @@ Runs
      - Into an idle slice, one probe that ends in its home bucket with 1, 2, 3
        and 4 matches. The first word must appear by edge 10 and the second by
        edge 11. Then four back-to-back probes, one home per bank, with three
-       matches each, whose words must leave on consecutive edges.
-     - R3, R4
+       matches each, whose words must leave on consecutive edges. Then 24
+       probes of two keys with four matches each, homed in banks 1 and 2 and
+       sent in turn, so that both match registers stay loaded. Each compare
+       must leave as two words in a row, and the compactor must serve the
+       two banks compare by compare until one of them has none left.
+     - R3, R4, compactor round robin
    * - arbiter
      - Builds accepted at edges 0, 1 and 2 and a probe at edge 3, in eight
        rounds that also put the probe at edges 1, 2 and 4. The probe must see
@@ -178,7 +187,8 @@ Runs
      - R7, S2, Table function (key compare)
 
 Every run ends by reading all seven counters and STATUS.OVERFLOW and comparing
-them with the model and with the bench's own count of stall cycles.
+them with the model and with the bench's own count of stall cycles, and by
+checking the macro accesses as described below.
 
 Checks at the ports
 -------------------
@@ -208,15 +218,61 @@ all control outputs          never unknown (in a four-state simulator)
 The rule that no ready depends combinationally on an input cannot be seen at
 the ports, so no run checks it.
 
+Checks of the macro accesses
+----------------------------
+
+Each macro model counts its own accesses in a package of the same file
+(``fakeram_256x128_counts`` and ``fakeregfile_128x64_counts`` in
+``tb/macros/``). An instance enrols its hierarchical name at time 0, and the
+bench finds each bank half and register file half by the text of that name
+(``u_bank[k]``, ``u_sram_lo``, ``u_sram_hi``, ``u_rf_lo``, ``u_rf_hi``), which
+a flattened netlist keeps in its escaped instance names. The bench zeroes every
+count on each falling edge of clk while rst_n is low, so the counts start at
+a reset and not at time 0, as a gate-level run from a random state needs. An
+instance that can't be placed, or a missing one, fails the run.
+
+Wherever the counters are checked, the slice is idle and every match has
+been taken. The bench then compares the counts since the last core reset with
+the access rules of the specification (section Memories):
+
+=========================== =============================================================
+Macros                      Check
+=========================== =============================================================
+both macros of each bank    the same number of enabled edges and of writes
+each bank                   reads (enabled edges that do not write) equal to the model's
+                            reads of that bank, exactly
+each bank, low macro        zero words written in whole sweeps of 256, the same number in
+                            every bank
+all banks, low macros       writes after the last zero word equal OCCUPANCY plus
+                            DISPLACEMENTS as read from the slice
+both register files         the same number of reads and of writes, and one write for
+                            each word taken from the match port
+both register files         at least one read for each word, and at most one more for
+                            each edge with match_valid high and match_ready low
+every macro                 no edge with an unknown enable (chip enable of a bank macro,
+                            read or write enable of a register file)
+=========================== =============================================================
+
+The model's reads are exact even where insert chains overlap in time and the
+slots that entries take differ from the model. A bucket keeps the four entries
+of greatest distance among all that reach it, and passes the rest on (or drops
+them at distance 15), whatever the order of their arrival. The number of
+entries that reach each bucket, their distances, the chains that end there and
+the buckets that each probe reads therefore follow from the keys alone. Only
+DISPLACEMENTS depends on the order. A write-back of the low macro always holds
+slot 0, so a zero word on it is always a sweep. The high macro's zero words are
+not counted, because a write-back with slots 2 and 3 empty writes one.
+
 Check of the bench
 ------------------
 
-``make bench-break`` runs the errors run with ``+break_model=1``, which
-inverts bit 31 of the hash of odd keys in the model only. The keys that the
-model chooses for one home then land in two homes in the slice, and the run
-must fail. It fails on DROPPED (0 against 10), DISPLACEMENTS, OCCUPANCY and
-STATUS.OVERFLOW. Inverting the bit for every key would not do, because it
-only moves the whole table by 512 buckets.
+``make bench-break`` runs the errors run with ``+break_model=1``, which inverts
+bit 31 of the hash of odd keys in the model only. The keys that the model
+chooses for one home then land in two homes in the slice, and the run must
+fail. It fails on DROPPED (0 against 10), DISPLACEMENTS, OCCUPANCY,
+STATUS.OVERFLOW, the reads of all four banks and the write-backs. Inverting the
+bit for every key would not do, because it only moves the whole table by 512
+buckets.
 
 The cases run is checked the same way with a broken expectation. Run the
 bench binary with ``+test=cases +break_cases=1`` (for example
@@ -234,32 +290,41 @@ bench gets by default. Times are the simulator's own wall time on one thread.
 ========================== ========= ======= ===================================================
 Run                        Result    Time    Figures
 ========================== ========= ======= ===================================================
-workload                   pass      1.1 s   build 500, probe 1,000 keys per kcycle, rate 500 in
-                                             every tenth, DISPLACEMENTS 1,003 in the model
-traffic                    pass      0.6 s
+workload                   pass      0.8 s   build 500, probe 1,000 keys per kcycle, rate 500 in
+                                             every tenth, DISPLACEMENTS 1,003 in the model,
+                                             19,047 bank reads, 1,681 words each read once
+traffic                    pass      0.4 s
 latency                    pass      0.1 s   first word at edge 10, second at edge 11, burst of
-                                             6 words on 6 consecutive edges
-arbiter                    pass      0.7 s
-reset_core                 pass      0.5 s   2 writes and 2 reads answered SLVERR
-reset_axil                 pass      0.8 s
-reset_both                 pass      0.6 s
-backpressure               pass      0.8 s
-clear                      pass      0.5 s
-errors                     pass      0.4 s
-cases                      pass      8 s     90,600 edges, of which 66,000 are the spaced fill
-probes                     pass      1.6 s   800 long probes sent and drained in 4,648 edges,
+                                             6 words on 6 consecutive edges, 24 compares of
+                                             banks 1 and 2 delivered in turn
+arbiter                    pass      0.4 s
+reset_core                 pass      0.6 s   2 writes and 2 reads answered SLVERR
+reset_axil                 pass      1.0 s
+reset_both                 pass      0.5 s
+backpressure               pass      0.7 s
+clear                      pass      0.4 s   30 held words read 922 times before the release
+errors                     pass      0.2 s
+cases                      pass      5.4 s   90,600 edges, of which 66,000 are the spaced fill
+probes                     pass      2.5 s   800 long probes sent and drained in 4,648 edges,
                                              811 probes unsent and 194 matches waiting at the
                                              release, 12 matches from 16 probes for each key bit
 break (errors, bad model)  fails             as it must
 cases, ``+break_cases=1``  fails             as it must, with one error
 ========================== ========= ======= ===================================================
 
-The twelve runs took 12.9 s in the latest ``make bench``, against a limit of
+The twelve runs took 13.1 s in the latest ``make bench``, against a limit of
 40 s. All twelve also pass in the four-state simulator named in ``tools/``
-(``make bench-fourstate``), where the RTL's assertions are evaluated as well.
-In the full sign-off of run grid-1, the runs cover 100% of the RTL's lines
-(487) and branches (249), and pass on the synthesized and final netlists from
-three random starts and from all ones.
+(``make bench-fourstate``, 22 s in all), where the RTL's assertions are
+evaluated as well. In the full sign-off of run grid-1, the runs cover 100% of
+the RTL's lines (487) and branches (249), and pass on the synthesized and
+final netlists from three random starts and from all ones. With the checks of
+the macro accesses and the compactor turns added, a sign-off of the bench,
+coverage and mutants gave the same coverage, 487 of 487 lines and 249 of 249
+branches. A gate-level sign-off (``--only gatesim``) on the synthesized and
+final netlists of the layout that the 850 MHz ECO starts from passed all
+twelve runs on both netlists from three random starts and from all ones, 96
+runs in 14 min on 3 threads. On the final netlist the latency run counted the
+same 24 compares in turn and exact bank reads, as on the RTL.
 
 Figures of the cases run:
 
@@ -372,6 +437,153 @@ writes, for each limit, one copy just inside, which must pass, and one just
 outside, which must fail, and a placed DEF cut short, which must fail every
 check.
 
+Continuous integration
+----------------------
+
+CI runs ``make test`` through ``.ci/run`` on every landing.
+``scripts/ci_checks.sh`` runs the steps in five lanes side by side, each lane
+in order. A step passes when its make target exits 0.
+
+======= ============================================================= ========
+Lane    Steps                                                         Layout
+======= ============================================================= ========
+sources signoff-quick (lock, design, bench, coverage, mutants)
+benches lint, unit, unit-regs-banks-4, flow-checks-selftest
+flow    place-global, then early                                      global
+netlist equivalence, scan-shift, scan-shift-selftest, reset-x,        global
+        reset-x-selftest
+placed  place, check-floorplan, check-floorplan-selftest,             placed
+        targets-placed, placed_cells, targets-selftest
+======= ============================================================= ========
+
+The flow of CI stops at global placement (``make place-global``), with the
+scan chains stitched. It writes ``build/flow/hjt_slice_global.def`` and the
+netlist ``hjt_slice_global.v``, which the equivalence check, the scan and
+reset simulations and the early sign-off read when they are given
+``LAYOUT=global`` (for example ``make scan-shift LAYOUT=global``). Without it
+they read the detailed placement, as ``make signoff`` does. The floorplan check
+and the targets always read the detailed placement, because standard cells lie
+in the macro halos until it legalizes them, and the SLVT share and the cell
+count are defined after the repair of placement. ``make place`` therefore runs
+in a lane of its own and redoes global placement on the way. The last three
+lanes start once ``place-global`` has passed. When it fails, their steps are
+reported as failed without being run.
+
+Each step writes ``build/ci/STEP.log`` and prints one line with PASS or FAIL,
+and a failed step that has a row in ``signoff/pending`` also prints the reason
+of that row. Such a listed miss is named in the summary and does not fail CI.
+Any other failure fails CI. The lanes share the cores of the machine
+(``CI_CORES``, all of them by default): half go to the sign-off of the sources
+and the rest, but two, to the flow and the early sign-off, so that its six
+timing sessions run at once. The other steps use fixed counts of one to four
+threads.
+
+A run from a clean clone with an empty HOME passed all 18 steps in 11 min 5 s
+on 15 cores, while other jobs shared the machine (load average 17.5 on
+average, 8.7 to 23.3). An earlier run under a load near 22 took 15 min. The
+sign-off of the sources is the longest lane:
+
+======= ========================== ======
+Lane    Step                       Time
+======= ========================== ======
+sources signoff-quick              665 s
+benches lint                       3 s
+benches unit                       186 s
+benches unit-regs-banks-4          100 s
+benches flow-checks-selftest       241 s
+flow    place-global               66 s
+flow    early                      485 s
+netlist equivalence                65 s
+netlist scan-shift                 23 s
+netlist scan-shift-selftest        133 s
+netlist reset-x                    130 s
+netlist reset-x-selftest           5 s
+placed  place                      103 s
+placed  check-floorplan            18 s
+placed  check-floorplan-selftest   49 s
+placed  targets-placed             7 s
+placed  placed_cells               6 s
+placed  targets-selftest           83 s
+======= ========================== ======
+
+Design checks of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow stops on the design checks of ``flow/checks.tcl`` after the power
+grid, and again after detailed placement. ``make flow-checks-selftest`` copies
+the project once for each plant ``tests/faults/flow/*.sh``, applies it, and
+runs ``make place-global`` in the copy from an empty build folder. The clean
+copy must pass, and each planted copy must fail with the message on the
+``expect`` line of its plant. The copies run four at a time (two in CI) under
+``build/checks/flow/``, and a copy that behaves as expected keeps only its
+logs.
+
+==================== ========================================== ================================
+Plant                Fault                                      The flow stops with
+==================== ========================================== ================================
+unconstrained_output no output delay on build_ready and          ``timing: build_ready is
+                     probe_ready                                 unconstrained``
+unmatched_constraint a misspelt port (probe_vaild) among the     ``constraints:`` and the warning
+                     stream inputs                               that names it
+macro_off_grid       u_rf_hi one database unit off its place     ``pin rdata_out[0] of ... is off
+                                                                 the M4 tracks``
+macro_keepout        u_rf_hi 3 um from u_rf_lo                   ``... overlap with their
+                                                                 keep-outs``
+macro_overlap        u_rf_hi 1 um east of the origin of u_rf_lo  PDN-0233 from the power grid
+macro_outside_core   u_rf_hi 20 M4 pitches below the core        ``... lies outside the core``
+macro_unfixed        west macro of bank 0 not fixed              PSM-0069 from check_power_grid
+supply_open          VDD pin of u_rf_lo disconnected after the   ``supply: ... is not on a POWER
+                     global connection                           net``
+==================== ========================================== ================================
+
+Three plants are stopped by something other than the rule written for them.
+Two macros that overlap stop the power grid generator before the checks run.
+A macro left unfixed is placed again and locked by the flow's own macro placer,
+which places every standard cell as well, so check_power_grid then fails on
+cells that are not on rows and ends the checks before they print. The
+manufacturing grid of ASAP7 equals the database unit, so the rule on it can
+never fire, and the M4 track rule sees only a vertical offset. The checks are
+not run after global placement, where check_power_grid fails on every cell for
+the same reason.
+
+Mutant score
+------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and a
+control draw of 20, runs the bench on each in Verilator on a flattened
+netlist of the mutated RTL, and needs 85% of the first draw caught. The run
+below took 13 min on 3 threads (bench 278 s, coverage 280 s, mutants 765 s):
+
+.. code-block:: text
+
+   signoff run signoff/hjt_slice.toml --only bench,coverage,mutants -j 3 --out DIR
+
+========================== ===================== =====================
+Bench                      All modules           Control draw
+========================== ===================== =====================
+before the new checks      25 of 30 (83%)        19 of 20
+with the new checks        27 of 30 (90%)        19 of 20 (95%)
+========================== ===================== =====================
+
+The new checks are those of the macro accesses and the compactor turns of the
+latency run. Two more mutants of the first draw are proved equivalent and are
+not counted. The two that the new checks catch both fail the latency run:
+
+.. code-block:: text
+
+   mutant 12, chip enable of u_bank[2].u_core.u_sram_hi stuck at 1
+   BENCH FAIL: edge 672: bank 2 macros after the latency probes: enabled 277 and 655 edges, written 261 and 261
+
+   mutant 14, bank 1 slot 3 dropped from the compactor's bank of the second pick
+   BENCH FAIL: edge 682: compactor turns: one bank was served twice in a row 10 times while the other had matches
+
+The three survivors are the probe cap grant (``rtl/hjt_order.sv:158``), the
+test enable of bank 1's read register clock gate (``rtl/hjt_clock_gate.sv:10``)
+and the queue and continuation terms of bank 0's idle output
+(``rtl/hjt_bank.sv:665``). The survivor of the control draw, the write term of
+bank 1's probe select (``rtl/hjt_bank.sv:313``), can only act when a probe
+issues on the edge of a write-back, which the ordering rule never allows.
+
 Not checked
 -----------
 
@@ -389,12 +601,15 @@ one of these items.
   holds a credit, so each of the two would have to be the bank before the
   other. A grant too many can therefore change only the edge on which one
   queued probe issues, which is free, and the ring never locks.
-* The order in which the compactor serves the banks. It changes only the
-  order of the words, which is free.
-* Whether a clock gate opens, or a macro's chip enable rises, in a cycle that
-  loads or accesses nothing. Such a fault costs power and changes no port.
-  The bench reads no internal signal, because the sign-off command also runs
-  it on flattened netlists, where the hierarchy of the RTL is gone.
+* The order in which the compactor serves the banks, beyond the round robin
+  of two loaded banks in the latency run. The order of the words is free at
+  the ports.
+* Whether a clock gate opens in a cycle that loads nothing. Such a fault
+  costs power only, and changes neither a port nor a macro access. The bench
+  reads no internal signal, because the sign-off command also runs it on
+  flattened netlists, and the gate is a standard cell whose model the
+  sign-off command and the kit supply, so it can't count the gate's pulses
+  as it counts the macros' accesses.
 * The queue and continuation terms of each bank's idle output. STATUS.BUSY
   also follows the ordering unit's counts of keys in flight, which include
   every request in a queue or a continuation entry, so these terms change

@@ -15,6 +15,9 @@ source $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # Write the model
+# The library name carries the revision and the corner, while the cell keeps
+# the block's own name in every file.
 set corner $::env(CORNER)
-write_timing_model -library_name hjt_slice_$corner -cell_name hjt_slice $::env(LIBERTY_FILE)
-puts "views: timing model $::env(LIBERTY_FILE) at $corner"
+set revision $::env(REVISION)
+write_timing_model -library_name hjt_slice_${revision}_$corner -cell_name hjt_slice $::env(LIBERTY_FILE)
+puts "views: timing model $::env(LIBERTY_FILE) of the $revision MHz revision at $corner"

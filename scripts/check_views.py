@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import json
 import os
 import re
@@ -32,7 +33,7 @@ class Checks:
             self.passed += 1
         else:
             self.failed += 1
-        print(f"views check: {self.view:<8} {name:<22} {verdict:<4} {figure}", flush=True)
+        print(f"views check: {self.view:<11} {name:<22} {verdict:<4} {figure}", flush=True)
 
     def finish(self):
         print(f"views check: {self.view}: {self.passed} passed, {self.failed} failed", flush=True)
@@ -293,6 +294,9 @@ def liberty_values(path):
     pins = children(cell, "pin")
     for bus in children(cell, "bus"):
         pins += children(bus, "pin")
+    clocks = {pin["arguments"][0] for pin in pins if pin["attributes"].get("clock") == "true"}
+    operating = {key: float(library["attributes"][key]) for key in ("nom_voltage", "nom_temperature")
+                 if key in library["attributes"]}
     slew = SUMMARY_SLEW_PS / time_scale
     load = SUMMARY_LOAD_FF / load_scale
     arcs = []
@@ -304,7 +308,31 @@ def liberty_values(path):
                 if table["type"] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
                     value = Table(table, templates).at(slew, load) * time_scale
                     arcs.append((pin["arguments"][0], related, kind, value))
-    return {"name": library["arguments"][0], "area": float(cell["attributes"].get("area", "nan")), "arcs": arcs}
+    return {"name": library["arguments"][0], "area": float(cell["attributes"].get("area", "nan")), "arcs": arcs,
+            "clocks": clocks, "operating": operating}
+
+
+def operating_point(path):
+    """Nominal voltage and temperature from the header of a cell library."""
+    opener = gzip.open if str(path).endswith(".gz") else open
+    found = {}
+    with opener(path, "rt") as lines:
+        for line in lines:
+            match = re.match(r"\s*(nom_voltage|nom_temperature)\s*:\s*([-\d.eE+]+)", line)
+            if match:
+                found[match.group(1)] = float(match.group(2))
+            if len(found) == 2 or re.match(r"\s*cell\s*\(", line):
+                break
+    return found
+
+
+def clock_periods(text):
+    """Periods given as 'clk=1176 axil_clk=2352'."""
+    periods = {}
+    for item in text.split():
+        name, _, value = item.partition("=")
+        periods[name] = float(value)
+    return periods
 
 
 def run_sta(command, environment, log_path):
@@ -411,11 +439,70 @@ def check_netlist(arguments):
                   + (f", differing {' '.join(sorted(instances ^ logical)[:5])}" if instances != logical else ""))
     kinds = sorted({re.match(r"[A-Za-z]+?(?=x|_|$)", layout["components"][name]).group(0) for name in physical})
     print(f"views check: netlist: left out {', '.join(kinds)}", flush=True)
+
+    # Compare with the netlist that the layout step wrote beside its DEF
+    # That netlist may keep the physical-only cells, which are left aside.
+    reference = read_netlist(arguments.reference)
+    differing = sorted(name for name in set(netlist["instances"]) | set(reference["instances"])
+                       if name not in physical and netlist["instances"].get(name) != reference["instances"].get(name))
+    kept = len(set(reference["instances"]) & physical)
+    same = not differing and reference["ports"] == netlist["ports"]
+    checks.result("reference", same,
+                  f"same cells and ports as {Path(arguments.reference).name}, which keeps {kept} physical-only cells"
+                  if same else f"{len(differing)} instances differ from {Path(arguments.reference).name}, "
+                  f"{' '.join(differing[:5])}" + ("" if reference["ports"] == netlist["ports"] else ", and the ports"))
+    return checks.finish()
+
+
+def check_revisions(arguments):
+    """Both revisions must fit the same place in the chip."""
+    checks = Checks("revisions")
+    first, second = (Path(folder) for folder in arguments.folders)
+
+    def abstract(folder):
+        text = (folder / "hjt_slice.lef").read_text()
+        size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M)
+        pins = {}
+        for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
+            body = match.group(2)
+            shapes = []
+            layer = None
+            for found_layer, rectangle in re.findall(r"LAYER (\S+) ;|RECT ([^;]+);", body):
+                layer = found_layer or layer
+                if rectangle:
+                    shapes.append((layer, " ".join(rectangle.split())))
+            shapes.sort()
+            direction = re.search(r"DIRECTION (\w+)", body)
+            pins[match.group(1)] = (direction.group(1) if direction else None, shapes)
+        return (size.groups() if size else None), pins
+
+    size_first, pins_first = abstract(first)
+    size_second, pins_second = abstract(second)
+    checks.result("size", size_first is not None and size_first == size_second,
+                  f"{' x '.join(size_first or ['?'])} and {' x '.join(size_second or ['?'])} um")
+    differing = sorted(name for name in set(pins_first) | set(pins_second) if pins_first.get(name) != pins_second.get(name))
+    checks.result("pins", not differing and bool(pins_first),
+                  f"{len(pins_first)} pins with equal shapes" if not differing else
+                  f"{len(differing)} of {len(pins_first)} pins differ in place, layer or direction, {' '.join(differing[:5])}")
+    ports_first = read_netlist(first / "hjt_slice.v")["ports"]
+    ports_second = read_netlist(second / "hjt_slice.v")["ports"]
+    checks.result("ports", ports_first == ports_second and bool(ports_first),
+                  f"{len(ports_first)} netlist ports with equal directions" if ports_first == ports_second
+                  else "the netlists differ in their ports")
+    sources = [(folder / "hjt_slice_func.sdc").read_text().splitlines() for folder in (first, second)]
+    changed = [(old, new) for old, new in zip(*sources) if old != new]
+    beyond = [old for old, _ in changed if not re.match(r"^(# Core clock period|set clk_period )", old)]
+    same_length = len(sources[0]) == len(sources[1])
+    checks.result("constraints", same_length and not beyond,
+                  f"functional copies differ in {len(changed)} lines, the period alone" if same_length and not beyond
+                  else f"functional copies differ beyond the period, first at: {beyond[0].strip() if beyond else 'their length'}")
+    shift = [(folder / "hjt_slice_shift.sdc").read_bytes() for folder in (first, second)]
+    checks.result("shift", shift[0] == shift[1], "shift copies equal" if shift[0] == shift[1] else "shift copies differ")
     return checks.finish()
 
 
 def check_liberty(arguments):
-    checks = Checks(f"lib {arguments.corner}")
+    checks = Checks(f"lib {arguments.revision} {arguments.corner}")
     netlist = read_netlist(arguments.netlist)
     started = time.time()
     records, problems = run_sta(arguments.sta, {"VIEWS_CHECK": "liberty", "LIBERTY_FILE": arguments.liberty},
@@ -481,8 +568,9 @@ def check_liberty(arguments):
     checks.result("exempt ports", not stray, f"{len(stray)} exempt ports carry arcs" if stray else "carry no arc")
 
     values = liberty_values(arguments.liberty)
-    summary = {"corner": arguments.corner, "library": values["name"], "area": values["area"],
-               "inputs": inputs, "outputs": outputs, "clocks": {}, "outputs_by_port": {}}
+    periods = clock_periods(arguments.clocks)
+    summary = {"corner": arguments.corner, "revision": arguments.revision, "periods": periods, "library": values["name"],
+               "area": values["area"], "inputs": inputs, "outputs": outputs, "clocks": {}, "outputs_by_port": {}}
     for clock in CLOCKS:
         entry = {}
         own = [arc for arc in values["arcs"] if arc[1] == clock]
@@ -508,18 +596,50 @@ def check_liberty(arguments):
     checks.result("values", complete,
                   f"area {values['area']:.1f} um2, clk insertion {summary['clocks']['clk']['insertion_max'] or 0:.1f} ps"
                   if complete else "a clock lacks its tree, setup or output values")
+
+    # Hold the model to its revision and corner
+    # The name is written with the revision and corner of the session, the
+    # operating point comes from the cell libraries that it read, and the
+    # block's own register paths must fit the clocks of the revision.
+    expected = f"hjt_slice_{arguments.revision}_{arguments.corner}"
+    checks.result("library", values["name"] == expected,
+                  values["name"] + ("" if values["name"] == expected else f", not {expected}"))
+    reference = operating_point(arguments.cell_library)
+    model = values["operating"]
+    checks.result("operating point", bool(reference) and model == reference,
+                  f"{model.get('nom_voltage', '?')} V and {model.get('nom_temperature', '?')} C"
+                  + ("" if model == reference else
+                     f", the corner's cells {reference.get('nom_voltage', '?')} V and {reference.get('nom_temperature', '?')} C"))
+    faults = []
+    if values["clocks"] != set(periods):
+        faults.append(f"clock pins {' '.join(sorted(values['clocks'])) or 'none'}")
+    for clock, period in periods.items():
+        need = summary["clocks"].get(clock, {}).get("minimum_period")
+        if need is None:
+            faults.append(f"{clock} without a minimum period")
+        elif need > period:
+            faults.append(f"{clock} needs {need:.1f} ps")
+    checks.result("clock periods", not faults,
+                  ", ".join(f"{clock} {summary['clocks'].get(clock, {}).get('minimum_period') or 0:.1f} of {period:.1f} ps"
+                            for clock, period in periods.items()) + (f"; {'; '.join(faults)}" if faults else ""))
     Path(arguments.summary).write_text(json.dumps(summary, indent=1))
     return checks.finish()
 
 
 def check_timing(arguments):
-    checks = Checks("timing")
+    checks = Checks(f"timing {arguments.revision}")
     libraries = dict(arguments.libs)
+    expected_periods = {mode: clock_periods(text) for mode, text in arguments.clocks}
     runs = [run.split(":") for run in arguments.run]
 
+    # Set CLK_PERIOD_PS to a period of neither revision
+    # A copy of the constraints that still reads the setting then fails on
+    # its clock periods.
     def one(corner, mode):
         environment = {"VIEWS_CHECK": "timing", "LIB_FILES": libraries[corner], "NETLIST_FILE": arguments.netlist,
-                       "SPEF_FILE": arguments.spef.format(corner=corner), "SDC_FILE": arguments.sdc.format(mode=mode)}
+                       "SPEF_FILE": arguments.spef.format(corner=corner), "SDC_FILE": arguments.sdc.format(mode=mode),
+                       "SDC_READBACK": str(Path(arguments.logs) / f"readback_{mode}_{corner}.sdc"),
+                       "CLK_PERIOD_PS": "1000"}
         started = time.time()
         log = Path(arguments.logs) / f"timing_{mode}_{corner}.log"
         records, problems = run_sta(arguments.sta, environment, log)
@@ -530,9 +650,23 @@ def check_timing(arguments):
         for corner, mode, records, problems, seconds in pool.map(lambda run: one(*run), runs):
             facts = {}
             issues = []
+            periods = {}
+            budgets = {}
+            paths = []
             for record in records:
                 if record[0] == "setup_issue":
                     issues.append(record[1])
+                elif record[0] == "period" and len(record) == 3:
+                    periods[record[1]] = float(record[2])
+                elif record[0] == "budget" and len(record) == 6:
+                    _, direction, clock, bound, value, port = record
+                    key = f"{clock} {direction} {bound} {float(value):.2f}"
+                    budgets.setdefault(key, set()).add(port_base(port))
+                elif record[0] == "path" and len(record) == 9:
+                    _, kind, delay, slack, start, end, start_clock, end_clock, macro = record
+                    paths.append({"kind": kind, "check": "setup" if delay == "max" else "hold", "slack": float(slack),
+                                  "start": start, "end": end, "start_clock": start_clock, "end_clock": end_clock,
+                                  "macro": macro == "1"})
                 elif len(record) > 1:
                     facts.setdefault(record[0], record[1])
             name = f"{mode} {corner}"
@@ -543,18 +677,57 @@ def check_timing(arguments):
                           if loaded == 0 else f"{loaded} loaded nets without parasitics")
             checks.result(f"{name} constraints", not issues and "slack_setup" in facts,
                           "check_setup clean" if not issues else f"{len(issues)} lines, {issues[0]}")
+            expected = expected_periods.get(mode, {})
+            same = bool(periods) and set(periods) == set(expected) and all(
+                abs(periods[clock] - expected[clock]) < 0.01 for clock in expected)
+            checks.result(f"{name} clocks", same,
+                          ", ".join(f"{clock} {period:.1f} ps" for clock, period in sorted(periods.items()))
+                          + ("" if same else ", expected " + ", ".join(f"{clock} {period:.1f} ps"
+                                                                      for clock, period in sorted(expected.items()))))
+
+            # Worst port path of each clock
+            # An input's clock is that of its input delay, an output's that of
+            # its output delay.
+            ports = {}
+            for path in paths:
+                if path["kind"] not in ("input", "output"):
+                    continue
+                clock = path["start_clock"] if path["kind"] == "input" else path["end_clock"]
+                slot = ports.setdefault(f"{clock} {path['kind']} {path['check']}", path)
+                if path["slack"] < slot["slack"]:
+                    ports[f"{clock} {path['kind']} {path['check']}"] = path
+            wanted = [f"{clock} {kind} {check}" for clock in CLOCKS for kind in ("input", "output")
+                      for check in ("setup", "hold")]
+            missing = [key for key in wanted if key not in ports]
+            checks.result(f"{name} ports", not missing,
+                          f"worst paths of {len(wanted)} port groups" if not missing else f"no path for {', '.join(missing[:3])}")
+            worst = {}
+            for path in paths:
+                if path["kind"] in ("all", "macro_input", "macro_output"):
+                    key = path["check"] if path["kind"] == "all" else f"{path['kind']} {path['check']}"
+                    if key not in worst or path["slack"] < worst[key]["slack"]:
+                        worst[key] = path
+            macros = int(facts.get("macros", "0"))
+            checks.result(f"{name} macros", macros > 0 and len(worst) == 6,
+                          f"{macros} macros, worst paths to and from them found" if macros and len(worst) == 6
+                          else f"{macros} macros, {len(worst)} of 6 worst paths found")
+
             setup = float(facts.get("slack_setup", "nan"))
             hold = float(facts.get("slack_hold", "nan"))
-            results[name] = {"corner": corner, "mode": mode, "setup": setup, "hold": hold}
-            print(f"views check: timing   {name:<22} setup {setup:+.1f} ps, hold {hold:+.1f} ps", flush=True)
+            results[name] = {"corner": corner, "mode": mode, "setup": setup, "hold": hold, "periods": periods,
+                             "budgets": {key: sorted(bases) for key, bases in sorted(budgets.items())},
+                             "ports": ports, "worst": worst}
+            print(f"views check: {checks.view:<11} {name:<22} setup {setup:+.1f} ps, hold {hold:+.1f} ps", flush=True)
     Path(arguments.summary).write_text(json.dumps(results, indent=1))
     return checks.finish()
 
 
 def summarize(arguments):
-    checks = Checks("summary")
     corners = [json.loads(Path(path).read_text()) for path in arguments.liberty_summaries]
     timing = json.loads(Path(arguments.timing).read_text()) if arguments.timing else {}
+    revision = corners[0]["revision"]
+    periods = corners[0]["periods"]
+    checks = Checks(f"summary {revision}")
     lines = []
     names = [corner["corner"] for corner in corners]
 
@@ -565,6 +738,8 @@ def summarize(arguments):
     def number(value):
         return "-" if value is None else f"{value:.1f}"
 
+    lines.append(f"Revision {revision} MHz: " + ", ".join(f"{clock} {period:.1f} ps" for clock, period in periods.items()))
+    lines.append("")
     lines.append(f"Timing models at {SUMMARY_SLEW_PS:.0f} ps slew and {SUMMARY_LOAD_FF:.0f} fF load")
     row("", names)
     row("area", [f"{corner['area']:.1f}" for corner in corners], "um2")
@@ -587,8 +762,66 @@ def summarize(arguments):
         lines.append("Worst slack of the netlist with its parasitics and constraints (ps)")
         for name, entry in timing.items():
             lines.append(f"  {name:<12} setup {entry['setup']:+8.1f}   hold {entry['hold']:+8.1f}")
+
+        # Port budgets of the functional copy
+        functional = [entry for entry in timing.values() if entry["mode"] == "func"]
+        if functional:
+            lines.append("")
+            lines.append("Port budgets of the functional constraints, from the mean clock arrival (ps)")
+            for key, bases in functional[0]["budgets"].items():
+                clock, direction, bound, value = key.split()
+                if bound == "max":
+                    lines.append(f"  {clock:<9} {direction:<7} {float(value):8.1f}  {' '.join(bases)}")
+
+        # Port paths as a table for the integration notes
+        # A star marks a path that starts or ends at a macro, whose figure
+        # rests on the macros' typical view.
+        runs = list(timing)
+        labels = []
+        for clock in CLOCKS:
+            for kind in ("input", "output"):
+                for check in ("setup", "hold"):
+                    labels.append((f"{clock} {kind} {check}", lambda entry, key=f"{clock} {kind} {check}": entry["ports"].get(key)))
+        for key, label in (("macro_input", "macro inputs"), ("macro_output", "macro outputs")):
+            for check in ("setup", "hold"):
+                labels.append((f"{label} {check}", lambda entry, key=f"{key} {check}": entry["worst"].get(key)))
+        for check in ("setup", "hold"):
+            labels.append((f"all paths {check}", lambda entry, check=check: entry["worst"].get(check)))
+
+        def cell(path):
+            if not path:
+                return "-"
+            return f"{path['slack']:+.1f}" + ("*" if path["macro"] else "")
+
+        width = max(len(label) for label, _ in labels)
+        rule = " ".join(["=" * width] + ["=" * 9] * len(runs))
+        lines.append("")
+        lines.append(f"Worst slack of the port paths of each clock at {revision} MHz (ps), * at a macro")
+        lines.append("")
+        lines.append(rule)
+        lines.append(" ".join([f"{'Path':<{width}}"] + [f"{name:<9}" for name in runs]).rstrip())
+        lines.append(rule)
+        for label, pick in labels:
+            lines.append(" ".join([f"{label:<{width}}"] + [f"{cell(pick(timing[name])):<9}" for name in runs]).rstrip())
+        lines.append(rule)
+        lines.append("")
+        for label, pick in labels:
+            ends = [pick(timing[name]) for name in runs]
+            ends = [f"{name} {path['start']} to {path['end']}" for name, path in zip(runs, ends) if path]
+            lines.append(f"{label} worst at: {'; '.join(ends)}")
+
     for line in lines:
         print(line, flush=True)
+
+    # Hold the models and the constraints to one revision
+    functional = [entry for entry in timing.values() if entry["mode"] == "func"]
+    periods_of_runs = [entry["periods"] for entry in functional]
+    same = all(corner["revision"] == revision and corner["periods"] == periods for corner in corners) and all(
+        set(found) == set(periods) and all(abs(found[clock] - periods[clock]) < 0.01 for clock in periods)
+        for found in periods_of_runs)
+    checks.result("revision", same and bool(functional),
+                  f"models and functional constraints at {revision} MHz" if same and functional
+                  else "the models and the functional constraints give different clocks")
 
     # Hold the corners in order
     # Every clock to output and insertion delay must shrink from the slow
@@ -628,10 +861,14 @@ def main():
     netlist = commands.add_parser("netlist")
     netlist.add_argument("--netlist", required=True)
     netlist.add_argument("--def", dest="def_file", required=True)
+    netlist.add_argument("--reference", required=True, help="netlist written by the layout step with the DEF")
 
     liberty = commands.add_parser("liberty")
     liberty.add_argument("--liberty", required=True)
     liberty.add_argument("--corner", required=True)
+    liberty.add_argument("--revision", required=True, help="clock of the revision in MHz, as in the library name")
+    liberty.add_argument("--clocks", required=True, help="periods of the revision in ps, as 'clk=1176 axil_clk=2352'")
+    liberty.add_argument("--cell-library", required=True, help="a standard cell library of the corner")
     liberty.add_argument("--netlist", required=True)
     liberty.add_argument("--sdc", required=True, help="functional constraints, for the ports held by case analysis")
     liberty.add_argument("--interface", required=True, help="interface document with the port table")
@@ -645,10 +882,16 @@ def main():
     timing.add_argument("--sdc", required=True, help="path with {mode}")
     timing.add_argument("--libs", nargs=2, action="append", required=True, metavar=("CORNER", "FILES"))
     timing.add_argument("--run", action="append", required=True, help="CORNER:MODE")
+    timing.add_argument("--clocks", nargs=2, action="append", required=True, metavar=("MODE", "PERIODS"),
+                        help="periods of the mode in ps, as 'clk=1176 axil_clk=2352'")
+    timing.add_argument("--revision", required=True)
     timing.add_argument("--sta", required=True)
     timing.add_argument("--jobs", type=int, default=1)
     timing.add_argument("--logs", required=True)
     timing.add_argument("--summary", required=True)
+
+    revisions = commands.add_parser("revisions")
+    revisions.add_argument("folders", nargs=2, help="view folders of two revisions")
 
     summary = commands.add_parser("summary")
     summary.add_argument("liberty_summaries", nargs="+")
@@ -657,7 +900,8 @@ def main():
 
     arguments = parser.parse_args()
     handler = {"gds": check_gds, "lef": check_lef, "netlist": check_netlist, "liberty": check_liberty,
-               "timing": check_timing, "summary": summarize}[arguments.command]
+               "timing": check_timing, "revisions": check_revisions,
+               "summary": summarize}[arguments.command]
     return handler(arguments)
 
 

@@ -96,6 +96,82 @@ proc timing_facts {} {
     # Take the worst slacks
     record slack_setup [worst_slack -max]
     record slack_hold [worst_slack -min]
+
+    # Give the clocks as the copy sets them
+    foreach clock [all_clocks] {
+        record period [get_name $clock] [get_property $clock period]
+    }
+
+    # Read back the port budgets
+    # The timer writes each port's delays on a line of its own, so the budgets
+    # are those of the session, reference pins and all.
+    write_sdc -no_timestamp -digits 2 $::env(SDC_READBACK)
+    set readback [open $::env(SDC_READBACK)]
+    foreach line [split [read $readback] \n] {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\](.*)\[get_ports \{([^\}]+)\}\]$} \
+                $line -> direction value clock options ports]} {
+            continue
+        }
+        set bounds {}
+        foreach bound {min max} {
+            if {[regexp -- "-$bound\\M" $options]} {
+                lappend bounds $bound
+            }
+        }
+        if {![llength $bounds]} {
+            set bounds {min max}
+        }
+        foreach bound $bounds {
+            foreach port [split [string trim $ports]] {
+                record budget $direction $clock $bound $value $port
+            }
+        }
+    }
+    close $readback
+
+    # Find the macros
+    # Their Liberty has a memory group, which the timer gives as is_memory.
+    set ::macros {}
+    set macro_cells {}
+    foreach master [get_lib_cells -quiet -filter "is_memory == 1" */*] {
+        foreach cell [get_cells -quiet -filter "ref_name == [get_name $master]" *] {
+            dict set ::macros [get_full_name $cell] 1
+            lappend macro_cells $cell
+        }
+    }
+    record macros [llength $macro_cells]
+
+    # Take the worst path of each group, at the ports, at the macros and overall
+    worst_paths all {}
+    worst_paths input [list -from [all_inputs -no_clocks]]
+    worst_paths output [list -to [all_outputs]]
+    worst_paths macro_input [list -to [get_pins -of_objects $macro_cells -filter "direction == input"]]
+    worst_paths macro_output [list -from $macro_cells]
+}
+
+# Record the worst path of each group: kind, filter
+# A path that starts or ends at a macro rests on the macros' typical view.
+proc worst_paths {kind filter} {
+    foreach delay {max min} {
+        foreach end [find_timing_paths {*}$filter -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            set macro 0
+            set names {}
+            foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+                set name [get_full_name $point]
+                lappend names $name
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] && [dict exists $::macros [get_full_name [get_cells -of_objects $pin]]]} {
+                    set macro 1
+                }
+            }
+            set clocks {}
+            foreach side {startpoint_clock endpoint_clock} {
+                set clock [get_property $end $side]
+                lappend clocks [expr {$clock eq "" || $clock eq "NULL" ? "-" : [get_name $clock]}]
+            }
+            record path $kind $delay [get_property $end slack] {*}$names {*}$clocks $macro
+        }
+    }
 }
 
 if {[catch {

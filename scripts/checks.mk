@@ -12,7 +12,7 @@ CHECK_LEFS := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CHECK_ENV = LEF_FILES="$(CHECK_LEFS)" SYNTH_NETLIST=$(abspath $(CHECK_NETLIST)) \
     FLOW_CONFIG=$(CURDIR)/flow/config.mk INTERFACE_DOC=$(CURDIR)/doc/interface.rst
 
-.PHONY: check-floorplan check-floorplan-selftest
+.PHONY: check-floorplan check-floorplan-selftest flow-checks-selftest
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
@@ -26,3 +26,9 @@ check-floorplan-selftest:
 	@mkdir -p $(CHECKS_OUT)/faults
 	$(CHECK_ENV) python3 -u tests/faults/floorplan_faults.py --def $(abspath $(CHECK_DEF)) \
 	    --check scripts/check_floorplan.tcl --out $(abspath $(CHECKS_OUT))/faults --jobs $(CHECK_THREADS)
+
+# Plant faults in copies of the project and expect the flow's design checks to stop each
+FLOW_CHECKS_JOBS ?= 4
+FLOW_CHECKS_THREADS ?= 2
+flow-checks-selftest:
+	tests/faults/flow_checks.sh --out $(CHECKS_OUT)/flow --jobs $(FLOW_CHECKS_JOBS) --threads $(FLOW_CHECKS_THREADS)

@@ -38,6 +38,10 @@ package hjt_ref_model_pkg;
     bit [31:0] occupancy;
     bit overflow;
 
+    // Reads of each bank's macros since the last core reset. A clear keeps
+    // them, because the keys that it drains still read the table.
+    longint unsigned bank_reads[];
+
     // expected matches, {probe row, build row} to count
     int unsigned expected[longint unsigned];
     int unsigned expected_total;
@@ -46,6 +50,7 @@ package hjt_ref_model_pkg;
       this.num_banks = num_banks;
       num_buckets = num_banks * BUCKETS_PER_BANK;
       slots = new[num_buckets * SLOTS];
+      bank_reads = new[num_banks];
       break_bit = -1;
       reset();
     endfunction
@@ -119,10 +124,17 @@ package hjt_ref_model_pkg;
     function void reset();
       clear();
       seed = SEED_RESET;
+      foreach (bank_reads[k]) bank_reads[k] = 0;
       flush();
     endfunction
 
     // Insert
+
+    // Every insert read reserves a read of the next bucket two edges later,
+    // and the read reserved by the last bucket of a chain is still made.
+    function void chain_end(int bucket);
+      bank_reads[bank_of(next_bucket(bucket))]++;
+    endfunction
 
     function void insert(bit [31:0] key, bit [26:0] row);
       entry_t carried;
@@ -136,6 +148,8 @@ package hjt_ref_model_pkg;
       bucket = home(key);
 
       forever begin
+        bank_reads[bank_of(bucket)]++;
+
         // take the lowest empty slot
         empty_slot = -1;
         for (int s = 0; s < SLOTS; s++) begin
@@ -144,6 +158,7 @@ package hjt_ref_model_pkg;
         if (empty_slot >= 0) begin
           slots[bucket * SLOTS + empty_slot] = carried;
           occupancy++;
+          chain_end(bucket);
           return;
         end
 
@@ -166,6 +181,7 @@ package hjt_ref_model_pkg;
         if (carried.distance == 4'(MAX_DISTANCE)) begin
           dropped++;
           overflow = 1'b1;
+          chain_end(bucket);
           return;
         end
         carried.distance++;
@@ -187,6 +203,7 @@ package hjt_ref_model_pkg;
       bucket = home(key);
 
       for (int distance = 0; distance <= MAX_DISTANCE; distance++) begin
+        bank_reads[bank_of(bucket)]++;
         any_empty = 1'b0;
         all_nearer = 1'b1;
         for (int s = 0; s < SLOTS; s++) begin

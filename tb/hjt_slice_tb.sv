@@ -185,10 +185,19 @@ module hjt_slice_tb;
   longint unsigned build_edges[$];
   longint unsigned probe_edges[$];
   longint unsigned word_edges[$];
+  bit [26:0]       word_probe_rows[$];
   longint unsigned build_row_edge[int unsigned];
   longint unsigned probe_row_edge[int unsigned];
   longint unsigned probe_word_edges[int unsigned][$];
   int              probe_match_count[int unsigned];
+
+  // macro counts since the last core reset, and the instance of each
+  // bank half and register file half
+  longint unsigned words_since_reset = 0;
+  longint unsigned held_edges = 0;
+  bit              memories_placed = 1'b0;
+  int              ram_index[NUM_BANKS][2];
+  int              regfile_index[2];
 
   // AXI4-Lite monitor state
   int              axil_low_count = 0;
@@ -431,10 +440,14 @@ module hjt_slice_tb;
       if (match_now) begin
         stale = (rst_low_count > 0) || !rst_n;
         words_taken++;
-        if (record_words) word_edges.push_back(edge_now);
+        if (record_words) begin
+          word_edges.push_back(edge_now);
+          word_probe_rows.push_back(match_data[53:27]);
+        end
         take_half(match_data[63:0], stale);
         if (match_data[127:64] !== '0) take_half(match_data[127:64], stale);
         if (!stale) begin
+          words_since_reset++;
           probe_word_edges[match_data[53:27]].push_back(edge_now);
           if (match_data[127:64] !== '0 && match_data[117:91] != match_data[53:27])
             probe_word_edges[match_data[117:91]].push_back(edge_now);
@@ -448,6 +461,9 @@ module hjt_slice_tb;
 
       if (probe_ready === 1'b1) ready_low_run = 0;
       else ready_low_run++;
+
+      // output register held, so the register files may read the head again
+      if (rst_n && rst_low_count == 0 && match_valid === 1'b1 && match_ready !== 1'b1) held_edges++;
     end
 
     prev_build_stall = (build_valid === 1'b1) && (build_ready !== 1'b1);
@@ -476,6 +492,17 @@ module hjt_slice_tb;
     end
 
     clk_edge = edge_now + 1;
+  end
+
+  // Zero the macro counts on the falling edges in a core reset, away from
+  // the rising edges on which the models count
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      fakeram_256x128_counts::restart();
+      fakeregfile_128x64_counts::restart();
+      words_since_reset = 0;
+      held_edges = 0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -717,29 +744,159 @@ module hjt_slice_tb;
   task automatic check_counters(string when);
     bit [31:0] status;
     bit [31:0] counted_displacements;
+    bit [31:0] counted_occupancy;
     reg_expect(REG_BUILDS, model.builds, {"BUILDS ", when});
     reg_expect(REG_PROBES, model.probes, {"PROBES ", when});
     reg_expect(REG_MATCHES, model.match_total, {"MATCHES ", when});
     reg_expect(REG_DROPPED, model.dropped, {"DROPPED ", when});
     // Overlapping chains can visit a bucket in another order than the model,
     // so DISPLACEMENTS is exact only while chains can't overtake each other.
+    reg_read(REG_DISPLACEMENTS, counted_displacements);
     if (displacements_exact) begin
-      reg_expect(REG_DISPLACEMENTS, model.displacements, {"DISPLACEMENTS ", when});
+      if (counted_displacements != model.displacements)
+        fail($sformatf("DISPLACEMENTS %s reads %h (%0d), expected %h (%0d)", when, counted_displacements,
+                       counted_displacements, model.displacements, model.displacements));
     end else begin
-      reg_read(REG_DISPLACEMENTS, counted_displacements);
       if (counted_displacements > model.displacements + displacement_slack(model.displacements) ||
           counted_displacements + displacement_slack(model.displacements) < model.displacements) begin
         fail($sformatf("DISPLACEMENTS %s reads %0d, the model gives %0d", when, counted_displacements,
                        model.displacements));
       end
     end
-    reg_expect(REG_OCCUPANCY, model.occupancy, {"OCCUPANCY ", when});
+    reg_read(REG_OCCUPANCY, counted_occupancy);
+    if (counted_occupancy != model.occupancy)
+      fail($sformatf("OCCUPANCY %s reads %h (%0d), expected %h (%0d)", when, counted_occupancy, counted_occupancy,
+                     model.occupancy, model.occupancy));
     reg_expect(REG_STALLS, stall_count, {"STALLS ", when});
     reg_read(REG_STATUS, status);
     if (status[2] != model.overflow) fail($sformatf("STATUS.OVERFLOW is %0d %s, expected %0d", status[2], when, model.overflow));
     note($sformatf("counters %s: builds %0d, probes %0d, matches %0d, dropped %0d, displacements %0d, occupancy %0d, stalls %0d",
                    when, model.builds, model.probes, model.match_total, model.dropped, model.displacements,
                    model.occupancy, stall_count));
+    check_memories(when, counted_occupancy, counted_displacements);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Macro accesses
+
+  function automatic int text_index(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return i;
+    end
+    return -1;
+  endfunction
+
+  // Find each macro by its instance name, which keeps the RTL's hierarchy
+  // as text in a flattened netlist
+  task automatic place_memories();
+    string name;
+    int at;
+    int bank;
+    int half;
+    foreach (ram_index[k, h]) ram_index[k][h] = -1;
+    foreach (regfile_index[h]) regfile_index[h] = -1;
+    foreach (fakeram_256x128_counts::instance_name[i]) begin
+      name = fakeram_256x128_counts::instance_name[i];
+      at = text_index(name, "u_bank[");
+      half = (text_index(name, "u_sram_lo") >= 0) ? 0 : (text_index(name, "u_sram_hi") >= 0) ? 1 : -1;
+      bank = -1;
+      if (at >= 0) begin
+        bank = 0;
+        for (int c = at + 7; c < name.len() && name[c] != "]"; c++) bank = bank * 10 + int'(name[c]) - int'("0");
+      end
+      if (bank < 0 || bank >= NUM_BANKS || half < 0 || ram_index[bank][half] >= 0)
+        fail($sformatf("bench: macro %s has no bank half of its own", name));
+      else
+        ram_index[bank][half] = i;
+    end
+    foreach (fakeregfile_128x64_counts::instance_name[i]) begin
+      name = fakeregfile_128x64_counts::instance_name[i];
+      half = (text_index(name, "u_rf_lo") >= 0) ? 0 : (text_index(name, "u_rf_hi") >= 0) ? 1 : -1;
+      if (half < 0 || regfile_index[half] >= 0)
+        fail($sformatf("bench: register file %s has no half of its own", name));
+      else
+        regfile_index[half] = i;
+    end
+    memories_placed = 1'b1;
+    foreach (ram_index[k, h]) if (ram_index[k][h] < 0) memories_placed = 1'b0;
+    foreach (regfile_index[h]) if (regfile_index[h] < 0) memories_placed = 1'b0;
+    if (!memories_placed)
+      fail($sformatf("bench: found %0d fakeram_256x128 and %0d fakeregfile_128x64, expected %0d and 2",
+                     fakeram_256x128_counts::instance_name.size(), fakeregfile_128x64_counts::instance_name.size(),
+                     2 * NUM_BANKS));
+  endtask
+
+  // Compare the macro accesses since the last core reset with the model and
+  // the counters. Call with the slice idle and every match taken.
+  task automatic check_memories(string when, bit [31:0] occupancy, bit [31:0] displacements);
+    int low;
+    int high;
+    longint unsigned reads;
+    longint unsigned sweep_words;
+    longint unsigned write_backs;
+    longint unsigned regfile_reads;
+    longint unsigned regfile_writes;
+    string bank_text;
+
+    if (!memories_placed) place_memories();
+    if (!memories_placed) return;
+
+    write_backs = 0;
+    bank_text = "";
+    sweep_words = fakeram_256x128_counts::written_zero[ram_index[0][0]];
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      low = ram_index[bank][0];
+      high = ram_index[bank][1];
+
+      // both halves of a bank on one enable
+      if (fakeram_256x128_counts::enabled[low] != fakeram_256x128_counts::enabled[high]
+          || fakeram_256x128_counts::written[low] != fakeram_256x128_counts::written[high])
+        fail($sformatf("bank %0d macros %s: enabled %0d and %0d edges, written %0d and %0d", bank, when,
+                       fakeram_256x128_counts::enabled[low], fakeram_256x128_counts::enabled[high],
+                       fakeram_256x128_counts::written[low], fakeram_256x128_counts::written[high]));
+      if (fakeram_256x128_counts::enable_unknown[low] != 0 || fakeram_256x128_counts::enable_unknown[high] != 0)
+        fail($sformatf("bank %0d macros %s: chip enable unknown on %0d and %0d edges", bank, when,
+                       fakeram_256x128_counts::enable_unknown[low], fakeram_256x128_counts::enable_unknown[high]));
+
+      // one read for each bucket that a request visits
+      reads = fakeram_256x128_counts::enabled[low] - fakeram_256x128_counts::written[low];
+      if (reads != model.bank_reads[bank])
+        fail($sformatf("bank %0d macros %s: %0d reads, the model gives %0d", bank, when, reads,
+                       model.bank_reads[bank]));
+      bank_text = {bank_text, $sformatf(" %0d", reads)};
+
+      // whole sweeps of zero words, the same in every bank
+      if (fakeram_256x128_counts::written_zero[low] == 0 || fakeram_256x128_counts::written_zero[low] % 256 != 0
+          || fakeram_256x128_counts::written_zero[low] != sweep_words)
+        fail($sformatf("bank %0d macros %s: %0d zero words written, not whole sweeps of every bank", bank, when,
+                       fakeram_256x128_counts::written_zero[low]));
+      write_backs += fakeram_256x128_counts::written_since_zero[low];
+    end
+
+    // a write-back for each entry stored and each resident displaced
+    if (write_backs != longint'(occupancy) + longint'(displacements))
+      fail($sformatf("bank macros %s: %0d write-backs since the sweep, OCCUPANCY + DISPLACEMENTS is %0d", when,
+                     write_backs, longint'(occupancy) + longint'(displacements)));
+
+    // one write per word, and a read per word plus one per held edge at most
+    regfile_reads = fakeregfile_128x64_counts::read[regfile_index[0]];
+    regfile_writes = fakeregfile_128x64_counts::written[regfile_index[0]];
+    if (fakeregfile_128x64_counts::read[regfile_index[1]] != regfile_reads
+        || fakeregfile_128x64_counts::written[regfile_index[1]] != regfile_writes)
+      fail($sformatf("register files %s: read %0d and %0d times, written %0d and %0d times", when, regfile_reads,
+                     fakeregfile_128x64_counts::read[regfile_index[1]], regfile_writes,
+                     fakeregfile_128x64_counts::written[regfile_index[1]]));
+    if (fakeregfile_128x64_counts::enable_unknown[regfile_index[0]] != 0
+        || fakeregfile_128x64_counts::enable_unknown[regfile_index[1]] != 0)
+      fail($sformatf("register files %s: an enable was unknown", when));
+    if (regfile_writes != words_since_reset)
+      fail($sformatf("register files %s: written %0d times for %0d words", when, regfile_writes, words_since_reset));
+    if (regfile_reads < words_since_reset || regfile_reads > words_since_reset + held_edges)
+      fail($sformatf("register files %s: read %0d times for %0d words with the output held on %0d edges", when,
+                     regfile_reads, words_since_reset, held_edges));
+
+    note($sformatf("macros %s: bank reads%s, %0d write-backs, %0d sweeps, %0d words read %0d times", when,
+                   bank_text, write_backs, sweep_words / 256, words_since_reset, regfile_reads));
   endtask
 
   // ------------------------------------------------------------------
@@ -985,11 +1142,69 @@ module hjt_slice_tb;
     end
   endfunction
 
+  // Probes of two keys with four matches each, homed in banks 1 and 2 and
+  // sent in turn, so that both match registers fill faster than the
+  // compactor drains them. Round robin then serves the two banks compare by
+  // compare, until one of them has no compare left.
+  task automatic compactor_turns(bit [31:0] first_key, bit [31:0] second_key, int rounds);
+    bit        first_rows[int unsigned];
+    bit [26:0] compare_rows[$];
+    int left[2];
+    int kind;
+    int next_kind;
+    int repeats;
+
+    note($sformatf("latency: %0d probes with four matches each in banks %0d and %0d, in turn", 2 * rounds,
+                   model.bank_of(model.home(first_key)), model.bank_of(model.home(second_key))));
+    word_edges.delete();
+    word_probe_rows.delete();
+    record_words = 1'b1;
+    for (int n = 0; n < rounds; n++) begin
+      first_rows[next_probe_row] = 1'b1;
+      push_probe(first_key);
+      push_probe(second_key);
+    end
+    wait_quiet("latency, compactor turns");
+    record_words = 1'b0;
+
+    // each compare leaves as two words in a row
+    for (int w = 0; w < word_probe_rows.size(); w += 2) begin
+      if (w + 1 >= word_probe_rows.size() || word_probe_rows[w + 1] != word_probe_rows[w]) begin
+        fail($sformatf("compactor turns: the matches of probe row %0d did not leave in two words in a row",
+                       word_probe_rows[w]));
+        return;
+      end
+      compare_rows.push_back(word_probe_rows[w]);
+    end
+    if (compare_rows.size() != 2 * rounds) begin
+      fail($sformatf("compactor turns: %0d compares delivered, expected %0d", compare_rows.size(), 2 * rounds));
+      return;
+    end
+
+    left[0] = rounds;
+    left[1] = rounds;
+    repeats = 0;
+    for (int c = 0; c < compare_rows.size(); c++) begin
+      kind = first_rows.exists(compare_rows[c]) ? 0 : 1;
+      left[kind]--;
+      if (c + 1 < compare_rows.size()) begin
+        next_kind = first_rows.exists(compare_rows[c + 1]) ? 0 : 1;
+        if (next_kind == kind && left[1 - kind] > 0) repeats++;
+      end
+    end
+    note($sformatf("compactor turns: %0d compares, %0d times one bank twice in a row while the other waited",
+                   compare_rows.size(), repeats));
+    if (repeats != 0)
+      fail($sformatf("compactor turns: one bank was served twice in a row %0d times while the other had matches",
+                     repeats));
+  endtask
+
   // 3. Edges from acceptance to the match port, and the drain of a burst
   task automatic run_latency();
     int homes[$];
     bit [31:0] single_keys[4];
     bit [31:0] burst_keys[4];
+    bit [31:0] turn_keys[2];
     bit [26:0] row;
     longint unsigned accept_edge;
     longint unsigned first_word;
@@ -1003,11 +1218,15 @@ module hjt_slice_tb;
 
     for (int n = 0; n < 4; n++) single_keys[n] = lonely_key(homes, -1);
     for (int bank = 0; bank < 4; bank++) burst_keys[bank] = lonely_key(homes, bank % NUM_BANKS);
+    foreach (turn_keys[i]) turn_keys[i] = lonely_key(homes, i + 1);
     for (int n = 0; n < 4; n++) begin
       for (int copy = 0; copy <= n; copy++) push_build(single_keys[n]);
     end
     foreach (burst_keys[i]) begin
       for (int copy = 0; copy < 3; copy++) push_build(burst_keys[i]);
+    end
+    foreach (turn_keys[i]) begin
+      for (int copy = 0; copy < 4; copy++) push_build(turn_keys[i]);
     end
     wait_quiet("latency builds");
 
@@ -1055,6 +1274,8 @@ module hjt_slice_tb;
         fail($sformatf("burst of %0d words took %0d cycles to drain", word_edges.size(),
                        word_edges[$] - word_edges[0] + 1));
     end
+
+    compactor_turns(turn_keys[0], turn_keys[1], 12);
     check_counters("after the latency probes");
   endtask
 

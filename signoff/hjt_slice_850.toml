@@ -1,0 +1,109 @@
+# hjt_slice sign-off configuration, 850 MHz revision
+include = "signoff/hjt_slice.limits.toml"
+design = "design.json"
+name = "hjt_slice_850"
+
+# clk and axil_clk come from one source with aligned rising edges
+related_clocks = [["clk", "axil_clk"]]
+
+# Results of the ECO and the 820 MHz database that it starts from
+# Round 0 of the ECO points eco at its own copy of the 820 MHz database.
+[vars]
+eco = "build/eco"
+base = "build/flow/results/asap7/hjt_slice/base"
+
+[files]
+synth = "build/flow/results/asap7/hjt_slice/base/1_2_yosys.v"
+def = "$eco/hjt_slice.def"
+gds = "$eco/hjt_slice.gds"
+
+# functional mode at 850 MHz, and scan shift as at 820 MHz
+# The locked clock entries bound the period from above, so the functional
+# SDC takes the shorter period from CLK_PERIOD_PS and scales its port
+# budgets and axil_clk with it.
+[[mode]]
+name = "func"
+sdc = ["constraints/hjt_slice_func.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hjt_slice_shift.sdc"]
+
+# Port budgets that the specification's limits leave open
+# Each reset is a synchronous data input of its own clock and goes straight
+# into a register, so half the period is left to the chip's reset tree.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func"]
+input_pct = [0, 50]
+
+# scan_en is held by case analysis in func; the scan ports are quiet there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# every port in scan shift, at 5 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Port bits that the interface fixes
+[[allow]]
+what = "unread_input"
+names = ["build_data[59]", "build_data[60]", "build_data[61]", "build_data[62]", "build_data[63]",
+         "probe_data[59]", "probe_data[60]", "probe_data[61]", "probe_data[62]", "probe_data[63]",
+         "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]"]
+reason = "bits 63:59 of build_data and probe_data are zero by the interface, and AXI4-Lite protection is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["match_data[54]", "match_data[55]", "match_data[56]", "match_data[57]", "match_data[58]", "match_data[59]", "match_data[60]", "match_data[61]", "match_data[62]",
+         "match_data[118]", "match_data[119]", "match_data[120]", "match_data[121]", "match_data[122]", "match_data[123]", "match_data[124]", "match_data[125]", "match_data[126]",
+         "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bits 62:54 of each match half are zero by the interface, and the slave answers only OKAY or SLVERR"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Changes since the routed 820 MHz database
+[frozen]
+start = "$base/6_final.def"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the 850 MHz revision is a timing ECO: the RTL, outline, pins and clock tree of the 820 MHz database stay as they are, and only sizes, threshold flavours, buffers, clones and cell places may change"
+
+# 850 MHz on the functional clock
+[[goal]]
+figure = "period_ns"
+max = 1.176
+
+# ECO changes within 5% of the 65,161 standard cells of the 820 MHz database
+[[goal]]
+figure = "eco_touched_share"
+value = "(cells_added + cells_resized + cells_moved) / 65161"
+max = 0.05
