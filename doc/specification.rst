@@ -515,9 +515,10 @@ RTL freeze
 
 The RTL is frozen at commit 9780353, the last change to ``rtl/``. The first
 full sign-off (runs route-1 and grid-1) called for changes to the power grid
-and the sign-off configuration, and for none to the RTL. Its open items are
-the mutant bar, whose survivors change only power, a free order or nothing at
-the ports, and the placed cell count, which the queue sizing sets. After the
+and the sign-off configuration, and for none to the RTL. Its open items, the
+mutant bar and the placed cell count, were closed by better bench checks and
+by a planned count derived from the frozen netlist. Neither changed the RTL,
+and neither did the fixed outline or the hold repair of run grid-5. After the
 freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message. The 850 MHz revision changes the
 routed database by ECO and leaves the RTL as it is.

@@ -22,13 +22,16 @@ macros sit in the south-east under the match pins.
 Figures are from the runs named in the last column, recorded in `runs/`. The
 layout of run grid-5 was made at commit 3769c10, and its full sign-off
 (`signoff run signoff/hjt_slice.toml -j 6 --record`) ran in a worktree of that
-commit. It ends SIGNOFF OPEN: 26 checks pass, and the mutant check misses its
-bar and is listed in `signoff/pending`. The block is not signed off.
+commit. It ended SIGNOFF OPEN: 26 checks passed, and the mutant check missed
+its bar (25 of 30). The bench has since caught 27 of 30 (sign-off command,
+`--only bench,coverage,mutants`, commit 64607c1), and `signoff/pending` is
+empty. A full sign-off of one commit with both changes, and a `make signoff`
+from a clean checkout, have not been run yet, so the block is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF (sign-off slack check, both modes) | grid-5, 3769c10 |
-| Core clock, ECO revision | 850 MHz (1.176 ns) | not run | |
+| Core clock, ECO revision | 850 MHz (1.176 ns) | setup +165.4 ps at SS, hold +10.2 ps at FF (sign-off slack, electrical and clocks checks of round 0); the ECO touched 0 of 67,016 cells | eco round 0 on grid-5, 64607c1 |
 | Build throughput | 500 keys per 1,000 cycles to 85% full | 500, and 500 in every tenth of the fill | bench workload, 980ce7f |
 | Probe throughput | 1,000 keys per 1,000 cycles | 1000 | bench workload, 980ce7f |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | bench latency, 980ce7f |
@@ -41,8 +44,8 @@ bar and is listed in `signoff/pending`. The block is not signed off.
 | Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941, each shifts a pattern in the final netlist (`make scan-shift-final`) | grid-1, 34cd774 |
 | Static IR drop | at most 2.5% per rail | 1.15% worst rail (sign-off ir check) | grid-5, 3769c10 |
 | DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-5, 3769c10 |
-| Coverage | 90% of lines and branches | 100% and 100% | grid-1 sign-off, 67e3d15 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30, listed miss), control 95% (19 of 20) | grid-1 sign-off, 67e3d15 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check, 64607c1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | sign-off mutants check, 64607c1 |
 | Equivalence, final netlist | proved | equiv and rtl checks pass | grid-5, 3769c10 |
 | Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | grid-1, 34cd774 |
 
@@ -59,22 +62,22 @@ GDS on the designed floorplan and power grid, the hand-off views
 unknown state, utilization, SLVT share and placed cells), each with a
 selftest that plants bad inputs.
 
-Open: the mutant bar (five survivors that change only power, a free order or
-nothing at the ports), the placed cell count, and the 850 MHz revision. Every
-known miss is listed in `signoff/pending` with its figure and cause. The hold
-slack at FF is positive but small (3.9 ps), which a chip that times the block
-flat should watch.
+Open: a full sign-off of both revisions from one clean checkout
+(`make signoff`) and release 1.0. The 850 MHz revision is the 820 MHz
+database unchanged, since round 0 of the ECO found every timing check met at
+850 MHz. Three mutants survive, each argued in `doc/verification.rst`.
 
 ## Using the repository
 
 The test command is `make test`, which CI runs through `.ci/run`. It lints the
 RTL, runs the unit testbenches, runs the sign-off command on the sources
-(`lock`, `design`, `bench`, `mutants`), runs the flow through placement,
-proves the placed netlist equal to the RTL, runs the sign-off command's early
-checks, and runs the project's own floorplan, scan shift, target and reset
-checks with their selftests. A miss listed in `signoff/pending` is named but
-does not fail the run. A run from a clean clone with an empty HOME took
-23 minutes (commit f3a020c).
+(`lock`, `design`, `bench`, `coverage`, `mutants`), runs the flow through
+global placement, proves that netlist equal to the RTL, runs the sign-off
+command's early checks, and runs the project's own floorplan, scan shift,
+target, reset and flow-check selftests, in five lanes side by side. A miss
+listed in `signoff/pending` is named but does not fail the run. A run from a
+clean clone with an empty HOME took 11 minutes (commit 3769c10 with the CI
+files of 64607c1, on a loaded machine).
 
 `make signoff` rebuilds everything from the sources: the flow to GDS, the
 hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`) and
