@@ -1,6 +1,15 @@
 The 820 MHz database at 850 MHz (eco-0)
 =======================================
 
+The round that counts ran on the database of run grid-5 (``make eco``,
+commit 64607c1 with the fixed failing-list test of tools/eco.mk). Round 0
+counted 67,016 standard cells (5,228 taps and 106,404 fill and decap left
+out), so the 5% limit is 3,350 cells. The sign-off's slack, electrical and
+clock checks passed at 850 MHz: setup +165.4 ps at SS (the read address of
+the east register file), hold +10.2 ps at FF, shift setup +2,405 ps. Rounds 1
+and 2 did not run, and the ECO touched 0 cells. The sections below are the
+first trial of the same scripts on the grid-1 database.
+
 Run eco-0 took the routed database of run grid-1 (commit 34cd774) through
 ``make eco``, on a copy. Round 0 wrote it through unchanged, proved its
 netlist equal to the RTL and timed it at 850 MHz with the sign-off's slack,
