@@ -602,16 +602,16 @@ cells, and the fill and decap cells of the final stage, which carry no
 logic.
 
 ========================================== ========
-Cells of the 820 MHz database (run grid-1) Count
+Cells of the 820 MHz database (run grid-5) Count
 ========================================== ========
-Standard cells, counted                    65,161
-Tap cells, left out                        5,235
-Fill and decap cells, left out             106,865
+Standard cells, counted                    67,016
+Tap cells, left out                        5,228
+Fill and decap cells, left out             106,404
 Macros, left out                           10
-Touched cells allowed (5%)                 3,258
+Touched cells allowed (5%)                 3,350
 ========================================== ========
 
-The SLVT share stays within 32% of the counted cells (20,851 in run grid-1).
+The SLVT share stays within 32% of the counted cells (21,445 in run grid-5).
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
 goal on the touched share in the revision's sign-off configuration divides by

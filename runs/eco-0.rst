@@ -15,8 +15,17 @@ Run eco-0 took the routed database of run grid-1 (commit 34cd774) through
 netlist equal to the RTL and timed it at 850 MHz with the sign-off's slack,
 electrical and clock checks (``signoff/hjt_slice_850.toml``, functional
 period 1.176 ns, axil_clk 2.352 ns, port budgets scaled with the period).
-Every check passed, so no later round ran and the ECO touched no cell. The
-revision's database is the grid-1 database as it stands.
+Every check passed, so no later round ran and the ECO touched no cell. On
+that database the revision is the grid-1 layout as it stands.
+
+``make eco`` took 39 minutes at 3 threads, 37 of them in the sign-off's
+timing (the clock check alone 31), 53 s in the equivalence check and 16 s in
+the GDS merge, whose result differs from the flow's GDS only in its time
+stamps. A
+second call redid nothing and took 5 s. ``make eco-signoff`` then passed
+slack, electrical, clocks and frozen in 32 minutes, with 0 cells added,
+resized, moved or removed, 0 nets rerouted and 0 changes in the five kept
+parts.
 
 Timing at 850 MHz
 -----------------
@@ -81,8 +90,8 @@ parts and prove. None of these copies is part of the revision.
   ends under the aim. They were placed within 3 um of their pins and routed
   with 0 violations, and hold rose to +8.1 ps.
 
-eqcheck proved the netlist of the last copy, with the swaps, sizes and
-buffers of both trials, equal to the RTL in 57 s. The sign-off's frozen check
+The equivalence check proved the netlist of the last copy, with the swaps,
+sizes and buffers of both trials, equal to the RTL in 57 s. The sign-off's frozen check
 passed on the copy of round 1 alone with 390 cells resized, 4 moved and none
 added, and on a copy of round 2 alone on the grid-1 database with 10 added,
 so the fill and decap that are taken out and put back are not counted. On
@@ -101,6 +110,6 @@ Not checked
 
 The full sign-off of the revision was not run, nor its DRC and LVS on the GDS
 of ``make eco``, which is the merge of the unchanged layout. Round 3 for
-electrical faults does not exist. A new 820 MHz database needs its own run,
-and a new count of its standard cells in the specification and in the
-sign-off goal.
+electrical faults does not exist. The count of standard cells in the
+specification and in the sign-off goal is now that of grid-5 (67,016), so a
+later 820 MHz database needs a new count there.

@@ -102,8 +102,8 @@ reason = "the 850 MHz revision is a timing ECO: the RTL, outline, pins and clock
 figure = "period_ns"
 max = 1.176
 
-# ECO changes within 5% of the 65,161 standard cells of the 820 MHz database
+# ECO changes within 5% of the 67,016 standard cells of the 820 MHz database
 [[goal]]
 figure = "eco_touched_share"
-value = "(cells_added + cells_resized + cells_moved) / 65161"
+value = "(cells_added + cells_resized + cells_moved) / 67016"
 max = 0.05
