@@ -84,8 +84,11 @@ hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`) and
 the project's own checks on the final layout. From a clean clone it took 60
 minutes (commit 9c17997), 45 of them in the full sign-off, which ended SIGNOFF
 OPEN on the listed mutant item, and every other step passed but the listed
-placed cell count. Only the sign-off command's SIGNOFF PASS signs the block
-off.
+placed cell count. That run predates the fixed outline, the routed hold
+repair, the ECO and the new bench checks, and `make signoff` does not yet
+build and sign off the 850 MHz revision. The 850 MHz figures in
+`doc/integration.rst` come from a trial on the grid-1 database and are still
+to be replaced. Only the sign-off command's SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
@@ -95,7 +98,10 @@ off.
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make final` | clock trees, repair, routing and GDS after placement |
 | `make check-floorplan` | the floorplan and scan target check |
-| `make views` | the hand-off views into `build/views/` |
+| `make place-global` | the flow through global placement, where CI stops |
+| `make eco` | the 850 MHz revision by ECO rounds on a copy of the routed database, into `build/eco/` |
+| `make views` | the hand-off views of both revisions into `build/views/820/` and `build/views/850/` |
+| `make flow-checks-selftest` | plants faults in the flow's design checks and expects each to fail |
 | `make signoff` | everything from the sources, and the full sign-off |
 | `make scan-shift`, `make reset-x`, `make targets` | the project's own checks |
 
