@@ -21,8 +21,9 @@ export THREADS
 -include tools/equivalence.mk
 -include tools/resetx.mk
 -include tools/eco.mk
+-include scripts/frozen.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full images
+.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco images
 
 # Run what CI runs, in lanes side by side
 test:
@@ -35,7 +36,9 @@ help:
 	@echo "make place       flow through detailed placement, with its report and picture"
 	@echo "make flow-checks-selftest  plant faults in copies of the project and expect the flow's design checks to stop each"
 	@echo "make scan-shift  shift a pattern through every scan chain of the placed netlist (NETLIST=... for another)"
-	@echo "make signoff     the whole flow to GDS and the full sign-off"
+	@echo "make signoff     both revisions from the sources, the full sign-off of each and the project's own checks"
+	@echo "                 (SIGNOFF_ARGS=--record writes the figures of both sign-offs to runs/signoff.csv)"
+	@echo "make release     the sign-off of both revisions with the release bars, after make signoff"
 	@echo "make views       hand-off views of both revisions (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
 	@echo "make views-820   the views of the 820 MHz layout alone, from make final"
 	@echo "make views-850   the views of the 850 MHz layout alone, from make eco (or ECO_DEF, ECO_GDS, ... of your own)"
@@ -67,15 +70,38 @@ early: $(LAYOUT_DEF)
 # The steps run as in CI, so a step that fails stops nothing after it, and a
 # miss listed in signoff/pending is named but does not fail the target. The
 # equivalence step also writes the placed netlist that the scan and reset
-# checks read.
-SIGNOFF_STEPS ?= final views signoff-full equivalence scan-shift-final targets placed_cells reset-x \
-    scan-shift-selftest targets-selftest reset-x-selftest check-floorplan
+# checks read. The 850 MHz revision is the ECO on a copy of the routed 820 MHz
+# database, and its own checks are the frozen layout, the SLVT share and the
+# scan shift of its netlist; make eco proves each round's netlist.
+SIGNOFF_STEPS ?= final eco views signoff-full signoff-850 equivalence scan-shift-final scan-shift-eco \
+    targets targets-eco placed_cells reset-x check-floorplan check-frozen \
+    scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 
-# Run every check of the sign-off command on the final layout
+# Run every check of the sign-off command on each revision
+# The full sign-off peaks near 30 GB at six cores, so it runs alone.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff-full: final
-	signoff run signoff/hjt_slice.toml -j $(THREADS)
+	signoff run signoff/hjt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-850: eco
+	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
+
+# Apply the release bars to both revisions
+# Each run writes into a folder of its own, so the reports of make signoff stay.
+release:
+	@status=0; \
+	signoff run signoff/hjt_slice.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice || status=1; \
+	signoff run signoff/hjt_slice_850.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice_850 \
+	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS) || status=1; \
+	exit $$status
+
+# Shift a pattern through every chain of the 850 MHz netlist
+scan-shift-eco:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_OUT)/hjt_slice.v
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.

@@ -589,6 +589,18 @@ place. Fill and decap are taken out only around them and put back after, and
 only the nets whose pins were added or moved are routed again. A threshold
 swap keeps the footprint, so it needs no placement or routing.
 
+Frozen layout
+~~~~~~~~~~~~~
+
+The sign-off's frozen check holds the ECO's result to the logic, clock trees,
+pins, pin order and outline of the 820 MHz database. ``make check-frozen``
+compares the two routed DEF files for the rest of what must stay: the die,
+rows and tracks, every pin shape, the places and orientations of the ten
+macros and of every tap cell, and every wire and via of VDD and VSS. Standard
+cells, signal nets and fill may differ. ``make check-frozen-selftest`` plants
+a change of each kind in a copy of the 820 MHz DEF and expects the check to
+fail on it.
+
 Touched cells
 ~~~~~~~~~~~~~
 

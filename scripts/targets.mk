@@ -12,7 +12,7 @@ TARGETS_LEFS := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef $(TARGETS_PLATFORM)/lef/fakeregfile_128x64.lef
 TARGETS_OPENROAD = LEF_FILES="$(TARGETS_LEFS)" openroad -no_splash -threads $(TARGETS_THREADS) -exit
 
-.PHONY: targets targets-placed placed_cells targets-selftest
+.PHONY: targets targets-placed targets-eco placed_cells targets-selftest
 
 # Check one stage and add its results to the totals: stage, DEF, checks
 # A run that stops before printing a result, or prints fewer results than
@@ -51,6 +51,18 @@ targets-placed:
 	@mkdir -p $(TARGETS_OUT)
 	@passed=0; failed=0; \
 	$(call targets_stage,placed,$(TARGETS_PLACED_DEF),slvt); \
+	$(targets_total)
+
+# SLVT share of the 850 MHz revision
+TARGETS_ECO_DEF ?= $(or $(BUILD),build)/eco/hjt_slice.def
+targets-eco:
+	@mkdir -p $(TARGETS_OUT)
+	@passed=0; failed=0; \
+	if [ -e $(TARGETS_ECO_DEF) ]; then \
+	  $(call targets_stage,eco,$(TARGETS_ECO_DEF),slvt); \
+	else \
+	  echo "targets: ECO layout missing, $(TARGETS_ECO_DEF) does not exist"; failed=$$((failed + 1)); \
+	fi; \
 	$(targets_total)
 
 placed_cells:
