@@ -87,9 +87,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
 
+# The workload runs clk at this revision's period, as the power check asks
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=1.176"
 
 # Changes since the routed 820 MHz database
 [frozen]
