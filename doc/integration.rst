@@ -57,8 +57,9 @@ can run your M8 and M9 straps between the block's and drop vias onto its M8
 pins. Most signal pins overlap an obstruction shape of their layer, as
 OpenROAD's own abstract writer also gives them, and pin access from a real top
 has not been tried. The block's own static drop, fed over all its M9 pins, is
-1.2% on VDD and 0.7% on VSS at the workload's power (run grid-1). The block's
-limit is 2.5% for each rail, measured from its M9 pins. The drop of the chip's
+1.15% on VDD and 1.14% on VSS at the workload's power of 75.8 mW at TT (run
+signoff-1). The block's limit is 2.5% for each rail, measured from its M9
+pins. The drop of the chip's
 grid down to those pins adds to the block's, so the chip's budget must leave
 room for both.
 
@@ -75,8 +76,8 @@ timing and must not add it again inside the block.
 The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock port. Balance the chip's tree so that the
 block's registers and those of its neighbours see the same edge. The timing
-models carry the block's insertion delay for that (about 370 ps at SS and
-220 ps at FF on clk, from run grid-1).
+models carry the block's insertion delay for that (at most 368 ps at SS and
+210 ps at FF on clk, from run signoff-1).
 
 Port budgets
 ------------
@@ -114,35 +115,35 @@ The table gives the worst slack of the paths between the ports and the
 block's registers, in the functional mode with the block's parasitics and
 constraints. It is the margin that the block leaves to the chip beyond the
 budgets above, the 8 ps of hold uncertainty and the setup uncertainty of the
-specification. The 820 MHz figures are from run grid-1. The 850 MHz figures
-are from the same layout timed at 1176 ps, before the ECO.
-
-**Figures to replace: the 850 MHz columns below come from the layout before
-the ECO and must be replaced with those that make views-850 prints for the
-final ECO run.**
+specification. The figures are from run signoff-1 (``make signoff`` from a
+clean clone of commit 3afffc4), whose ``make views`` printed them in each
+folder's ``summary.txt``. The 850 MHz revision of that run is the 820 MHz
+layout unchanged, because round 0 of the ECO found every timing check met at
+1176 ps, so the two revisions differ only where the period counts.
 
 ========================= ========= ========= ========= =========
 Worst slack (ps)          820 SS    820 FF    850 SS    850 FF
 ========================= ========= ========= ========= =========
-clk inputs, setup         +163.6    +376.7*   +139.7    +352.8*
-clk inputs, hold          +29.9     +4.2      +29.9     +4.2
-clk outputs, setup        +389.4    +521.5    +365.5    +497.6
-clk outputs, hold         +126.5    +58.2     +126.5    +58.2
-axil_clk inputs, setup    +738.1    +880.4    +698.9    +841.2
-axil_clk inputs, hold     +25.9     +8.3      +25.9     +8.3
-axil_clk outputs, setup   +776.8    +902.0    +737.7    +862.9
-axil_clk outputs, hold    +120.8    +52.6     +120.8    +52.6
-all paths, setup          +115.4    +376.7*   +71.9     +352.8*
-all paths, hold           +25.7     +4.2      +25.7     +4.2
+clk inputs, setup         +190.4*   +377.5*   +166.4*   +353.6*
+clk inputs, hold          +49.4     +17.7     +49.4     +17.7
+clk outputs, setup        +389.6    +517.9    +365.6    +494.0
+clk outputs, hold         +126.0    +55.7     +126.0    +55.7
+axil_clk inputs, setup    +672.1    +849.9    +633.0    +810.7
+axil_clk inputs, hold     +33.9     +12.5     +33.9     +12.5
+axil_clk outputs, setup   +817.6    +921.4    +778.5    +882.2
+axil_clk outputs, hold    +90.9     +43.1     +90.9     +43.1
+all paths, setup          +190.4*   +377.5*   +166.4*   +353.6*
+all paths, hold           +27.9     +10.2*    +27.9     +10.2*
 ========================= ========= ========= ========= =========
 
-Hold at the clk inputs is the tightest margin. At FF it is 4.2 ps, on
-probe_data[52] into the probe skid buffer, so the neighbour's data must not
-change more than 4.2 ps before the mean clock arrival at the block. Flat
-timing at the chip can read a few ps worse than the block alone, and the
+Hold at the axil_clk inputs is the tightest port margin. At FF it is 12.5 ps,
+on s_axil_araddr[9] into the read address register, so the neighbour's data
+must not change more than 12.5 ps before the mean clock arrival at the block.
+At the clk inputs it is 17.7 ps (probe_data[37] into the probe input buffer).
+Flat timing at the chip can read a few ps worse than the block alone, and the
 chip's tree must take that into account. Hold does not depend on the period,
-so both revisions have the same hold figures until the ECO changes a cell on
-those paths.
+so both revisions have the same hold figures until an ECO round changes a
+cell on those paths.
 
 ``summary.txt`` of each folder prints this table for SS, TT, FF and shift in
 reStructuredText, with the start and end of each worst path, so that you can
@@ -180,8 +181,8 @@ and add no check derate.
 A model holds no clock period, so ``make views`` ties each one to its
 revision in two ways: by the library name, and by the minimum period of its
 clock pins, which must fit the revision's clocks. The clk minimum period is
-the period less the worst setup slack of the clk registers. In run grid-1 it
-is 1104.1 ps at SS, which fits both 1219.5 and 1176 ps.
+the period less the worst setup slack of the clk registers. In run signoff-1
+it is 1003.0 ps at SS in both sets, which fits both 1219.5 and 1176 ps.
 
 The three SPEF files of a folder come from one extraction, because ASAP7 has
 one set of extraction rules, and they equal the parasitics that the sign-off

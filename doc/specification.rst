@@ -381,7 +381,8 @@ macro 8.4 um wide, so it gets M5 stripes of its own at 1.08 um pitch, and the
 M7 straps are close enough that no M6 stripe carries its current more than
 about 5 um. With M7 to M9 at 21.6 um pitch and no stripes of its own, the
 register file at the east edge saw 4.1% of static drop against the 2.5%
-budget (run route-1). The present grid gives 1.2% (run grid-1).
+budget (run route-1). The present grid gives 1.15% at 820 MHz and 1.19% at
+850 MHz (run signoff-1).
 
 Clock structure
 ---------------

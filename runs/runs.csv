@@ -9,3 +9,6 @@ grid-3,2026-12-23,none,detailed route,1.2195,SS and FF extracted,not read,not re
 grid-4,2026-12-23,none,detailed route,1.2195,SS and FF extracted,not read,not read,not read,0 edges short,336 router violations,not counted,5228,not read,253.638 x 181.170,register file pins midway between M3 tracks; violations at the west macro
 grid-5,2026-12-23,3769c10,GDS and full sign-off,1.2195,SS and FF extracted,+0.1893,0,+0.0102 FF (sign-off),0 edges short,0 router violations 0 DRC,67016,5228,13572,253.638 x 181.170,register file pin edges at grid-1's offsets; hold repaired on extracted wires after routing; 6546 hold buffers; IR drop 1.15%; full sign-off OPEN with only mutants listed
 eco-0,2026-12-23,64607c1,ECO round 0 (timing at 850 MHz),1.176,SS and FF extracted (sign-off),+0.1654,0,+0.0102 FF (sign-off),0 edges short,0 router violations,67016,5228,13572,253.638 x 181.170,grid-5 database at 850 MHz; every slack electrical and clock check passes; rounds 1 and 2 not run; 0 of 3350 cells touched
+signoff-1,2026-12-23,3afffc4,make signoff from a clean clone (820 MHz),1.2195,SS and FF extracted (sign-off),+0.1893,0,+0.0102 FF (sign-off),0 edges short,0 router violations 0 DRC,67016,5228,13572,253.638 x 181.170,layout equal to grid-5; SIGNOFF PASS; every own check passes; 151 min for both revisions
+eco-1,2026-12-23,3afffc4,ECO round 0 in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.1654,0,+0.0102 FF (sign-off),0 edges short,0 router violations 0 DRC,67016,5228,13572,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; rounds 1 and 2 not run; 0 of 3350 cells touched; full sign-off FAIL on power (workload period) fixed in dfe03ab
+release-1,2026-12-23,dfe03ab,sign-off with the release bars (both revisions),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1893 and +0.1654,0,+0.0102 FF (sign-off),0 edges short,0 DRC,67016,5228,13572,253.638 x 181.170,build of signoff-1; SIGNOFF PASS for hjt_slice (29 passed) and hjt_slice_850 (30 passed); release 1.0

@@ -13,3 +13,18 @@ hjt_slice,setup_slack_ns,0.189317
 hjt_slice,synth_cells,50588
 hjt_slice,timed_endpoints,104310
 hjt_slice,wire_length_um,545648
+hjt_slice_850,bench_build_keys_per_kcycle,500
+hjt_slice_850,bench_probe_keys_per_kcycle,1000
+hjt_slice_850,cell_area_um2,13571.7
+hjt_slice_850,core_area_um2,45951.6
+hjt_slice_850,die_area_um2,48169.2
+hjt_slice_850,eco_touched_share,0
+hjt_slice_850,excepted_endpoints,0
+hjt_slice_850,exceptions,2
+hjt_slice_850,hold_slack_ns,0.010171
+hjt_slice_850,period_ns,1.176
+hjt_slice_850,power_mw,77.2784
+hjt_slice_850,setup_slack_ns,0.165392
+hjt_slice_850,synth_cells,50588
+hjt_slice_850,timed_endpoints,104310
+hjt_slice_850,wire_length_um,545648

@@ -10,62 +10,81 @@ Seed, control and counters sit behind AXI4-Lite. The block is taken from RTL to
 GDS in ASAP7 at 820 MHz, and then to 850 MHz by timing ECO on the routed
 database.
 
-![Routed layout, run grid-5 at commit 3769c10](doc/images/hjt_slice_routed.png)
+![Routed layout, run signoff-1 at commit 3afffc4](doc/images/hjt_slice_routed.png)
 
-The picture is the routed design of run grid-5 (commit 3769c10): the four
-banks stand along the north edge in the column order 0, 1, 3, 2, each as a
-mirrored pair of macros around its logic channel, and the output buffer
-macros sit in the south-east under the match pins.
+The picture is the routed design of run signoff-1 (`make signoff` from a clean
+clone of commit 3afffc4), whose layout equals that of run grid-5 byte for
+byte. The four banks stand along the north edge in the column order 0, 1, 3,
+2, each as a mirrored pair of macros around its logic channel, and the output
+buffer macros sit in the south-east under the match pins.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, recorded in `runs/`. The
-layout of run grid-5 was made at commit 3769c10, and its full sign-off
-(`signoff run signoff/hjt_slice.toml -j 6 --record`) ran in a worktree of that
-commit. It ended SIGNOFF OPEN: 26 checks passed, and the mutant check missed
-its bar (25 of 30). The bench has since caught 27 of 30 (sign-off command,
-`--only bench,coverage,mutants`, commit 64607c1), and `signoff/pending` is
-empty. A full sign-off of one commit with both changes, and a `make signoff`
-from a clean checkout, have not been run yet, so the block is not signed off.
+Both revisions share one layout: round 0 of the ECO found every timing check
+of the 850 MHz revision met on the routed 820 MHz database, so no cell was
+touched. Figures are from the runs named in the last column, recorded in
+`runs/`. Run signoff-1 is the `make signoff` of commit 3afffc4 with the
+850 MHz power workload fixed at dfe03ab, and run release-1 the sign-off
+command with `--release` on the same build (`runs/signoff-1.rst`).
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, netlist freeze | 820 MHz (1.2195 ns) at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF (sign-off slack check, both modes) | grid-5, 3769c10 |
-| Core clock, ECO revision | 850 MHz (1.176 ns) | setup +165.4 ps at SS, hold +10.2 ps at FF (sign-off slack, electrical and clocks checks of round 0); the ECO touched 0 of 67,016 cells | eco round 0 on grid-5, 64607c1 |
-| Build throughput | 500 keys per 1,000 cycles to 85% full | 500, and 500 in every tenth of the fill | bench workload, 980ce7f |
-| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | bench workload, 980ce7f |
-| Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | bench latency, 980ce7f |
-| Displacement step | at most 3 cycles | 2 cycles | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.1% of the fixed core (floorplan step) | grid-5, 3769c10 |
-| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um and die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | grid-5, 3769c10 |
-| SLVT share | at most 32% of cells | 1.0% placed, 0.3% final (`make targets`) | grid-1, 34cd774 |
-| Placed cells | about 50,000 | 55,924 and 5,235 taps, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`) | place-1, ba26129 |
-| SRAM macros | 10 | 10 | grid-5, 3769c10 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains, longest 941, each shifts a pattern in the final netlist (`make scan-shift-final`) | grid-1, 34cd774 |
-| Static IR drop | at most 2.5% per rail | 1.15% worst rail (sign-off ir check) | grid-5, 3769c10 |
-| DRC and LVS | clean | 0 violations, LVS passes (sign-off drc and lvs checks) | grid-5, 3769c10 |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check, 64607c1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | sign-off mutants check, 64607c1 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass | grid-5, 3769c10 |
-| Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | grid-1, 34cd774 |
+| Target | Required | 820 MHz revision | 850 MHz revision | Run |
+|---|---|---|---|---|
+| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF | setup +165.4 ps at SS, hold +10.2 ps at FF | sign-off slack check, signoff-1 |
+| ECO changes | at most 5% of 67,016 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-1 in signoff-1 |
+| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-1 |
+| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-1 |
+| Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | the same RTL | bench latency, 980ce7f |
+| Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-1 |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-1 |
+| SLVT share | at most 32% of cells | 0.62% final, 1.02% placed | 0.62% | `make targets`, `make targets-eco`, signoff-1 |
+| Placed cells | about 50,000 | 55,901 and 5,228 taps, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`) | 67,016 final cells, none added | signoff-1 |
+| SRAM macros | 10 | 10 | 10, in place (`make check-frozen`) | signoff-1 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the final netlist (`make scan-shift-final`) | the same (`make scan-shift-eco`) | signoff-1 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.8 mW | 1.19% worst rail, 77.3 mW | sign-off ir check, signoff-1 |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-1 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | the same | sign-off mutants check, signoff-1 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass | equiv and rtl pass, each ECO round proved | signoff-1 |
+| Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | the same netlist | signoff-1 |
+| Sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS (28 checks in `make signoff`, 29 with the release bars) | SIGNOFF PASS with the release bars (30 checks) | signoff-1, release-1 |
 
 ## Status
+
+Release 1.0 is the design and scripts of commit dfe03ab, built and signed
+off in runs signoff-1 and release-1. The commit that records it changes only
+documents and records. Both revisions are signed off: the sign-off command with the
+release bars gave SIGNOFF PASS for `hjt_slice` (820 MHz) and `hjt_slice_850`
+(850 MHz) on the build of `make signoff` from a clean clone, and every own
+check of that run passed. The 850 MHz revision is the 820 MHz database
+unchanged, because round 0 of the ECO found every timing check met at
+1.176 ns.
+
+One step is not as planned. In `make signoff` at commit 3afffc4 the 850 MHz
+sign-off failed power, because its workload ran clk at the 820 MHz period,
+and ir with it. Commit dfe03ab passes the workload the 850 MHz period. The
+ECO does not read that setting, so the build was kept: the sign-off command
+renewed the 850 MHz power and drop figures on it and then passed the whole
+revision with the release bars. A new `make signoff` from a clean clone of
+dfe03ab has not been run.
+
+Closed: the specification, the interface, the protocol and cycle models, the
+RTL, the testbenches, constraints for the func and shift modes, the flow to
+GDS on the designed floorplan and power grid, the ECO rounds and their
+sign-off configuration, the hand-off views of both revisions (`make views`,
+`doc/integration.rst`), and the project's own checks (scan shift, reset from
+an unknown state, utilization, SLVT share, placed cells and the frozen layout
+of the ECO), each with a selftest that plants bad inputs.
+
+Open: three mutants survive, each argued in `doc/verification.rst`. Neither
+configuration lists a project fault for the sign-off command (its faults
+check is not applicable), and no committed view is compared with a rebuilt
+one. The known weaknesses of the flow's own checks and of the ECO rounds are
+listed at the end of `runs/signoff-1.rst`.
 
 The RTL is frozen at commit 9780353. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit
 message.
-
-Closed: the specification, the interface, the protocol and cycle models, the
-RTL, the testbenches, constraints for the func and shift modes, the flow to
-GDS on the designed floorplan and power grid, the hand-off views
-(`make views`), and the project's own checks (scan shift, reset from an
-unknown state, utilization, SLVT share and placed cells), each with a
-selftest that plants bad inputs.
-
-Open: a full sign-off of both revisions from one clean checkout
-(`make signoff`) and release 1.0. The 850 MHz revision is the 820 MHz
-database unchanged, since round 0 of the ECO found every timing check met at
-850 MHz. Three mutants survive, each argued in `doc/verification.rst`.
 
 ## Using the repository
 
@@ -79,16 +98,17 @@ listed in `signoff/pending` is named but does not fail the run. A run from a
 clean clone with an empty HOME took 11 minutes (commit 3769c10 with the CI
 files of 64607c1, on a loaded machine).
 
-`make signoff` rebuilds everything from the sources: the flow to GDS, the
-hand-off views, the full sign-off (`signoff run signoff/hjt_slice.toml`) and
-the project's own checks on the final layout. From a clean clone it took 60
-minutes (commit 9c17997), 45 of them in the full sign-off, which ended SIGNOFF
-OPEN on the listed mutant item, and every other step passed but the listed
-placed cell count. That run predates the fixed outline, the routed hold
-repair, the ECO and the new bench checks, and `make signoff` does not yet
-build and sign off the 850 MHz revision. The 850 MHz figures in
-`doc/integration.rst` come from a trial on the grid-1 database and are still
-to be replaced. Only the sign-off command's SIGNOFF PASS signs the block off.
+`make signoff` rebuilds both revisions from the sources: the flow to GDS, the
+ECO on a copy of the routed database, the hand-off views of both, the full
+sign-off of each configuration (`signoff/hjt_slice.toml` and
+`signoff/hjt_slice_850.toml`) and the project's own checks, among them the
+frozen-layout check of the ECO (`make check-frozen`). With
+`SIGNOFF_ARGS=--record` both sign-offs write their figures to
+`runs/signoff.csv`. `make release` then runs both sign-offs with the release
+bars. From a clean clone `make signoff` took 151 minutes (run signoff-1), 58 of
+them in the 820 MHz sign-off, 53 in the 850 MHz one and 21 in the ECO. Run one
+sign-off at a time, because each takes much of the machine's memory. Only the
+sign-off command's SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
@@ -102,7 +122,9 @@ to be replaced. Only the sign-off command's SIGNOFF PASS signs the block off.
 | `make eco` | the 850 MHz revision by ECO rounds on a copy of the routed database, into `build/eco/` |
 | `make views` | the hand-off views of both revisions into `build/views/820/` and `build/views/850/` |
 | `make flow-checks-selftest` | plants faults in the flow's design checks and expects each to fail |
-| `make signoff` | everything from the sources, and the full sign-off |
+| `make signoff` | both revisions from the sources, their full sign-offs and the own checks |
+| `make release` | both sign-offs with the release bars, after `make signoff` |
+| `make check-frozen` | the ECO layout against the 820 MHz outline, pins, macros, taps and power grid |
 | `make scan-shift`, `make reset-x`, `make targets` | the project's own checks |
 
 You need these tools:
