@@ -57,6 +57,16 @@ static drop of 1.19% on VDD and 1.18% on VSS::
     pass period/clk: the workload test=workload +period_ns=1.176 runs clk at 1.176 ns, and the mode func signs it off at 1.176 ns
     pass drop/VDD: 1.1877 % (at most 2.5), 8.31 mV at clkbuf_macro_1 (245.538, 34.29)
 
+=============================== ======================= =======================
+850 MHz sign-off                Before (3afffc4)        After (dfe03ab)
+=============================== ======================= =======================
+Workload clk period             1.22 ns                 1.176 ns
+power                           FAIL (period/clk)       PASS, 77.3 mW at TT
+ir                              ERROR (no power)        PASS, 1.19% VDD
+Verdict                         SIGNOFF FAIL, 27 passed SIGNOFF PASS, 30 passed
+                                                        (release bars)
+=============================== ======================= =======================
+
 Sign-off figures
 ----------------
 

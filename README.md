@@ -29,25 +29,25 @@ command with `--release` on the same build (`runs/signoff-1.rst`).
 
 | Target | Required | 820 MHz revision | 850 MHz revision | Run |
 |---|---|---|---|---|
-| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF | setup +165.4 ps at SS, hold +10.2 ps at FF | sign-off slack check, signoff-1 |
-| ECO changes | at most 5% of 67,016 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-1 in signoff-1 |
-| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-1 |
-| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-1 |
+| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +189.3 ps at SS, hold +10.2 ps at FF | setup +165.4 ps at SS, hold +10.2 ps at FF | sign-off slack check, signoff-1, 3afffc4 |
+| ECO changes | at most 5% of 67,016 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-1 in signoff-1, 3afffc4 |
+| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-1, 3afffc4 |
+| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-1, 3afffc4 |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | the same RTL | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-1 |
-| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-1 |
-| SLVT share | at most 32% of cells | 0.62% final, 1.02% placed | 0.62% | `make targets`, `make targets-eco`, signoff-1 |
-| Placed cells | about 50,000 | 55,901 and 5,228 taps, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`) | 67,016 final cells, none added | signoff-1 |
-| SRAM macros | 10 | 10 | 10, in place (`make check-frozen`) | signoff-1 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the final netlist (`make scan-shift-final`) | the same (`make scan-shift-eco`) | signoff-1 |
-| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.8 mW | 1.19% worst rail, 77.3 mW | sign-off ir check, signoff-1 |
-| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-1 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | the same | sign-off mutants check, signoff-1 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass | equiv and rtl pass, each ECO round proved | signoff-1 |
-| Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | the same netlist | signoff-1 |
-| Sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS (28 checks in `make signoff`, 29 with the release bars) | SIGNOFF PASS with the release bars (30 checks) | signoff-1, release-1 |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-1, 3afffc4 |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-1, 3afffc4 |
+| SLVT share | at most 32% of cells | 0.62% final, 1.02% placed | 0.62% | `make targets`, `make targets-eco`, signoff-1, 3afffc4 |
+| Placed cells | about 50,000 | 55,901 and 5,228 taps, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`) | 67,016 final cells, none added | signoff-1, 3afffc4 |
+| SRAM macros | 10 | 10 | 10, in place (`make check-frozen`) | signoff-1, 3afffc4 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the final netlist (`make scan-shift-final`) | the same (`make scan-shift-eco`) | signoff-1, 3afffc4 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.8 mW | 1.19% worst rail, 77.3 mW | sign-off ir check, signoff-1 (3afffc4; 850 MHz renewed at dfe03ab) |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-1, 3afffc4 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-1, 3afffc4 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20) | the same | sign-off mutants check, signoff-1, 3afffc4 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass | equiv and rtl pass, each ECO round proved | signoff-1, 3afffc4 |
+| Control outputs after reset | never unknown | known from all-X and three random starts, RTL and placed netlist (`make reset-x`) | the same netlist | signoff-1, 3afffc4 |
+| Sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS (28 checks in `make signoff`, 29 with the release bars) | SIGNOFF PASS with the release bars (30 checks) | signoff-1 (3afffc4), release-1 (dfe03ab) |
 
 ## Status
 
@@ -95,8 +95,7 @@ global placement, proves that netlist equal to the RTL, runs the sign-off
 command's early checks, and runs the project's own floorplan, scan shift,
 target, reset and flow-check selftests, in five lanes side by side. A miss
 listed in `signoff/pending` is named but does not fail the run. A run from a
-clean clone with an empty HOME took 11 minutes (commit 3769c10 with the CI
-files of 64607c1, on a loaded machine).
+clean clone with an empty HOME passed all 18 steps in 559 s (commit a2b4f1d).
 
 `make signoff` rebuilds both revisions from the sources: the flow to GDS, the
 ECO on a copy of the routed database, the hand-off views of both, the full
