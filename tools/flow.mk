@@ -34,7 +34,7 @@ SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 SYNTH_INPUTS := $(SYNTH_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_ROOT)/constraints/hjt_slice_func.sdc $(FLOW_ROOT)/doc/interface.rst \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
     $(addprefix $(FLOW_ROOT)/flow/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl checks.tcl)
 PLACE_INPUTS := $(FLOW_RESULTS)/2_floorplan.odb \
     $(addprefix $(FLOW_ROOT)/flow/,config.mk scan_stitch.tcl checks.tcl report.tcl image.tcl)
@@ -58,7 +58,11 @@ flow-digests: ;
 $(FLOW_DIGESTS)/synth.sha: $(SYNTH_INPUTS)
 $(FLOW_DIGESTS)/synth.sha: DIGEST_SETTINGS = $(SYNTH_LIBS) $(shell gatesyn --version 2>&1)
 $(FLOW_DIGESTS)/floorplan.sha: $(FLOORPLAN_INPUTS)
-$(FLOW_DIGESTS)/floorplan.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1)
+# The pin script reads only the South edge order table of the interface
+# description, so only that table, as the script finds it, enters the digest.
+PIN_TABLE = $(shell awk '$$0 == "South edge order" {on = 1} on && /^=+( +=+)+ *$$/ {rules++; if (rules == 3) exit} on && rules == 2' \
+    $(FLOW_ROOT)/doc/interface.rst | sha256sum)
+$(FLOW_DIGESTS)/floorplan.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1) pin table $(PIN_TABLE)
 $(FLOW_DIGESTS)/place.sha: $(PLACE_INPUTS)
 $(FLOW_DIGESTS)/place.sha: DIGEST_SETTINGS = $(shell laypnr -version 2>&1) $(SCAN_CHAIN_LIMIT)
 
