@@ -154,7 +154,10 @@ are in flight at once, and a later chain can change a bucket before an
 earlier chain reaches it. The slot that an entry takes, DISPLACEMENTS, and
 which entries are dropped from a full run of buckets therefore depend on how
 the chains interleave. They equal the one-at-a-time model when each build is
-accepted only after STATUS.BUSY has fallen.
+accepted only after STATUS.BUSY has fallen. Once every chain has ended, and as long as one
+slot of the table is still empty, the distances stored in each bucket do not
+depend on the interleaving, and neither do OCCUPANCY, the number of dropped
+entries and MAX_DISTANCE (see MAX_DISTANCE).
 
 The order in which the matches of different probes leave the match port is
 free. The matches of one probe leave in no fixed order either. The set of
@@ -168,7 +171,7 @@ Addresses are byte addresses. Every register is 32 bits wide.
 ======= ============= ====== ============ ===================================================
 Address Name          Access Reset        Content
 ======= ============= ====== ============ ===================================================
-0x000   ID            RO     0x484A01nn   nn is NUM_BANKS
+0x000   ID            RO     0x484A11nn   bits 7:0 NUM_BANKS, bits 11:8 MAJOR, bits 15:12 MINOR
 0x004   CTRL          RW     0x00000001   bit 0 ENABLE, bit 1 CLEAR (reads 0)
 0x008   STATUS        RO     0x00000000   bit 0 BUSY, bit 1 CLEARING, bit 2 OVERFLOW
 0x00C   SEED          RW     0x9E3779B9   hash seed, written only while the table is empty and idle
@@ -179,6 +182,7 @@ Address Name          Access Reset        Content
 0x020   DISPLACEMENTS RO     0            residents moved out of their slot by a carried entry
 0x024   OCCUPANCY     RO     0            entries stored in the table
 0x028   STALLS        RO     0            cycles with build_valid or probe_valid high and its ready low
+0x02C   MAX_DISTANCE  RO     0            bits 3:0 largest distance at which an entry took a slot
 ======= ============= ====== ============ ===================================================
 
 The reset values are those after a core reset. An AXI4-Lite reset alone
@@ -215,6 +219,15 @@ kept and delivered.
 The end of a core reset starts the same sweep, so STATUS.CLEARING is 1 and the
 stream readys are low for 256 to 270 cycles after rst_n rises.
 
+ID
+~~
+
+ID reads 0x484A11nn, where nn is NUM_BANKS (0x04). MAJOR (bits 11:8) is 1 and
+MINOR (bits 15:12) is the revision of this register map: 1 in revision 1.1,
+which adds MAX_DISTANCE, and 0 in revision 1.0 (0x484A01nn), where 0x02C
+is unmapped and answers SLVERR. Software that finds MINOR at 0 must not
+read MAX_DISTANCE.
+
 STATUS
 ~~~~~~
 
@@ -231,6 +244,38 @@ A write to SEED takes effect only when the table is empty and idle: OCCUPANCY
 is 0, BUSY is 0 and CLEARING is 0, as seen by the core when the write reaches
 it. A write at any other time gets SLVERR and changes nothing. A seed of 0 is
 legal, and sends every key to global bucket 0.
+
+MAX_DISTANCE
+~~~~~~~~~~~~
+
+MAX_DISTANCE holds, in bits 3:0, the largest distance with which any entry
+has taken a slot since the last core reset or clear, by steps 1 and 2 of the
+insert rule in the specification. Bits 31:4 read 0. A dropped entry takes no
+slot, and a probe never changes the figure. It is zeroed with the seven
+counters, on the first edge of the sweep of a clear and of the sweep after a
+core reset, and reads 0 during the rest of that sweep.
+
+A slot taken in a bank enters MAX_DISTANCE on the edge on which the same
+take is counted in OCCUPANCY (an empty slot) or DISPLACEMENTS (a displaced
+resident). Slots taken in several banks on one edge all enter on that edge,
+and the figure becomes the largest of them and of the old value. A read
+whose value is taken on that edge returns the figure from before it, as for
+the counters.
+
+A resident loses its slot only to an entry with a larger distance, so
+MAX_DISTANCE always equals the largest distance among the entries that the
+banks have decided to store, and never decreases between clears. While
+chains are in flight, a read returns the largest distance taken so far,
+which never exceeds the figure after the last chain has ended. The
+specification shows (Table function, Distances) that the distances in each
+bucket follow from the set of keys alone, however the chains interleave.
+This gives two rules that hold whatever the build rate:
+
+* Whenever STATUS.BUSY reads 0 and the table has at least one empty slot,
+  MAX_DISTANCE equals the largest distance that a model inserting the same
+  keys one at a time, in any order, stores.
+* Whenever STATUS.OVERFLOW reads 1, MAX_DISTANCE reads 15, because an entry
+  is dropped only at a bucket whose four residents all have distance 15.
 
 AXI4-Lite slave
 ---------------
