@@ -67,6 +67,40 @@ bucket:
 
 Duplicate keys are stored as separate entries.
 
+Distances
+~~~~~~~~~
+
+The insert rule fixes the distances stored in each bucket from the set of
+keys alone, whatever the order in which the chains reach the buckets, as long
+as one bucket is left with an empty slot. Call the entries that arrive at a
+bucket, as the start of a chain or carried from the bucket before, the
+bucket's arrivals. Step 1 fills a bucket before anything leaves it, and an
+entry is never removed, so an entry leaves a bucket only while the bucket is
+full, and a bucket that ends with an empty slot has passed nothing on. At a
+full bucket the entry that moves on has the smallest distance among the
+residents and the carried entry, and a resident is replaced only by an entry
+of strictly larger distance, so the smallest resident distance never falls.
+Every entry that has left a bucket therefore has a distance no larger than
+that of any final resident. The final residents carry the four largest
+distances of the arrivals, and the entries passed on carry the rest, each
+one larger at the next bucket, or are dropped if it was 15. Starting from a
+bucket that ends with an empty slot and going round the table, the
+distances of each bucket's arrivals, residents and drops follow from the
+number of keys whose home is each bucket. They are the same for a model that
+inserts the keys one at a time in any order, and for any interleaving of the
+banks' bucket steps, because each step reads the bucket as every earlier
+step left it (Bank port schedule).
+
+Three things follow, and the interface description states them for
+MAX_DISTANCE. Once every chain has ended and a slot is still empty, the
+largest stored distance equals the one-at-a-time model's. The largest
+distance at which any entry has taken a slot equals the largest stored
+distance at every edge, because a resident is replaced only by a larger
+distance. A drop needs a bucket whose four residents have distance 15, so
+once an entry is dropped the largest stored distance is 15. Which key is
+dropped, the slot that each entry takes and DISPLACEMENTS still depend on the
+interleaving.
+
 Probe
 ~~~~~
 
@@ -252,6 +286,20 @@ its own domain's reset, so that a synchronous reset reaches the registers
 behind a closed gate.
 
 .. include:: resets.rst
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold at the FF corner to 10 ps of slack on the extracted
+wires of the routed design. This margin is the specification's choice. The
+flow's own hold slack on extracted wires lies within about 2 ps of the
+sign-off's (0.9 ps at run route-1, 2.0 ps at grid-1, 1.7 ps at grid-5), and the
+rest is left for chip integration, whose flat timing sees the block's ports
+and clock tree under the chip's own wires and tree. No run of this project
+has measured hold at the chip. The sign-off command's notes on closing
+(section asap7, at 20,000 cells and more) report hold inside a block 4 to
+6 ps worse in flat timing than alone, on another design, and 10 ps covers
+that with the flow's gap of about 2 ps.
 
 Modes
 ~~~~~

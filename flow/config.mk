@@ -94,10 +94,10 @@ export CTS_BALANCE_CELL = BUFx4_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 5
 
 # Hold margin of the last repair, on the extracted wires of the routed design
-# The 10 ps are the specification's choice (Clocks, hold margin): the flow
-# reads hold about 2 ps more hopefully than the sign-off (run grid-5), and the
-# rest is left to chip integration, whose own clock tree and wires change the
-# block's ports. No run here measured a figure for the chip.
+# The 10 ps are the specification's choice (Clocks, resets and modes, Hold
+# margin): the flow reads hold about 2 ps more hopefully than the sign-off
+# (run grid-5), and the rest is left to flat timing at the chip, which no run
+# here has measured.
 export ROUTED_HOLD_MARGIN = 10
 
 # Final report

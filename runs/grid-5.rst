@@ -78,8 +78,12 @@ constraints against the routed trees, repairs hold on extracted parasitics to
 a 10 ps margin and routes the new cells. The margin on estimates went from 10
 to 5 ps. On extracted wires the flow's slack is within 2 ps of sign-off's
 (0.9 ps at route-1, 2.0 at grid-1, 1.7 at grid-5), so that gap alone would
-call for a margin of about 2 ps. The 10 ps are kept because flat timing at the
-chip has read hold inside a block 4 to 6 ps worse than the block alone.
+call for a margin of about 2 ps. The 10 ps are kept as the specification's
+choice (Clocks, resets and modes, Hold margin). No run of this project
+measured hold at the chip: the figure of 4 to 6 ps for flat timing at the
+chip, given here when this run was recorded, comes from the sign-off
+command's notes on closing (section asap7, at 20,000 cells and more), on
+another design.
 
 Hold buffers, counted by ``scripts/hold_buffers.py`` on the final netlist:
 
