@@ -21,7 +21,9 @@ export THREADS
 -include tools/equivalence.mk
 -include tools/resetx.mk
 -include tools/eco.mk
+-include tools/functional_eco.mk
 -include scripts/frozen.mk
+-include scripts/revision.mk
 
 .PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco images
 
