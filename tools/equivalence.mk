@@ -52,16 +52,27 @@ $(EQCHECK_OUT)/hjt_slice.ref.v: $(SYNTH_SOURCES) $(FLOW_ROOT)/design.json
 	    || { tail -20 $(EQCHECK_OUT)/reference.log; exit 1; }
 	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference.log || true
 
+# Write the reference of revision 1.1 in the same way
+$(EQCHECK_OUT)/hjt_slice-1.1.ref.v: $(SYNTH11_SOURCES) $(REV11_DESIGN)
+	@echo "eqcheck: reference from the RTL of revision 1.1"
+	@mkdir -p $(EQCHECK_OUT)
+	gatesyn ref --top hjt_slice $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_OUT)/reference-1.1_findings.txt -o $@ $(SYNTH11_SOURCES) > $(EQCHECK_OUT)/reference-1.1.log 2>&1 \
+	    || { tail -20 $(EQCHECK_OUT)/reference-1.1.log; exit 1; }
+	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference-1.1.log || true
+
 # Prove one netlist copy against the reference
+# The second argument names the revision: empty for 1.0, -1.1 for 1.1, whose
+# reference and synthesis hints sit beside those of 1.0.
 # eqcheck refuses a path through the build link and inputs in its own folder,
 # so it runs in the real flow folder with every input in a folder below. A
 # real difference can end as exit 2 when the budget runs out, so only exit 0
 # with an equivalent verdict passes. The outer time-out catches a hang.
 define eqcheck_job
-	@echo "eqcheck: $(1) netlist against the RTL, $(EQCHECK_THREADS) threads, budget $(EQCHECK_WALL) s"
+	@echo "eqcheck: $(1) netlist against the RTL$(if $(2), of revision $(2:-%=%)), $(EQCHECK_THREADS) threads, budget $(EQCHECK_WALL) s"
 	rm -f $(EQCHECK_OUT)/$(1).json $(EQCHECK_OUT)/$(1).log $(EQCHECK_OUT)/$(1).run.log
-	sed -e 's|@REFERENCE@|eqcheck/hjt_slice.ref.v|' -e 's|@NETLIST@|eqcheck/hjt_slice_$(1).v|' \
-	    -e 's|@BOXES@|eqcheck/hjt_slice.ref.v.boxes|' -e 's|@HINTS@|synth/stages|' \
+	sed -e 's|@REFERENCE@|eqcheck/hjt_slice$(2).ref.v|' -e 's|@NETLIST@|eqcheck/hjt_slice_$(1).v|' \
+	    -e 's|@BOXES@|eqcheck/hjt_slice$(2).ref.v.boxes|' -e 's|@HINTS@|synth$(2)/stages|' \
 	    -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" \
 	    -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
 	    -e 's|@REPORT@|eqcheck/$(1).json|' -e 's|@LOG@|eqcheck/$(1).log|' \
@@ -98,7 +109,7 @@ define eqcheck_eco_job
 	    || grep -q -E '^ *output .*\<scan_out;' $(EQCHECK_OUT)/hjt_slice_$(1).v.new; then \
 	    echo "eqcheck: scan_out is still a port of $(EQCHECK_OUT)/hjt_slice_$(1).v.new"; exit 1; fi
 	mv $(EQCHECK_OUT)/hjt_slice_$(1).v.new $(EQCHECK_OUT)/hjt_slice_$(1).v
-	$(call eqcheck_job,$(1))
+	$(call eqcheck_job,$(1),$(3))
 endef
 
 ECO_NETLIST ?= $(abspath $(or $(BUILD),build)/eco/hjt_slice.v)

@@ -78,6 +78,32 @@ $(SYNTH_NETLIST): $(FLOW_DIGESTS)/synth.sha
 	    || { tail -20 $(FLOW_OUT)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(FLOW_OUT)/synth/synth.log || true
 
+# Synthesis of revision 1.1
+# The sign-off of revision 1.1 compares the ECO's netlist with this one, and
+# the ECO takes the names of its new registers from it.
+REV11_DESIGN := $(FLOW_ROOT)/design-1.1.json
+SYNTH11_OUT := $(FLOW_OUT)/synth-1.1
+SYNTH11_NETLIST := $(SYNTH11_OUT)/hjt_slice.v
+SYNTH11_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REV11_DESIGN)"))["files"]))'))
+SYNTH11_INPUTS := $(SYNTH11_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
+
+.PHONY: synth-1.1
+synth-1.1: $(SYNTH11_NETLIST)
+
+$(SYNTH11_OUT)/synth.sha: $(SYNTH11_INPUTS) flow-digests
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$.new; { sha256sum $(SYNTH11_INPUTS) | sed 's| .*/rev1.1/| rev1.1/|'; echo "$(SYNTH_LIBS) $(shell gatesyn --version 2>&1)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: revision 1.1 synthesis inputs changed"; fi
+
+$(SYNTH11_NETLIST): $(SYNTH11_OUT)/synth.sha
+	@echo "flow: synthesis of revision 1.1"
+	DESIGN_NAME=hjt_slice SYNTH_DIR=$(SYNTH11_OUT) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_SOURCES="$(SYNTH11_SOURCES)" SYNTH_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	gatesyn $(FLOW_ROOT)/tools/synth.tcl > $(SYNTH11_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH11_OUT)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH11_OUT)/synth.log || true
+
 # Floorplan, macros, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan.sha
