@@ -18,3 +18,28 @@ check-frozen-selftest:
 	@mkdir -p $(FROZEN_OUT)/frozen_faults
 	@set -o pipefail; python3 -u tests/faults/frozen_faults.py --def $(FROZEN_START) \
 	    --out $(FROZEN_OUT)/frozen_faults --jobs $(FROZEN_JOBS) 2>&1 | tee $(FROZEN_OUT)/frozen_faults.log
+
+# Compare the rebuilt 1.0 database with that of release 1.0
+# The GDS carries the time of its writing, so the DEF, database and netlist
+# stand for it.
+BASE_RESULTS ?= $(or $(BUILD),build)/flow/results/asap7/hjt_slice/base
+BASE_SUMS := runs/base-1.0.sha256
+
+.PHONY: check-base check-base-selftest
+
+check-base:
+	@echo "check-base: $(BASE_RESULTS) against $(BASE_SUMS)"
+	@grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RESULTS) && sha256sum --check --strict) \
+	    && echo "check-base: PASS, the 1.0 database equals that of release 1.0" \
+	    || { echo "check-base: FAIL, the rebuilt 1.0 database differs from release 1.0"; exit 1; }
+
+# Change one byte of a copy of the DEF and expect the comparison to fail
+check-base-selftest:
+	@rm -rf $(FROZEN_OUT)/base_fault && mkdir -p $(FROZEN_OUT)/base_fault
+	@cp $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.v $(FROZEN_OUT)/base_fault/
+	@sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(BASE_RESULTS)/6_final.def > $(FROZEN_OUT)/base_fault/6_final.def
+	@if cmp -s $(BASE_RESULTS)/6_final.def $(FROZEN_OUT)/base_fault/6_final.def; then \
+	    echo "check-base-selftest: FAIL, the plant did not change the DEF"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-base BASE_RESULTS=$(FROZEN_OUT)/base_fault; then \
+	    echo "check-base-selftest: FAIL, a changed DEF passed"; exit 1; \
+	else echo "check-base-selftest: PASS, the changed DEF was caught"; fi
