@@ -8,6 +8,10 @@ BUILD ?= build
 THREADS ?= 8
 export THREADS
 
+# Design description of the revision that the benches and checks read
+# The flow builds the 1.0 database from design.json, the start of the ECO.
+DESIGN_JSON ?= design-1.1.json
+
 -include tools/flow.mk
 -include tools/views.mk
 -include tools/sim.mk
@@ -52,10 +56,13 @@ help:
 
 # Lint the RTL
 # Unused bits of wide words (hash bits, zero match fields) are normal here.
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL --top-module hjt_slice \
-	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
-	  tb/macros/*.v tb/cells/*.v
+lint: rev-1.1
+	@for design in design.json $(DESIGN_JSON); do \
+	  echo "lint: RTL of $$design"; \
+	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL --top-module hjt_slice \
+	    $$(python3 -c "import json;print(' '.join(json.load(open('$$design'))['files']))") \
+	    tb/macros/*.v tb/cells/*.v || exit 1; \
+	done
 
 # Check the sources with the sign-off command
 SIGNOFF_QUICK ?= lock,design,bench,coverage,mutants

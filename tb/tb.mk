@@ -7,9 +7,9 @@ BENCH_JOBS   := 2
 BENCH_PERIOD := 1.2195
 BENCH_RUNS   := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases probes
 
-BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_MODELS := $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
-BENCH_FILES  := tb/hjt_ref_model.sv tb/hjt_slice_tb.sv
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 # The reset runs start from zero here. The RTL's assertions hold only once a
 # reset has reached them, so random starts are left to the gate-level runs.
@@ -31,7 +31,7 @@ bench-build: $(BENCH_BIN)
 # Build without optimization. The top module compiles to one large C++ file
 # that took 18 minutes at Verilator's default -Os and 40 seconds at -O0, and
 # every run still takes about a second.
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BENCH_TOP)"
 	@verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) -CFLAGS -O0 \
