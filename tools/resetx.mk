@@ -7,7 +7,8 @@ RESETX_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 RESETX_NETLIST ?= $(or $(PLACED_NETLIST),$(or $(BUILD),build)/flow/hjt_slice_placed.v)
 RESETX_PLACED_DEF ?= $(or $(PLACED_DEF),$(or $(BUILD),build)/flow/hjt_slice_placed.def)
 RESETX_BENCH := tb/resetx/hjt_resetx_tb.sv
-RESETX_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESETX_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RESETX_CSR := $(filter %/hjt_csr.sv,$(RESETX_RTL))
 RESETX_MODELS := $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v))
 RESETX_KIT_FILES := $(sort $(wildcard $(RESETX_KIT)/asap7sc7p5t_*_RVT_*.v))
 
@@ -33,7 +34,7 @@ resetx_files_fault = $(RESETX_DIR)/$(if $(filter fault-counter%,$(1)),fault,rtl)
 .PHONY: reset-x reset-x-selftest $(addprefix reset-x-,$(RESETX_RUNS)) $(addprefix reset-x-,$(RESETX_FAULTS))
 
 # List the models, the RTL and the bench
-$(RESETX_DIR)/rtl.f: design.json $(RESETX_MODELS)
+$(RESETX_DIR)/rtl.f: $(DESIGN_JSON) $(RESETX_RTL) $(RESETX_MODELS)
 	@mkdir -p $(RESETX_DIR)
 	@printf '%s\n' $(RESETX_MODELS) $(RESETX_RTL) $(RESETX_BENCH) > $@
 
@@ -61,13 +62,13 @@ $(RESETX_DIR)/gates.f: $(RESETX_DIR)/cells.f $(RESETX_MODELS)
 # Counters behind a clock gate whose enable has lost both resets
 # Taking core_reset alone out is not seen at the ports, because the sweep
 # that follows every core reset zeroes the counters through the same gate.
-$(RESETX_DIR)/fault.f: $(RESETX_DIR)/rtl.f rtl/hjt_csr.sv
+$(RESETX_DIR)/fault.f: $(RESETX_DIR)/rtl.f $(RESETX_CSR)
 	@mkdir -p $(RESETX_DIR)/fault
 	@sed 's/\.enable      ((|step\[i\]) | zero_counters | core_reset),/.enable      (|step[i]),/' \
-	    rtl/hjt_csr.sv > $(RESETX_DIR)/fault/hjt_csr.sv
-	@if [ "$$(diff rtl/hjt_csr.sv $(RESETX_DIR)/fault/hjt_csr.sv | grep -c '^>')" != 1 ]; then \
-	  echo "reset-x: the counter gate of rtl/hjt_csr.sv no longer matches the fault"; exit 1; fi
-	@sed 's|^rtl/hjt_csr.sv$$|$(RESETX_DIR)/fault/hjt_csr.sv|' $< > $@
+	    $(RESETX_CSR) > $(RESETX_DIR)/fault/hjt_csr.sv
+	@if [ "$$(diff $(RESETX_CSR) $(RESETX_DIR)/fault/hjt_csr.sv | grep -c '^>')" != 1 ]; then \
+	  echo "reset-x: the counter gate of $(RESETX_CSR) no longer matches the fault"; exit 1; fi
+	@sed 's|^$(RESETX_CSR)$$|$(RESETX_DIR)/fault/hjt_csr.sv|' $< > $@
 
 # A run passes on exit 0 with RESETX PASS as its last line
 $(addprefix reset-x-,$(RESETX_RUNS)): reset-x-%: $(RESETX_DIR)/rtl.f

@@ -12,10 +12,10 @@ POPPY_PERIOD  := 1.2195
 
 .PHONY: bench-fourstate $(addprefix bench-fourstate-,$(POPPY_RUNS))
 
-# List the macro and cell models, the RTL in the order of design.json and the bench
-$(POPPY_FILES): design.json
+# List the macro and cell models, the revision's RTL in the order of its design description, and the bench
+$(POPPY_FILES): $(DESIGN_JSON) rev-1.1
 	@mkdir -p $(POPPY_DIR)
-	@python3 -c 'import json, glob; print("\n".join(sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v")) + json.load(open("design.json"))["files"] + ["tb/hjt_ref_model.sv", "tb/hjt_slice_tb.sv"]))' > $@
+	@python3 -c 'import json, glob; design = json.load(open("$(DESIGN_JSON)")); print("\n".join(sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v")) + design["files"] + design["bench"]["files"]))' > $@
 
 $(addprefix bench-fourstate-,$(POPPY_RUNS)): bench-fourstate-%: $(POPPY_FILES)
 	@echo "bench-fourstate: run $*"
