@@ -25,4 +25,4 @@ $(REV11_STAMP): $(REV11_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv)
 	rm -rf $(REV11)
 	mv $(REV11).new $(REV11)
 
-$(REV11_FILES): $(REV11_STAMP)
+$(REV11_FILES) $(abspath $(REV11_FILES)): $(REV11_STAMP)
