@@ -512,7 +512,8 @@ Design checks of the flow
 The flow stops on the design checks of ``flow/checks.tcl`` after the power
 grid, and again after detailed placement. ``make flow-checks-selftest`` copies
 the project once for each plant ``tests/faults/flow/*.sh``, applies it, and
-runs ``make place-global`` in the copy from an empty build folder. The clean
+runs ``make place-global`` in the copy from an empty build folder, or the
+target on the ``target`` line of the plant. The clean
 copy must pass, and each planted copy must fail with the message on the
 ``expect`` line of its plant. The copies run four at a time (two in CI) under
 ``build/checks/flow/``, and a copy that behaves as expected keeps only its
@@ -531,20 +532,25 @@ macro_keepout        u_rf_hi 3 um from u_rf_lo                   ``... overlap w
                                                                  keep-outs``
 macro_overlap        u_rf_hi 1 um east of the origin of u_rf_lo  PDN-0233 from the power grid
 macro_outside_core   u_rf_hi 20 M4 pitches below the core        ``... lies outside the core``
-macro_unfixed        west macro of bank 0 not fixed              PSM-0069 from check_power_grid
+macro_unfixed        west macro of bank 0 released in the first  DPL-0033 from the detailed
+                     placement hook (runs to ``make place``)     placer's check
 supply_open          VDD pin of u_rf_lo disconnected after the   ``supply: ... is not on a POWER
                      global connection                           net``
 ==================== ========================================== ================================
 
 Three plants are stopped by something other than the rule written for them.
-Two macros that overlap stop the power grid generator before the checks run.
-A macro left unfixed is placed again and locked by the flow's own macro placer,
-which places every standard cell as well, so check_power_grid then fails on
-cells that are not on rows and ends the checks before they print. The
-manufacturing grid of ASAP7 equals the database unit, so the rule on it can
-never fire, and the M4 track rule sees only a vertical offset. The checks are
-not run after global placement, where check_power_grid fails on every cell for
-the same reason.
+Two macros that overlap stop the power grid generator before the checks run,
+and the M4 track rule sees only a vertical offset. The checks had two rules
+that could not fire, and both were taken out in release 1.1. The rule on
+macros that are not fixed never fired: a macro left movable before the macro
+placer is placed again and fixed by it, the power grid generator refuses one
+released after it (PDN-0235, seen on a plant in the power grid script), and
+one released in the placement stage is moved by global placement and stops
+the detailed placer's own check (DPL-0033, the plant above). In an ECO, the
+frozen-layout check compares each macro's placement status with the start.
+The rule on the manufacturing grid could not fire, because in ASAP7 the grid
+equals the database unit. The checks are not run after global placement,
+where check_power_grid fails on every cell that is not yet on a row.
 
 Mutant score
 ------------

@@ -34,8 +34,10 @@ foreach line [split $log "\n"] {
 }
 
 # Check each macro's place
-# No rule on the manufacturing grid: in ASAP7 it equals the database unit, so
-# no location can be off it. The M4 track rule below holds the pins instead.
+# There is no rule on the manufacturing grid, which in ASAP7 equals the
+# database unit, nor on fixed macros: the power grid refuses a macro that is
+# not fixed (PDN-0235), and the detailed placer's check stops one that
+# placement has moved (DPL-0033).
 set core [$block getCoreArea]
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set macros {}
@@ -46,9 +48,6 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     lappend macros $inst
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        lappend faults "macro: $name is [$inst getPlacementStatus], not fixed"
-    }
     set box [$inst getBBox]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend faults "macro: $name lies outside the core"

@@ -25,7 +25,7 @@ fi
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-# Run one copy through the flow to global placement
+# Run one copy through the flow to global placement, or to the target that its plant names
 # The clean copy must pass. A planted copy must fail, and its log must hold
 # the message named on the expect line of its plant.
 run_case() {
@@ -35,14 +35,17 @@ run_case() {
     tar -C "$root" --exclude=./build --exclude=./.git -cf - . | tar -C "$folder/tree" -xf -
 
     expect='^checks: constraints, endpoints, .* clean'
+    target=place-global
     if [[ -n "$plant" ]]; then
         expect=$(sed -n 's/^# expect: //p' "$plant")
+        target=$(sed -n 's/^# target: //p' "$plant")
+        target=${target:-place-global}
     fi
     if [[ -n "$plant" ]] && ! (cd "$folder/tree" && bash "$plant") > "$folder/plant.log" 2>&1; then
         verdict="FAIL the plant did not apply, see $folder/plant.log"
     else
         (cd "$folder/tree" && timeout "$limit" env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
-            make --no-print-directory place-global THREADS="$threads" BUILD=build) > "$folder/flow.log" 2>&1
+            make --no-print-directory "$target" THREADS="$threads" BUILD=build) > "$folder/flow.log" 2>&1
         status=$?
         took=$((SECONDS - start))
         if ((status == 124)); then

@@ -1,10 +1,12 @@
-# Deliberate test fault: a bank macro is left movable
-# expect: PSM-0069
-# The flow's macro placer then moves and locks that macro and places every
-# cell, so the rule on unfixed macros never fires. check_power_grid, which
-# now runs on unlegalized cells, stops the design checks with its own error.
+# Deliberate test fault: a bank macro is left movable after the power grid
+# expect: DPL-0033
+# target: place
+# The macro placer fixes every macro, and the power grid refuses one that is
+# not fixed (PDN-0235), so the fault is planted in the placement stage's first
+# hook. Global placement then moves the macro, and the detailed placer's own
+# check stops the flow.
 
-cat >> flow/macros.tcl <<'TCL'
+cat >> flow/scan_stitch.tcl <<'TCL'
 
 # Release the west macro of bank 0
 foreach inst [[ord::get_db_block] getInsts] {
