@@ -3,25 +3,50 @@
 # Read the database of the last round with its libraries and timing
 # The parasitics are those that the sign-off extracted from the last round's
 # layout, read for each corner. A round without them (round 0) times nothing.
-proc eco_read_design {} {
-    define_corners slow fast
-    foreach lib $::env(ECO_SLOW_LIBS) {
-        read_liberty -corner slow $lib
+# Each mode gets a scene for each corner. Those of func are named slow and
+# fast, and those of another mode carry its name in front (shift_fast).
+proc eco_read_design {{modes func}} {
+    if {![info exists ::env(ECO_SLOW_SPEF)]} {
+        define_corners slow fast
+        foreach lib $::env(ECO_SLOW_LIBS) {
+            read_liberty -corner slow $lib
+        }
+        foreach lib $::env(ECO_FAST_LIBS) {
+            read_liberty -corner fast $lib
+        }
+        read_db $::env(ECO_INPUT)
+        puts "eco: read $::env(ECO_INPUT)"
+        return
     }
-    foreach lib $::env(ECO_FAST_LIBS) {
-        read_liberty -corner fast $lib
+    foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+        read_liberty $lib
     }
     read_db $::env(ECO_INPUT)
     puts "eco: read $::env(ECO_INPUT)"
 
-    if {[info exists ::env(ECO_SLOW_SPEF)]} {
-        read_spef -corner slow $::env(ECO_SLOW_SPEF)
-        read_spef -corner fast $::env(ECO_FAST_SPEF)
-        set ::CLK_PERIOD_PS $::env(ECO_PERIOD_PS)
-        set ::clock_tree_built 1
-        source $::env(ECO_SDC)
-        puts "eco: timing at a clk period of $::CLK_PERIOD_PS ps"
+    # Define the scenes before the constraints are read
+    # The port budgets count from the mean clock arrival, which the
+    # constraints measure on the scenes that exist when they are read.
+    read_spef -name slow $::env(ECO_SLOW_SPEF)
+    read_spef -name fast $::env(ECO_FAST_SPEF)
+    foreach mode $modes {
+        set_mode $mode
     }
+    foreach mode $modes {
+        set prefix [expr {$mode eq "func" ? "" : "${mode}_"}]
+        define_scene ${prefix}slow -mode $mode -liberty $::env(ECO_SLOW_LIBS) -spef slow
+        define_scene ${prefix}fast -mode $mode -liberty $::env(ECO_FAST_LIBS) -spef fast
+    }
+
+    # Read the constraints of each mode
+    set ::CLK_PERIOD_PS $::env(ECO_PERIOD_PS)
+    set ::clock_tree_built 1
+    set files [dict create func ECO_SDC shift ECO_SHIFT_SDC]
+    foreach mode $modes {
+        read_sdc -mode $mode $::env([dict get $files $mode])
+    }
+    set_mode [lindex $modes 0]
+    puts "eco: timing of [join $modes { and }] at a clk period of $::CLK_PERIOD_PS ps"
 }
 
 # Tell taps, fill and decap from the cells that the ECO counts
