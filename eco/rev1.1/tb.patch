@@ -282,24 +282,64 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
        reg_read(REG_STATUS, data);
        if (!data[1]) fail("STATUS.CLEARING is 0 during the sweep after a core reset");
      end else begin
-@@ -1654,6 +1803,7 @@
+@@ -1654,6 +1803,10 @@
      bit [31:0] new_seed;
      bit [31:0] matches_before;
      bit [31:0] counted;
 +    bit [31:0] distance;
++    bit [31:0] drain_distance;
++    bit [31:0] builds_before;
++    bit [31:0] counted_builds;
      longint unsigned second_clear_edge;
      int homes_first;
  
-@@ -1685,6 +1835,8 @@
+@@ -1677,6 +1830,13 @@
+     end
+     while (build_queue.size() > 900) @(negedge clk);
+ 
++    // End with keys of one home inside the stretch. Their chains run one
++    // after another, so the slice stays busy long after the last acceptance
++    // and the clear below must wait in its drain.
++    build_queue.delete();
++    for (int i = 0; i < 32; i++) push_build(model.key_near((homes_first + 32) % NUM_BUCKETS, 1));
++    while (build_queue.size() > 0) @(negedge clk);
++
+     // Stop presenting builds before the write, so that every key the slice
+     // has accepted is ordered before the clear and none arrives during it.
+     note("clear: CTRL.CLEAR with chains in flight");
+@@ -1685,20 +1845,44 @@
      old_keys = known_keys;
      known_keys.delete();
      matches_before = model.match_total;
++    builds_before = model.builds;
 +    reg_read(REG_MAX_DISTANCE, distance);
 +    note($sformatf("clear: MAX_DISTANCE %0d before the clear", distance));
      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
      model.clear();
      stall_count = '0;
-@@ -1699,6 +1851,12 @@
+     reg_read(REG_STATUS, status);
+     if (!status[1]) fail("STATUS.CLEARING is 0 right after CTRL.CLEAR");
++    if (!status[0]) fail("clear: BUSY is 0 right after CTRL.CLEAR, so the drain had no key to wait for");
+     if (build_ready === 1'b1 || probe_ready === 1'b1) fail("stream ready high after CTRL.CLEAR was written");
+     reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL during a clear (CLEAR reads 0)");
+ 
++    // Read the figures during the drain, which the STATUS read after them
++    // confirms. Nothing may be zeroed before the first sweep edge.
++    reg_read(REG_BUILDS, counted_builds);
++    reg_read(REG_MAX_DISTANCE, drain_distance);
++    reg_read(REG_STATUS, status);
++    note($sformatf("clear: during the drain BUILDS %0d, MAX_DISTANCE %0d, STATUS %h", counted_builds,
++                   drain_distance, status));
++    if (status[1:0] != 2'b11)
++      fail($sformatf("clear: STATUS reads %h after the reads of the drain, expected BUSY and CLEARING", status));
++    if (counted_builds != builds_before)
++      fail($sformatf("clear: BUILDS reads %0d during the drain, expected %0d", counted_builds, builds_before));
++    if (drain_distance < distance || drain_distance > 15)
++      fail($sformatf("clear: MAX_DISTANCE reads %0d during the drain, %0d before the CLEAR", drain_distance, distance));
++
+     // A second CLEAR early in the sweep must not start another one. The
+     // first STATUS read without BUSY comes early in the sweep, because
+     // the reads follow each other every few cycles.
      wait_status_clear(STATUS_BUSY, "clear drain");
      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
      second_clear_edge = clk_edge;
@@ -312,7 +352,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      wait_streams_ready();
      note($sformatf("clear: readys back %0d edges after the second CLEAR", clk_edge - second_clear_edge));
      if (clk_edge - second_clear_edge >= 256) fail("a CLEAR written during the sweep started another sweep");
-@@ -1717,6 +1875,7 @@
+@@ -1717,6 +1901,7 @@
      reg_expect(REG_DISPLACEMENTS, 0, "DISPLACEMENTS after a clear");
      reg_expect(REG_DROPPED, 0, "DROPPED after a clear");
      reg_expect(REG_STALLS, 0, "STALLS after a clear");
@@ -320,7 +360,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      model.match_total = counted;
  
      note("clear: probes of the cleared keys");
-@@ -1743,10 +1902,11 @@
+@@ -1743,10 +1928,11 @@
      bit read_answered;
      bit [31:0] data;
      bit [31:0] seed_value;
@@ -335,7 +375,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      int home_bucket;
      longint unsigned accepted_before;
      int aw_delay;
-@@ -1760,6 +1920,12 @@
+@@ -1760,6 +1946,12 @@
      match_ready_pct = 100;
  
      note("errors: reset values");
@@ -348,7 +388,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL reset value");
      reg_expect(REG_STATUS, 0, "STATUS reset value");
      reg_expect(REG_SEED, SEED_RESET, "SEED reset value");
-@@ -1863,13 +2029,18 @@
+@@ -1863,13 +2055,18 @@
        push_build(overflow_keys[$]);
      end
      push_build(overflow_keys[0]);
@@ -367,7 +407,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
  
      note("errors: CTRL.CLEAR clears STATUS.OVERFLOW and the counters");
      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
-@@ -1878,6 +2049,43 @@
+@@ -1878,6 +2075,43 @@
      stall_count = '0;
      reg_expect(REG_STATUS, 0, "STATUS after a clear");
      check_counters("after the clear");
