@@ -1,14 +1,20 @@
-# hjt_slice sign-off configuration
+# hjt_slice sign-off configuration, revision 1.1 at 820 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design.json"
+design = "design-1.1.json"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
+# The functional ECO on the routed 1.0 database, and the synthesis of the
+# revision 1.1 RTL that it is compared with
+[vars]
+eco = "build/eco-1.1"
+base = "build/flow/results/asap7/hjt_slice/base"
+
 [files]
-synth = "build/flow/results/asap7/hjt_slice/base/1_2_yosys.v"
-def = "build/flow/results/asap7/hjt_slice/base/6_final.def"
-gds = "build/flow/results/asap7/hjt_slice/base/6_final.gds"
+synth = "build/flow/synth-1.1/hjt_slice.v"
+def = "$eco/hjt_slice.def"
+gds = "$eco/hjt_slice.gds"
 
 # functional and scan shift modes
 [[mode]]
@@ -79,3 +85,27 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Wrong ways of joining the banks' distances, planted in the revision 1.1 copy
+[[fault]]
+name = "max_distance_or"
+build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_or.patch"
+fails = "bench"
+
+[[fault]]
+name = "max_distance_lowest_bank"
+build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_lowest_bank.patch"
+fails = "bench"
+
+[[fault]]
+name = "max_distance_clear"
+build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_clear.patch"
+fails = "bench"
+
+# Changes since the routed 1.0 database
+[frozen]
+start = "$base/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
+          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_"]
+reason = "revision 1.1 is a functional ECO on the routed 1.0 database: the outline, pins and every cell of 1.0 stay in place, and the clock tree keeps its cells; the four MAX_DISTANCE flip-flops are new sinks of a clk leaf net. logic is not kept, since the function changes, and the equiv and rtl checks prove the new netlist against revision 1.1"

@@ -1,19 +1,19 @@
-# hjt_slice sign-off configuration, 850 MHz revision
+# hjt_slice sign-off configuration, revision 1.1 at 850 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design.json"
+design = "design-1.1.json"
 name = "hjt_slice_850"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# Results of the ECO and the 820 MHz database that it starts from
-# Round 0 of the ECO points eco at its own copy of the 820 MHz database.
+# Results of the timing ECO, and the routed 1.0 database under both ECOs
+# Round 0 of the ECO points eco at its own copy of the 1.1 database at 820 MHz.
 [vars]
 eco = "build/eco"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/results/asap7/hjt_slice/base/1_2_yosys.v"
+synth = "build/flow/synth-1.1/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -92,19 +92,24 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 mode = "func"
 workload = "test=workload +period_ns=1.176"
 
-# Changes since the routed 820 MHz database
+# Changes since the routed 1.0 database, under both ECOs
 [frozen]
 start = "$base/6_final.def"
-keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the 850 MHz revision is a timing ECO: the RTL, outline, pins and clock tree of the 820 MHz database stay as they are, and only sizes, threshold flavours, buffers, clones and cell places may change"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
+          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_"]
+reason = "the 850 MHz bin of revision 1.1 is a timing ECO on the 820 MHz bin, itself a functional ECO on the routed 1.0 database: the outline, pins and clock tree of 1.0 stay, apart from the four new MAX_DISTANCE flip-flops on a clk leaf net. Round 0 of the timing ECO met every check and moved no cell, so placement holds too; logic changed with the function and is proved by equiv and rtl"
 
 # 850 MHz on the functional clock
 [[goal]]
 figure = "period_ns"
 max = 1.176
 
-# ECO changes within 5% of the 67,016 standard cells of the 820 MHz database
+# ECO changes within 5% of the 67,138 standard cells of the 820 MHz bin
+# The frozen check counts from the 1.0 database, so the 122 cells of the
+# functional ECO are in the figure too, and the bound on the timing rounds
+# is tighter than the specification's.
 [[goal]]
 figure = "eco_touched_share"
-value = "(cells_added + cells_resized + cells_moved) / 67016"
+value = "(cells_added + cells_resized + cells_moved) / 67138"
 max = 0.05
