@@ -29,7 +29,7 @@ DESIGN_JSON ?= design-1.1.json
 -include scripts/frozen.mk
 -include scripts/revision.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco images
+.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.1 reset-x-1.1 images
 
 # Run what CI runs, in lanes side by side
 test:
@@ -78,13 +78,15 @@ early: $(LAYOUT_DEF)
 # Rebuild every result and sign it off
 # The steps run as in CI, so a step that fails stops nothing after it, and a
 # miss listed in signoff/pending is named but does not fail the target. The
-# equivalence step also writes the placed netlist that the scan and reset
-# checks read. The 850 MHz revision is the ECO on a copy of the routed 820 MHz
-# database, and its own checks are the frozen layout, the SLVT share and the
-# scan shift of its netlist; make eco proves each round's netlist.
-SIGNOFF_STEPS ?= final eco views signoff-full signoff-850 equivalence scan-shift-final scan-shift-eco \
-    targets targets-eco placed_cells reset-x check-floorplan check-frozen \
-    scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest
+# flow rebuilds the 1.0 database, which must equal that of release 1.0. The
+# 820 MHz bin of revision 1.1 is the functional ECO on it, and the 850 MHz bin
+# the timing ECO on a copy of that; each ECO proves its netlists, and each bin
+# has its own frozen-layout, SLVT, scan shift and reset checks. The
+# equivalence step writes the placed 1.0 netlist that the base checks read.
+SIGNOFF_STEPS ?= final check-base eco-1.1 eco views signoff-full signoff-850 \
+    equivalence scan-shift-final scan-shift-1.1 scan-shift-eco targets targets-1.1 targets-eco placed_cells \
+    reset-x reset-x-1.1 check-floorplan check-frozen-1.1 check-frozen \
+    check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 
@@ -92,10 +94,10 @@ signoff:
 # The full sign-off peaks near 30 GB at six cores, so it runs alone.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff-full: final
+signoff-full: rev-1.1 synth-1.1 eco-1.1
 	signoff run signoff/hjt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-850: eco
+signoff-850: rev-1.1 synth-1.1 eco
 	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
 
@@ -108,9 +110,18 @@ release:
 	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS) || status=1; \
 	exit $$status
 
-# Shift a pattern through every chain of the 850 MHz netlist
+# Shift a pattern through every chain of the netlists of both bins
 scan-shift-eco:
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_OUT)/hjt_slice.v
+
+scan-shift-1.1:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.1/hjt_slice.v \
+	    SCAN_RUN=$(BUILD)/scan/eco-1.1
+
+# Bring every control output of the revision 1.1 netlist to a known value
+reset-x-1.1:
+	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.1/hjt_slice.v \
+	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.1/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.1
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.

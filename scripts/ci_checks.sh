@@ -88,12 +88,14 @@ else
     # cores go to the sign-off of the sources and the rest, but two, to the
     # flow and the early sign-off, which runs its six timing sessions at once.
     # The other steps have small thread counts of their own.
+    # The revision 1.1 sources are patched once, before the lanes read them.
+    prepare=(rev-1.1)
     sources=(signoff-quick)
     benches=(lint unit unit-regs-banks-4 flow-checks-selftest)
     early=(early)
     netlist=(equivalence scan-shift scan-shift-selftest reset-x reset-x-selftest)
     placed=(place check-floorplan check-floorplan-selftest targets-placed placed_cells targets-selftest)
-    steps=("${sources[@]}" "${benches[@]}" place-global "${early[@]}" "${netlist[@]}" "${placed[@]}")
+    steps=("${prepare[@]}" "${sources[@]}" "${benches[@]}" place-global "${early[@]}" "${netlist[@]}" "${placed[@]}")
 
     cores=${CI_CORES:-$(nproc)}
     source_threads=$((cores > 3 ? cores / 2 : 1))
@@ -101,6 +103,7 @@ else
     echo "ci: ${#steps[@]} steps in five lanes on $cores cores, load $(cut -d' ' -f1-3 /proc/loadavg)"
     quiet=1
 
+    lane -- "${prepare[@]}"
     lane THREADS="$source_threads" -- "${sources[@]}" &
     lane THREADS=2 FLOW_CHECKS_JOBS=2 FLOW_CHECKS_THREADS=1 -- "${benches[@]}" &
     lane THREADS="$layout_threads" LAYOUT=global -- place-global

@@ -5,13 +5,18 @@ FROZEN_LAYOUT ?= $(or $(BUILD),build)/eco/hjt_slice.def
 FROZEN_OUT ?= $(or $(BUILD),build)/checks
 FROZEN_JOBS ?= 4
 
-.PHONY: check-frozen check-frozen-selftest
+.PHONY: check-frozen check-frozen-1.1 check-frozen-selftest
 
 # Hold the ECO layout to the outline, pins, macros, taps and power grid of its start
 check-frozen:
 	@mkdir -p $(FROZEN_OUT)
 	@set -o pipefail; python3 -u scripts/check_frozen.py --start $(FROZEN_START) --layout $(FROZEN_LAYOUT) \
 	    2>&1 | tee $(FROZEN_OUT)/frozen.log
+
+# Hold the 820 MHz bin of revision 1.1 to the same parts of the 1.0 database
+check-frozen-1.1:
+	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1.1/hjt_slice.def \
+	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1.1
 
 # Break copies of the start layout and expect the check to catch each fault
 check-frozen-selftest:

@@ -12,7 +12,7 @@ TARGETS_LEFS := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef $(TARGETS_PLATFORM)/lef/fakeregfile_128x64.lef
 TARGETS_OPENROAD = LEF_FILES="$(TARGETS_LEFS)" openroad -no_splash -threads $(TARGETS_THREADS) -exit
 
-.PHONY: targets targets-placed targets-eco placed_cells targets-selftest
+.PHONY: targets targets-placed targets-eco targets-1.1 placed_cells targets-selftest
 
 # Check one stage and add its results to the totals: stage, DEF, checks
 # A run that stops before printing a result, or prints fewer results than
@@ -62,6 +62,18 @@ targets-eco:
 	  $(call targets_stage,eco,$(TARGETS_ECO_DEF),slvt); \
 	else \
 	  echo "targets: ECO layout missing, $(TARGETS_ECO_DEF) does not exist"; failed=$$((failed + 1)); \
+	fi; \
+	$(targets_total)
+
+# SLVT share of the 820 MHz bin of revision 1.1
+TARGETS_ECO11_DEF ?= $(or $(BUILD),build)/eco-1.1/hjt_slice.def
+targets-1.1:
+	@mkdir -p $(TARGETS_OUT)
+	@passed=0; failed=0; \
+	if [ -e $(TARGETS_ECO11_DEF) ]; then \
+	  $(call targets_stage,eco11,$(TARGETS_ECO11_DEF),slvt); \
+	else \
+	  echo "targets: revision 1.1 layout missing, $(TARGETS_ECO11_DEF) does not exist"; failed=$$((failed + 1)); \
 	fi; \
 	$(targets_total)
 
