@@ -14,16 +14,19 @@ VIEWS_CHECK := $(PYTHON) $(FLOW_ROOT)/scripts/check_views.py
 # The macros have a typical view only, which every corner reads.
 view_libs = $(subst _SS_,_$(1)_,$(SYNTH_LIBS))
 
-# 820 MHz revision, from the final stage of the flow
+# 820 MHz bin of revision 1.1, from the functional ECO on the 1.0 database
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-VIEW_DEF_820 := $(FINAL_DEF)
-VIEW_GDS_820 := $(FINAL_GDS)
-VIEW_VERILOG_820 := $(FLOW_RESULTS)/6_final.v
-VIEW_INPUTS_820 := $(FINAL_DEF)
+ECO11_ODB ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.odb)
+ECO11_DEF ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.def)
+ECO11_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.v)
+ECO11_GDS ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.gds)
+VIEW_DEF_820 := $(ECO11_DEF)
+VIEW_GDS_820 := $(ECO11_GDS)
+VIEW_VERILOG_820 := $(ECO11_VERILOG)
+VIEW_INPUTS_820 := $(ECO11_ODB) $(ECO11_DEF) $(ECO11_VERILOG) $(ECO11_GDS)
 VIEW_PERIODS_820 := clk=1219.5 axil_clk=2439
 
-# 850 MHz revision, from the timing ECO on a copy of the 820 MHz database
+# 850 MHz bin, from the timing ECO on a copy of the 820 MHz database
 ECO_ODB ?= $(abspath $(or $(BUILD),build)/eco/hjt_slice.odb)
 ECO_DEF ?= $(abspath $(or $(BUILD),build)/eco/hjt_slice.def)
 ECO_VERILOG ?= $(abspath $(or $(BUILD),build)/eco/hjt_slice.v)
@@ -38,6 +41,7 @@ VIEW_PERIODS_850 := clk=1176 axil_clk=2352
 # A database named on the command line or in the environment is taken as it
 # stands, so the 850 MHz views can be made from a copy without rerunning eco.
 VIEW_ECO := $(if $(filter-out file,$(foreach name,ECO_ODB ECO_DEF ECO_VERILOG ECO_GDS,$(origin $(name)))),,eco)
+VIEW_ECO11 := $(if $(filter-out file,$(foreach name,ECO11_ODB ECO11_DEF ECO11_VERILOG ECO11_GDS,$(origin $(name)))),,eco-1.1)
 
 # Run one tool into its log and give its time: step, log, command
 view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
@@ -48,7 +52,7 @@ view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 	$(VIEWS_CHECK) revisions $(addprefix $(VIEWS_OUT)/,$(VIEW_REVISIONS))
 
-views-820: $(VIEWS_OUT)/820/summary.txt
+views-820: $(VIEW_ECO11) .WAIT $(VIEWS_OUT)/820/summary.txt
 
 views-850: $(VIEW_ECO) .WAIT $(VIEWS_OUT)/850/summary.txt
 
