@@ -155,3 +155,84 @@ Second review
        the constraints add it to the setup and hold uncertainty of every path
        between the clocks, and chip integration checks it.
      - Sign-off timing of the func mode with those uncertainties
+
+Review of revision 1.1
+----------------------
+
+The change of revision 1.1 and its ECO were read against the interface
+description, the routed 1.0 database and the flow's own scripts before the
+ECO was written. The cases below held, and each has its fix and the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The registers unit lies among gated clk nets (each counter has its own
+       clock gate) and beside the axil_clk domain, so a new flip-flop hung on
+       the nearest clock net could be clocked through a counter's gate or by
+       axil_clk.
+     - high
+     - The ECO takes a clk leaf net whose driver is a clock buffer with no
+       clock gate above it (clknet_leaf_110_clk), and the register is a plain
+       enable register with no gate of its own.
+     - Sign-off equiv and rtl checks (clock source and edge of each
+       register), crossings and clocks checks; the ECO's query takes only a
+       leaf net driven by a buffer that traces back to clk through no gate,
+       and stops if it finds none
+   * - E2
+     - The bank outputs cross up to about 250 um to the registers unit. Taken
+       straight from the decide register, their wire would load the decide
+       cycle's 256-bit write multiplexer and ring, the block's tightest
+       logic.
+     - high
+     - One inverter beside each distance register is its only new load, and
+       repeaters about every 80 um carry the bits west. The max logic is in
+       LVT, because in RVT the path from bank 2 missed setup by 11.7 ps.
+     - Sign-off slack and electrical checks at 820 and 850 MHz; the ECO's
+       timing of the new paths (+209.6 ps at SS)
+   * - E3
+     - Several banks decide on one edge. A priority pick of one bank, or an
+       OR of the banks' distances, passes every test that takes one slot at a
+       time.
+     - high
+     - The registers unit takes the largest of the old value and every
+       distance taken on the edge.
+     - Traffic and workload runs at the full build rate; sign-off faults
+       max_distance_or and max_distance_lowest_bank; directed same-edge cases
+       in the register unit bench
+   * - E4
+     - The ECO makes and cuts scan links and functional links, and the timing
+       ECO's hold round read only the functional constraints, so a shift-mode
+       hold failure sent to it would find nothing to mend. A cut shift link
+       could also leave its old hold buffer on the wrong net.
+     - high
+     - The functional ECO times the 15 link ends that it made or cut on
+       extracted wires at FF with scan_en free and repairs them to 10 ps (the
+       cut link had no hold buffer). The hold round now reads the func and
+       shift constraints.
+     - Sign-off hold in both modes at FF; make scan-shift-1.1 and
+       scan-shift-eco; make eco-hold-selftest (a shift link with its hold
+       buffers taken out)
+   * - E5
+     - Two RTL revisions in one checkout can drift: an edit for 1.1 in
+       ``rtl/`` would change the 1.0 database that the ECO starts from, and
+       a check could read the wrong revision.
+     - medium
+     - ``rtl/`` and ``tb/`` stay as in 1.0, revision 1.1 is a patch applied
+       to copies, and each sign-off configuration names the design
+       description of its revision.
+     - make check-base (the rebuilt 1.0 database against the digests of
+       release 1.0) and its selftest; lint of both revisions in CI
+   * - E6
+     - A clear that does not reach MAX_DISTANCE leaves the figure of the old
+       table, and the software's probe budget with it.
+     - medium
+     - MAX_DISTANCE is zeroed by the counters' sync clear.
+     - Clear, errors and traffic runs; sign-off fault max_distance_clear

@@ -25,6 +25,24 @@ two abstracts have the same size and the same pin shapes, that the two
 netlists have the same ports, and that the functional constraints differ in
 their period alone.
 
+Release 1.1 adds MAX_DISTANCE at 0x02C and the revision field of ID, and
+ID now reads 0x484A1104 (see the interface description). Both bins of
+release 1.1 are functional ECOs of the routed 1.0 database, followed for the
+850 MHz bin by the timing ECO. The ports, the outline, the pins, the macros,
+the power grid and the clock tree buffers are those of release 1.0, so a
+chip that placed a 1.0 view takes the 1.1 view in the same place. Software
+reads MINOR in ID before it reads MAX_DISTANCE.
+
+The base layers of release 1.1 hold no spare cells. The ECO made room for its
+cells by taking out fill and decap beside the logic that they join, so it
+changed the base layers. A change made after the base layers of a chip are
+fixed would therefore need every layer again. To make metal-only changes
+possible, you would add spare cells to the block before the base layers are
+fixed: a few hundred gates, flip-flops and buffers spread over the core after
+global placement, with inputs tied and marked dont_touch, as the sign-off
+command's notes on closing describe for ECOs. No spare cells are added in this
+release.
+
 Take all the views of a chip from one folder. The timing models of the two
 revisions have the same cell name (``hjt_slice``), but their libraries are
 named after the revision and the corner (``hjt_slice_820_SS``,

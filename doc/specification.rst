@@ -572,13 +572,69 @@ freeze, an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit message. The 850 MHz revision changes the
 routed database by ECO and leaves the RTL as it is.
 
+The freeze stands for release 1.1 too. Its one change of function,
+specification revision 1.1, is kept as a patch of the three modules that it
+touches (``eco/rev1.1/rtl.patch``), with the bench changes beside it
+(``eco/rev1.1/tb.patch``). ``make rev-1.1`` applies both to copies in
+``build/rev1.1/``. ``rtl/`` and ``tb/`` stay as released in 1.0, so ``make``
+still rebuilds the routed 1.0 database from them, and
+``make check-base`` holds its DEF, database and netlist to the digests of
+release 1.0 in ``runs/base-1.0.sha256``. ``design.json`` describes revision
+1.0 and ``design-1.1.json`` revision 1.1, which names the patched copies of
+the changed modules and the unchanged ones in ``rtl/``.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds MAX_DISTANCE (0x02C) and the MINOR field of ID, as the
+interface description gives them. Each bank drives two new outputs from its
+decide stage: took, which is high when the decide stores into an empty slot
+or displaces a resident (the write buffer's push), and took_distance, the
+distance field of the carried entry in that decide. The four banks' pairs
+reach the registers unit, which takes the largest of the old value and every
+distance taken on the edge, in one cycle, as it takes the counters' events.
+MAX_DISTANCE is a plain four-bit enable register on clk, below the 16 bits
+at which synthesis gates a clock, and is zeroed by a core reset and by the
+counters' sync clear.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Both bins of release 1.1 are built on the routed 1.0 database, not by a new
+run of the flow. ``make eco-1.1`` runs ``eco/functional.tcl`` and
+``eco/functional_hold.tcl`` on a copy of it and writes
+``build/eco-1.1/``. The scripts find their objects by query, and:
+
+* take each bank's distance bits from an inverter beside its decide
+  register, the register's only new load, so that the decide cycle's write
+  multiplexer and ring see no change, and drive them to the registers unit
+  through repeaters about every 80 um;
+* take each bank's took from the stored and displaced events that already
+  run to the counters, at the registers unit's end;
+* add the largest-distance logic and the four scan flip-flops, named as
+  synthesis of revision 1.1 names them, on a clk leaf net that a clock buffer
+  drives, and stitch them into the nearest chain (chain 9, 945 flip-flops);
+* add one gate before the D pin of ack_rdata bits 3:0 and 12 and of
+  ack_error for the reads of 0x02C and ID, with an address decode of their
+  own;
+* take out the fill and decap beside each new cell, place the new cells with
+  every start cell locked, fill again, and route only the nets that changed;
+* time the links that the ECO made or cut on extracted wires at FF with
+  scan_en free, and repair hold on them to 10 ps.
+
+The outline, pins, macros, power grid and clock tree buffers are those of
+1.0. The result is proved equal to the revision 1.1 RTL, and its chains
+carry the scan shift pattern. ``build/eco-1.1/touched.txt`` counts what the
+ECO changed against the 67,016 standard cells of the 1.0 database.
+
 850 MHz revision
 ----------------
 
 The 850 MHz revision is the routed 820 MHz database with timing fixes made
 by ECO. Both revisions ship. The RTL, the flow scripts and the constraints
-are those of the 820 MHz revision, so ``make`` still rebuilds the 820 MHz
-database, and ``make eco`` works on a copy of it. The outline, pins, macros,
+are those of the 820 MHz revision. In release 1.1, ``make eco`` works on a
+copy of the 820 MHz bin of revision 1.1 (``build/eco-1.1``), and each round
+is proved against the revision 1.1 RTL. The outline, pins, macros,
 power grid and clock trees stay as they are.
 
 Clocks
@@ -618,8 +674,8 @@ round0    none: the 820 MHz database, timed at 850 MHz
 round1    setup at SS: cells on the failing paths go to a faster threshold
           flavour (RVT to LVT, then SLVT), then to a larger size where that
           shortens the failing paths
-round2    hold at FF: a buffer before each failing register or macro pin,
-          where its setup slack allows
+round2    hold at FF in func and shift: a buffer before each failing
+          register or macro pin, where its setup slack in both modes allows
 ========= ===================================================================
 
 A round aims at 5 ps of setup slack or 2 ps of hold slack, in the router's
@@ -641,40 +697,48 @@ swap keeps the footprint, so it needs no placement or routing.
 Frozen layout
 ~~~~~~~~~~~~~
 
-The sign-off's frozen check holds the ECO's result to the logic, clock trees,
-pins, pin order and outline of the 820 MHz database. ``make check-frozen``
-compares the two routed DEF files for the rest of what must stay: the die,
-rows and tracks, every pin shape, the places and orientations of the ten
-macros and of every tap cell, and every wire and via of VDD and VSS. Standard
-cells, signal nets and fill may differ. ``make check-frozen-selftest`` plants
-a change of each kind in a copy of the 820 MHz DEF and expects the check to
-fail on it.
+In release 1.1 the sign-off's frozen check of both bins starts from the
+routed 1.0 database. It keeps the pins, the pin order, the outline, the
+placement of every start cell and the clock trees, except the four
+MAX_DISTANCE flip-flops, which are new sinks of a clk leaf net. The logic is
+not kept, because the function changed, and the equiv and rtl checks prove it
+instead. ``make check-frozen-1.1`` (820 MHz bin) and ``make check-frozen``
+(850 MHz bin) compare the routed DEF files with the 1.0 DEF for the rest of
+what must stay: the die, rows and tracks, every pin shape, the places,
+orientations and placement status of the ten macros and of every tap cell,
+and every wire and via of VDD and VSS. Standard cells, signal nets and fill
+may differ. ``make check-frozen-selftest`` plants a change of each kind in a
+copy of the 1.0 DEF and expects the check to fail on it.
 
 Touched cells
 ~~~~~~~~~~~~~
 
 Sizing, threshold swaps, buffers, clones and moves together may touch at
-most 5% of the standard cells of the routed 820 MHz database, counted over
-all rounds. A cell is touched when it is added, resized (a threshold swap
+most 5% of the standard cells of the routed 820 MHz database that the timing
+ECO starts from, counted over all rounds. A cell is touched when it is added, resized (a threshold swap
 included) or moved, and a cell that is both resized and moved counts twice,
 as in the sign-off's frozen check. The count that the 5% is taken of
 includes clock tree, hold and tie cells, and leaves out the macros, the tap
 cells, and the fill and decap cells of the final stage, which carry no
 logic.
 
-========================================== ========
-Cells of the 820 MHz database (run grid-5) Count
-========================================== ========
-Standard cells, counted                    67,016
-Tap cells, left out                        5,228
-Fill and decap cells, left out             106,404
-Macros, left out                           10
-Touched cells allowed (5%)                 3,350
-========================================== ========
+=================================== ========= ============
+Cells of the 820 MHz database       1.0       1.1
+=================================== ========= ============
+Standard cells, counted             67,016    67,138
+Tap cells, left out                 5,228     5,228
+Fill and decap cells, left out      106,404   106,402
+Macros, left out                    10        10
+Touched cells allowed (5%)          3,350     3,356
+=================================== ========= ============
 
-The SLVT share stays within 32% of the counted cells (21,445 in run grid-5).
+The 1.1 database is the 1.0 one with the functional ECO's 122 cells added,
+892 fill and decap cells taken out and 890 put back. The SLVT share stays
+within 32% of the counted cells.
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
 goal on the touched share in the revision's sign-off configuration divides by
-the count above, so when the 820 MHz database changes, you must renew the
-count in this table and in that goal.
+the count above. Its frozen check counts from the 1.0 database, so the figure
+includes the functional ECO's 122 cells and bounds the timing rounds more
+tightly than 5%. When the 820 MHz database changes, you must renew the count
+in this table and in that goal.
