@@ -121,7 +121,7 @@ scan-shift-1.1:
 # Bring every control output of the revision 1.1 netlist to a known value
 reset-x-1.1:
 	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.1/hjt_slice.v \
-	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.1/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.1
+	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.1/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.1 RESETX_NETLIST_MINOR=1
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.

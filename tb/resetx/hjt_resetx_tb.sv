@@ -209,12 +209,21 @@ module hjt_resetx_tb;
   task automatic read_all();
     logic [31:0] data;
     logic [1:0]  response;
-    string       names[11] = '{"ID", "CTRL", "STATUS", "SEED", "BUILDS", "PROBES", "MATCHES", "DROPPED",
-                               "DISPLACEMENTS", "OCCUPANCY", "STALLS"};
-    logic [31:0] expected[11] = '{ID_VALUE, CTRL_RESET, 32'h0, SEED_RESET, 32'h0, 32'h0, 32'h0, 32'h0,
-                                  32'h0, 32'h0, 32'h0};
+    string       names[12] = '{"ID", "CTRL", "STATUS", "SEED", "BUILDS", "PROBES", "MATCHES", "DROPPED",
+                               "DISPLACEMENTS", "OCCUPANCY", "STALLS", "MAX_DISTANCE"};
+    logic [31:0] expected[12] = '{ID_VALUE, CTRL_RESET, 32'h0, SEED_RESET, 32'h0, 32'h0, 32'h0, 32'h0,
+                                  32'h0, 32'h0, 32'h0, 32'h0};
     logic [31:0] mask;
-    for (int index = 0; index < 11; index++) begin
+    int          minor;
+    int          registers;
+
+    // Take the revision from the command line
+    // Revision 1.1 (+minor=1) sets MINOR in ID and adds MAX_DISTANCE.
+    minor = 0;
+    void'($value$plusargs("minor=%d", minor));
+    expected[0] = ID_VALUE | (32'(minor) << 12);
+    registers = (minor > 0) ? 12 : 11;
+    for (int index = 0; index < registers; index++) begin
       read_register(12'(4 * index), names[index], data, response);
       mask = (names[index] == "STATUS") ? 32'hFFFF_FFFD : 32'hFFFF_FFFF;
       if ($isunknown(data) || $isunknown(response)) begin
