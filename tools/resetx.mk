@@ -21,8 +21,11 @@ RESETX_RUNS := rtl rtl-minimum $(addprefix rtl-random-,$(RESETX_SEEDS)) gates $(
 RESETX_FAULTS := fault-counter-gate fault-counter-gate-random fault-short-reset
 
 resetx_files = $(RESETX_DIR)/$(firstword $(subst -, ,$(1))).f
+# The RTL is that of revision 1.1, and the netlist that of the revision that
+# RESETX_NETLIST_MINOR names (0 for the 1.0 base flow).
+RESETX_NETLIST_MINOR ?= 0
 resetx_args = $(if $(findstring random-,$(1)),$(call RESETX_RANDOM,$(lastword $(subst -, ,$(1))))) \
-    $(if $(filter gates%,$(1)),-nospecify) $(RESETX_ARGS_$(1))
+    $(if $(filter gates%,$(1)),-nospecify +minor=$(RESETX_NETLIST_MINOR),+minor=1) $(RESETX_ARGS_$(1))
 
 # rtl-minimum holds each reset for the shortest time that the specification
 # gives under Reset paths, and fault-short-reset holds axil_rst_n one cycle less.
@@ -93,7 +96,7 @@ $(addprefix reset-x-,$(RESETX_FAULTS)): reset-x-%: $(RESETX_DIR)/rtl.f
 	@$(MAKE) --no-print-directory $(call resetx_files_fault,$*)
 	@echo "reset-x: run $*, which must fail"
 	@poppy sim -f $(call resetx_files_fault,$*) --top hjt_resetx_tb --threads $(RESETX_THREADS) \
-	  --build-threads $(RESETX_THREADS) $(RESETX_ARGS_$*) > $(RESETX_DIR)/$*.log 2>&1; \
+	  --build-threads $(RESETX_THREADS) +minor=1 $(RESETX_ARGS_$*) > $(RESETX_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	grep -E 'RESETX FAIL' $(RESETX_DIR)/$*.log | head -4; \
 	if [ $$status -ne 0 ] && grep -q '^RESETX FAIL: edge' $(RESETX_DIR)/$*.log && ! grep -q 'error:' $(RESETX_DIR)/$*.log; then \
