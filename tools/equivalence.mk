@@ -71,6 +71,7 @@ $(EQCHECK_OUT)/hjt_slice-1.1.ref.v: $(SYNTH11_SOURCES) $(REV11_DESIGN)
 define eqcheck_job
 	@echo "eqcheck: $(1) netlist against the RTL$(if $(2), of revision $(2:-%=%)), $(EQCHECK_THREADS) threads, budget $(EQCHECK_WALL) s"
 	rm -f $(EQCHECK_OUT)/$(1).json $(EQCHECK_OUT)/$(1).log $(EQCHECK_OUT)/$(1).run.log
+	@test -d $(FLOW_OUT)/synth$(2)/stages || { echo "eqcheck: FAIL, no synthesis hints in $(FLOW_OUT)/synth$(2)/stages"; exit 1; }
 	sed -e 's|@REFERENCE@|eqcheck/hjt_slice$(2).ref.v|' -e 's|@NETLIST@|eqcheck/hjt_slice_$(1).v|' \
 	    -e 's|@BOXES@|eqcheck/hjt_slice$(2).ref.v.boxes|' -e 's|@HINTS@|synth$(2)/stages|' \
 	    -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" \

@@ -87,7 +87,7 @@ $(ECO11_OUT)/hjt_slice.gds: $(ECO11_OUT)/hjt_slice.def
 
 # Prove the netlist equal to the RTL of revision 1.1
 # A failed or undecided proof removes the record and fails the target.
-$(ECO11_OUT)/proof.txt: $(ECO11_OUT)/hjt_slice.v $(EQCHECK_OUT)/hjt_slice-1.1.ref.v $(FLOW_ROOT)/tools/eqcheck.yaml.in
+$(ECO11_OUT)/proof.txt: $(ECO11_OUT)/hjt_slice.v $(EQCHECK_OUT)/hjt_slice-1.1.ref.v $(SYNTH11_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in
 	rm -f $@
 	$(call eqcheck_eco_job,eco11,$(ECO11_OUT)/hjt_slice.v,-1.1)
 	{ echo "eqcheck: PASS, $(ECO11_OUT)/hjt_slice.v equivalent to the RTL of revision 1.1"; \
