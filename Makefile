@@ -128,3 +128,4 @@ reset-x-1.1:
 images:
 	convert $(BUILD)/flow/hjt_slice_placed.png -resize 900x -colors 256 doc/images/hjt_slice_placed.png
 	convert $(BUILD)/flow/hjt_slice_routed.png -resize 900x -colors 256 doc/images/hjt_slice_routed.png
+	convert $(BUILD)/eco-1.1/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.1.png

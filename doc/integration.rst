@@ -12,10 +12,10 @@ Revisions
 ---------
 
 ======== ========= ========= ============================================ ==================
-Bin      clk       axil_clk  Layout                                       Views
+Bin      clk       axil_clk  Layout (release 1.1)                         Views
 ======== ========= ========= ============================================ ==================
-820 MHz  1219.5 ps 2439 ps   final stage of the flow                      ``build/views/820``
-850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz database ``build/views/850``
+820 MHz  1219.5 ps 2439 ps   functional ECO on the routed 1.0 database    ``build/views/820``
+850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz bin      ``build/views/850``
 ======== ========= ========= ============================================ ==================
 
 Both revisions ship. The ECO changes standard cells only, so the two
