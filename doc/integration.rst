@@ -43,6 +43,12 @@ global placement, with inputs tied and marked dont_touch, as the sign-off
 command's notes on closing describe for ECOs. No spare cells are added in this
 release.
 
+Against release 1.0 (run signoff-1), no port margin of release 1.1 moved by
+more than 1.3 ps (axil_clk outputs, setup at SS), the clk insertion delays
+still round to 368 ps at SS and 210 ps at FF, and the clk minimum period of
+the models rose by 3.1 ps, which the summaries do not trace to a path. The ECO's paths into the read data run inside the
+block, between clk registers, and reach no port.
+
 Take all the views of a chip from one folder. The timing models of the two
 revisions have the same cell name (``hjt_slice``), but their libraries are
 named after the revision and the corner (``hjt_slice_820_SS``,
@@ -95,7 +101,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock port. Balance the chip's tree so that the
 block's registers and those of its neighbours see the same edge. The timing
 models carry the block's insertion delay for that (at most 368 ps at SS and
-210 ps at FF on clk, from run signoff-1).
+210 ps at FF on clk, from run signoff-2).
 
 Port budgets
 ------------
@@ -133,30 +139,30 @@ The table gives the worst slack of the paths between the ports and the
 block's registers, in the functional mode with the block's parasitics and
 constraints. It is the margin that the block leaves to the chip beyond the
 budgets above, the 8 ps of hold uncertainty and the setup uncertainty of the
-specification. The figures are from run signoff-1 (``make signoff`` from a
-clean clone of commit 3afffc4), whose ``make views`` printed them in each
-folder's ``summary.txt``. The 850 MHz revision of that run is the 820 MHz
-layout unchanged, because round 0 of the ECO found every timing check met at
-1176 ps, so the two revisions differ only where the period counts.
+specification. The figures are from run signoff-2 (``make signoff`` from a
+clean clone of commit 6c5cc9e, release 1.1), whose ``make views`` printed them
+in each folder's ``summary.txt``. The 850 MHz bin of that run is the 820 MHz
+layout unchanged, because round 0 of the timing ECO found every timing check
+met at 1176 ps, so the two bins differ only where the period counts.
 
 ========================= ========= ========= ========= =========
 Worst slack (ps)          820 SS    820 FF    850 SS    850 FF
 ========================= ========= ========= ========= =========
-clk inputs, setup         +190.4*   +377.5*   +166.4*   +353.6*
-clk inputs, hold          +49.4     +17.7     +49.4     +17.7
-clk outputs, setup        +389.6    +517.9    +365.6    +494.0
-clk outputs, hold         +126.0    +55.7     +126.0    +55.7
-axil_clk inputs, setup    +672.1    +849.9    +633.0    +810.7
-axil_clk inputs, hold     +33.9     +12.5     +33.9     +12.5
-axil_clk outputs, setup   +817.6    +921.4    +778.5    +882.2
-axil_clk outputs, hold    +90.9     +43.1     +90.9     +43.1
-all paths, setup          +190.4*   +377.5*   +166.4*   +353.6*
-all paths, hold           +27.9     +10.2*    +27.9     +10.2*
+clk inputs, setup         +190.0*   +377.5*   +166.1*   +353.5*
+clk inputs, hold          +49.1     +17.7     +49.1     +17.7
+clk outputs, setup        +389.9    +518.0    +366.0    +494.1
+clk outputs, hold         +126.2    +55.7     +126.2    +55.7
+axil_clk inputs, setup    +672.0    +849.9    +632.8    +810.8
+axil_clk inputs, hold     +33.8     +12.3     +33.8     +12.3
+axil_clk outputs, setup   +816.3    +920.7    +777.1    +881.6
+axil_clk outputs, hold    +90.3     +42.8     +90.3     +42.8
+all paths, setup          +190.0*   +377.5*   +166.1*   +353.5*
+all paths, hold           +27.9     +10.1*    +27.9     +10.1*
 ========================= ========= ========= ========= =========
 
-Hold at the axil_clk inputs is the tightest port margin. At FF it is 12.5 ps,
+Hold at the axil_clk inputs is the tightest port margin. At FF it is 12.3 ps,
 on s_axil_araddr[9] into the read address register, so the neighbour's data
-must not change more than 12.5 ps before the mean clock arrival at the block.
+must not change more than 12.3 ps before the mean clock arrival at the block.
 At the clk inputs it is 17.7 ps (probe_data[37] into the probe input buffer).
 Flat timing at the chip can read a few ps worse than the block alone, and the
 chip's tree must take that into account. Hold does not depend on the period,
@@ -199,8 +205,9 @@ and add no check derate.
 A model holds no clock period, so ``make views`` ties each one to its
 revision in two ways: by the library name, and by the minimum period of its
 clock pins, which must fit the revision's clocks. The clk minimum period is
-the period less the worst setup slack of the clk registers. In run signoff-1
-it is 1003.0 ps at SS in both sets, which fits both 1219.5 and 1176 ps.
+the period less the worst setup slack of the clk registers. In run signoff-2
+it is 1006.1 ps at SS in both sets of release 1.1 (1003.0 ps in 1.0), which
+fits both 1219.5 and 1176 ps.
 
 The three SPEF files of a folder come from one extraction, because ASAP7 has
 one set of extraction rules, and they equal the parasitics that the sign-off

@@ -590,6 +590,51 @@ and the queue and continuation terms of bank 0's idle output
 bank 1's probe select (``rtl/hjt_bank.sv:313``), can only act when a probe
 issues on the edge of a write-back, which the ordering rule never allows.
 
+Revision 1.1
+------------
+
+The bench of revision 1.1 is the 1.0 bench with ``eco/rev1.1/tb.patch``
+applied, written from the interface description by an engineer other than
+the RTL's author. It keeps the twelve runs and adds these checks:
+
+============== ===============================================================
+Runs           MAX_DISTANCE and ID checks
+============== ===============================================================
+all            ID reads 0x484A1104. Wherever the counters are compared with the
+               reference model, MAX_DISTANCE must equal the model's largest
+               stored distance (BUSY 0, a slot still empty), and must read 15
+               whenever OVERFLOW reads 1.
+reset_core,    0 right after every core reset, during the sweep
+reset_both
+clear          0 during and after the sweep. The CTRL.CLEAR write arrives
+               while chains are still running (STATUS must read BUSY and
+               CLEARING right after it), and during the drain BUILDS and
+               MAX_DISTANCE must keep their values from before the clear.
+errors         the ID fields; reads and writes of 0x02C (OKAY, a write
+               changes nothing); 0x030, 0x02E and other unmapped addresses
+               still SLVERR; a serialized fill that reaches every value from
+               0 to 15, compared after each build; reads during the overflow
+               fill never falling and never above the final value
+workload       361 reads during the fill at the full build rate, then
+               equality with the model
+traffic        16 rounds, each a clear and a fill at the full rate of five
+               crowded home buckets in different banks, with reads during
+               the fill and equality after it
+============== ===============================================================
+
+The register unit bench drives the banks' took and distance inputs at random,
+often several banks on one edge, and checks every read of 0x02C and of ID
+against its own model, at 3, 4 and 5 banks, with directed cases for takes in
+several banks on one edge.
+
+The sign-off configuration of the 820 MHz bin lists three faults, each a
+patch applied to the copy of the 1.1 RTL in ``build/rev1.1`` (tests/faults/
+rev1.1): MAX_DISTANCE as the OR of the banks' distances, as the lowest
+bank's distance, and without the clear's zeroing. The sign-off's faults check
+found each caught by the bench (traffic, workload and traffic runs in run
+signoff-2). The mutant draw of revision 1.1 equals that of 1.0 and has no
+mutant in the new logic, so these faults stand in for it.
+
 Not checked
 -----------
 
