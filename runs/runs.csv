@@ -15,3 +15,4 @@ release-1,2026-12-23,dfe03ab,sign-off with the release bars (both revisions),1.2
 eco11-1,2026-12-24,6c5cc9e,functional ECO of revision 1.1 in make signoff (820 MHz),1.2195,SS and FF extracted (sign-off),+0.1889,0,+0.0101 FF (sign-off),0 edges short,0 router violations 0 DRC,67138,5228,13585,253.638 x 181.170,MAX_DISTANCE on the routed 1.0 database; 122 cells added (0.18%); 0 removed resized or moved; 182 nets routed again; 892 fill and decap taken out; proved equal to the 1.1 RTL; 27 chains pass
 eco-2,2026-12-24,6c5cc9e,timing ECO round 0 on the 1.1 database in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.1650,0,+0.0101 FF (sign-off),0 edges short,0 router violations 0 DRC,67138,5228,13585,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; rounds 1 and 2 not run; 0 of 3356 cells touched; round 0 proved equal to the 1.1 RTL
 signoff-2,2026-12-24,6c5cc9e,make signoff from a clean clone (release 1.1 both bins),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1889 and +0.1650,0,+0.0101 FF (sign-off),0 edges short,0 DRC,67138,5228,13585,253.638 x 181.170,1.0 database equal to release 1.0; SIGNOFF PASS for hjt_slice (30 passed) and hjt_slice_850 (29 passed); 25 of 25 steps pass; 94 min
+release-2,2026-12-24,6c5cc9e,sign-off with the release bars (both bins of release 1.1),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1889 and +0.1650,0,+0.0101 FF (sign-off),0 edges short,0 DRC,67138,5228,13585,253.638 x 181.170,build of signoff-2; SIGNOFF PASS for hjt_slice (31 passed; record 16 of 16) and hjt_slice_850 (30 passed; record 17 of 17); release 1.1

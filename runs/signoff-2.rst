@@ -128,3 +128,22 @@ Known weaknesses
 * The axil_clk tree mean is about 30 ps later than clk's at SS, as in 1.0.
 * Repeated code as in 1.0 (macro model packages, two flow fault plants,
   library-reading lines of the ECO scripts and the route report).
+
+Release runs (release-2)
+------------------------
+
+After run signoff-2, in the same clone and build, the sign-off command ran
+each configuration with the release bars (the commands of ``make release``,
+one after the other, 6 and 8 cores), comparing its figures with the record
+that signoff-2 had just written::
+
+    record                16 of 16 items passed
+    SIGNOFF PASS hjt_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+    record                17 of 17 items passed
+    goals                 period_ns 1.176 (at most 1.176), eco_touched_share 0.0018172 (at most 0.05)
+    SIGNOFF PASS hjt_slice_850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+They took 42 and 34 minutes. The CI trial of commit c83cc28 (a clean clone
+with an empty HOME, all 15 cores) ran beside the first of them and passed all
+19 steps in 478 s.
