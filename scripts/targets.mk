@@ -53,29 +53,27 @@ targets-placed:
 	$(call targets_stage,placed,$(TARGETS_PLACED_DEF),slvt); \
 	$(targets_total)
 
-# SLVT share of the 850 MHz revision
-TARGETS_ECO_DEF ?= $(or $(BUILD),build)/eco/hjt_slice.def
-targets-eco:
+# SLVT share of an ECO layout: stage name, DEF
+define targets_eco
 	@mkdir -p $(TARGETS_OUT)
 	@passed=0; failed=0; \
-	if [ -e $(TARGETS_ECO_DEF) ]; then \
-	  $(call targets_stage,eco,$(TARGETS_ECO_DEF),slvt); \
+	if [ -e $(2) ]; then \
+	  $(call targets_stage,$(1),$(2),slvt); \
 	else \
-	  echo "targets: ECO layout missing, $(TARGETS_ECO_DEF) does not exist"; failed=$$((failed + 1)); \
+	  echo "targets: $(1) layout missing, $(2) does not exist"; failed=$$((failed + 1)); \
 	fi; \
 	$(targets_total)
+endef
+
+# SLVT share of the 850 MHz bin
+TARGETS_ECO_DEF ?= $(or $(BUILD),build)/eco/hjt_slice.def
+targets-eco:
+	$(call targets_eco,eco,$(TARGETS_ECO_DEF))
 
 # SLVT share of the 820 MHz bin of revision 1.1
 TARGETS_ECO11_DEF ?= $(or $(BUILD),build)/eco-1.1/hjt_slice.def
 targets-1.1:
-	@mkdir -p $(TARGETS_OUT)
-	@passed=0; failed=0; \
-	if [ -e $(TARGETS_ECO11_DEF) ]; then \
-	  $(call targets_stage,eco11,$(TARGETS_ECO11_DEF),slvt); \
-	else \
-	  echo "targets: revision 1.1 layout missing, $(TARGETS_ECO11_DEF) does not exist"; failed=$$((failed + 1)); \
-	fi; \
-	$(targets_total)
+	$(call targets_eco,eco11,$(TARGETS_ECO11_DEF))
 
 placed_cells:
 	@mkdir -p $(TARGETS_OUT)
