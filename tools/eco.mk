@@ -160,18 +160,9 @@ $(ECO_OUT)/hjt_slice.odb $(ECO_OUT)/hjt_slice.def $(ECO_OUT)/hjt_slice.v &: $(EC
 	@echo "eco: results of $(ECO_LAST) written to $(ECO_OUT)"
 
 # GDS, merged as in the flow's final stage
-# The merge runs in a flow folder of its own, whose results hold the ECO's
-# DEF as 6_final.def, because the layer file finds the LEFs from there.
-ECO_GDS_WORK := $(ECO_OUT)/gds
-ECO_GDS_RESULTS := $(ECO_GDS_WORK)/results/asap7/hjt_slice/base
 $(ECO_OUT)/hjt_slice.gds: $(ECO_OUT)/hjt_slice.def
 	@echo "eco: GDS"
-	rm -rf $(ECO_GDS_WORK)
-	@mkdir -p $(ECO_GDS_RESULTS) $(ECO_GDS_WORK)/logs/asap7/hjt_slice/base
-	cp $< $(ECO_GDS_RESULTS)/6_final.def
-	$(ORFS) AFTER_PLACE=1 WORK_HOME=$(ECO_GDS_WORK) do-gds > $(ECO_GDS_WORK)/gds.log 2>&1 \
-	    || { tail -20 $(ECO_GDS_WORK)/gds.log; exit 1; }
-	cp $(ECO_GDS_RESULTS)/6_final.gds $@
+	$(call merge_gds,$<,$@,$(ECO_OUT)/gds)
 
 # Touched cells per round and in all
 $(ECO_OUT)/touched.txt: $(ECO_OUT)/$(ECO_LAST)/failing.txt $(FLOW_ROOT)/eco/touched.tcl

@@ -213,3 +213,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_DIGESTS)/final.sha
 	    openroad -no_splash -exit $(FLOW_ROOT)/flow/route_image.tcl \
 	    > $(FLOW_LOGS)/6_image.log 2>&1 || { tail -20 $(FLOW_LOGS)/6_image.log; exit 1; }
 	@cat $(FINAL_REPORT)
+
+# Merge the GDS of an ECO's DEF as the flow's final stage does: DEF, GDS, work folder
+# The merge runs in a flow folder of its own, whose results hold the DEF as
+# 6_final.def, because the layer file finds the LEFs from there.
+define merge_gds
+	rm -rf $(3)
+	@mkdir -p $(3)/results/asap7/hjt_slice/base $(3)/logs/asap7/hjt_slice/base
+	cp $(1) $(3)/results/asap7/hjt_slice/base/6_final.def
+	$(ORFS) AFTER_PLACE=1 WORK_HOME=$(3) do-gds > $(3)/gds.log 2>&1 \
+	    || { tail -20 $(3)/gds.log; exit 1; }
+	cp $(3)/results/asap7/hjt_slice/base/6_final.gds $(2)
+endef

@@ -73,17 +73,10 @@ $(ECO11_OUT)/hjt_slice.odb $(ECO11_OUT)/hjt_slice.def $(ECO11_OUT)/hjt_slice.v $
 	    cp $(ECO11_WORK)/$$file $(ECO11_OUT)/$$file.new && mv $(ECO11_OUT)/$$file.new $(ECO11_OUT)/$$file; done
 	@echo "eco-1.1: results written to $(ECO11_OUT)"
 
-# GDS, merged as in the flow's final stage, in a flow folder of its own
-ECO11_GDS_WORK := $(ECO11_WORK)/gds
-ECO11_GDS_RESULTS := $(ECO11_GDS_WORK)/results/asap7/hjt_slice/base
+# GDS, merged as in the flow's final stage
 $(ECO11_OUT)/hjt_slice.gds: $(ECO11_OUT)/hjt_slice.def
 	@echo "eco-1.1: GDS"
-	rm -rf $(ECO11_GDS_WORK)
-	@mkdir -p $(ECO11_GDS_RESULTS) $(ECO11_GDS_WORK)/logs/asap7/hjt_slice/base
-	cp $< $(ECO11_GDS_RESULTS)/6_final.def
-	$(ORFS) AFTER_PLACE=1 WORK_HOME=$(ECO11_GDS_WORK) do-gds > $(ECO11_GDS_WORK)/gds.log 2>&1 \
-	    || { tail -20 $(ECO11_GDS_WORK)/gds.log; exit 1; }
-	cp $(ECO11_GDS_RESULTS)/6_final.gds $@
+	$(call merge_gds,$<,$@,$(ECO11_WORK)/gds)
 
 # Prove the netlist equal to the RTL of revision 1.1
 # A failed or undecided proof removes the record and fails the target.
