@@ -60,8 +60,9 @@ build (`runs/signoff-2.rst`).
 ## Status
 
 Release 1.1 is the design and scripts of commit 6c5cc9e, built and signed off
-in runs signoff-2 and release-2. The commits after it change only documents,
-records and the picture. Both bins are signed off: `make signoff` from a clean
+in runs signoff-2 and release-2. The commits after it change documents,
+records and the picture, and share two repeated make recipes (the ECOs' GDS
+merge and SLVT check) without changing what they run. Both bins are signed off: `make signoff` from a clean
 clone gave SIGNOFF PASS for `hjt_slice` (820 MHz) and `hjt_slice_850`
 (850 MHz) of revision 1.1, every own check of that run passed, and the
 sign-off command with the release bars then passed both on the same build.
