@@ -107,8 +107,8 @@ placement, proves that netlist equal to the 1.0 RTL, runs the sign-off
 command's early checks, and runs the project's own floorplan, scan shift,
 target, reset and flow-check selftests, in five lanes side by side. A miss
 listed in `signoff/pending` is named but does not fail the run. A run from a
-clean clone with an empty HOME passed all 19 steps in 478 s (commit
-c83cc28).
+clean clone with an empty HOME passed all 19 steps in 414 s (commit
+2c6f44c).
 
 The RTL and benches of release 1.0 stay in `rtl/` and `tb/`, described by
 `design.json`. Revision 1.1 is the patch `eco/rev1.1/rtl.patch` with its bench
