@@ -26,17 +26,19 @@ DESIGN_JSON ?= design-1.1.json
 -include tools/resetx.mk
 -include tools/eco.mk
 -include tools/functional_eco.mk
+-include tools/spare_eco.mk
+-include tools/spare.mk
 -include scripts/frozen.mk
 -include scripts/revision.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.1 reset-x-1.1 images
+.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.2 reset-x-1.2 images
 
 # Run what CI runs, in lanes side by side
 test:
 	scripts/ci_checks.sh
 
 help:
-	@echo "make test        what CI runs: lint, unit benches, sign-off of the sources with coverage and mutants, flow to global placement, equivalence, early sign-off, floorplan, scan, target and reset checks"
+	@echo "make test        what CI runs: lint, unit benches, same-edge takes in the RTL bench, sign-off of the sources with coverage and mutants, flow to global placement, equivalence, early sign-off, floorplan, scan, target and reset checks"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place-global  flow through global placement, with the chains stitched (CI stops here)"
 	@echo "make place       flow through detailed placement, with its report and picture"
@@ -51,7 +53,11 @@ help:
 	@echo "make views-selftest  faults that the view checks must catch, on the views already made"
 	@echo "make targets     utilization at the floorplan, SLVT share and placed cells of the current layout"
 	@echo "make reset-x     four-state simulation that the resets alone bring every control output to a known value"
-	@echo "make eco         850 MHz revision: timing ECO rounds on the routed 820 MHz database, each proved equal to the RTL"
+	@echo "make eco-1.1     revision 1.1: the functional ECO on the routed 1.0 database, proved"
+	@echo "make eco-1.2     820 MHz bin of release 1.2: spare cells by ECO on the 1.1 database, proved and shifted"
+	@echo "make eco-1.2-accept  the sign-off's hold at FF in both modes on the 1.1 and 1.2 bins, before and after"
+	@echo "make spare-report    the spare cells of the 1.2 database: kinds, ties, clocks, chains, dont_touch, reach"
+	@echo "make eco         850 MHz bin: timing ECO rounds on a copy of the 820 MHz bin, each proved equal to the RTL"
 	@echo "make eco-signoff slack, electrical, clock, frozen and goal checks of the 850 MHz revision"
 
 # Lint the RTL
@@ -78,15 +84,19 @@ early: $(LAYOUT_DEF)
 # Rebuild every result and sign it off
 # The steps run as in CI, so a step that fails stops nothing after it, and a
 # miss listed in signoff/pending is named but does not fail the target. The
-# flow rebuilds the 1.0 database, which must equal that of release 1.0. The
-# 820 MHz bin of revision 1.1 is the functional ECO on it, and the 850 MHz bin
-# the timing ECO on a copy of that; each ECO proves its netlists, and each bin
-# has its own frozen-layout, SLVT, scan shift and reset checks. The
-# equivalence step writes the placed 1.0 netlist that the base checks read.
-SIGNOFF_STEPS ?= final check-base eco-1.1 eco views signoff-full signoff-850 \
-    equivalence scan-shift-final scan-shift-1.1 scan-shift-eco targets targets-1.1 targets-eco placed_cells \
-    reset-x reset-x-1.1 check-floorplan check-frozen-1.1 check-frozen \
-    check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest
+# flow rebuilds the 1.0 database, which must equal that of release 1.0, and
+# the functional ECO on it the 820 MHz database of revision 1.1, which must
+# equal that of release 1.1. The 820 MHz bin of release 1.2 is the spare ECO
+# on that, and the 850 MHz bin the timing ECO on a copy of it; each ECO
+# proves its netlists, and each bin has its own frozen-layout, SLVT, scan
+# shift and reset checks. The equivalence step writes the placed 1.0 netlist
+# that the base checks read.
+SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 eco-1.2-accept spare-report eco views \
+    signoff-full signoff-850 \
+    equivalence scan-shift-final scan-shift-1.2 scan-shift-eco targets targets-1.2 targets-eco placed_cells \
+    reset-x reset-x-1.2 check-floorplan check-frozen-1.2 check-frozen \
+    check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest spare-report-selftest \
+    bench-takes
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 
@@ -94,12 +104,12 @@ signoff:
 # The full sign-off peaks near 30 GB at six cores, so it runs alone.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff-full: rev-1.1 synth-1.1 eco-1.1
+signoff-full: rev-1.1 synth-1.1 eco-1.2
 	signoff run signoff/hjt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-850: rev-1.1 synth-1.1 eco
 	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
+	    -D eco=$(ECO_OUT) -D bin820=$(ECO12_OUT) -D base=$(FLOW_RESULTS)
 
 # Apply the release bars to both revisions
 # Each run writes into a folder of its own, so the reports of make signoff stay.
@@ -107,21 +117,22 @@ release:
 	@status=0; \
 	signoff run signoff/hjt_slice.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice || status=1; \
 	signoff run signoff/hjt_slice_850.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice_850 \
-	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS) || status=1; \
+	    -D eco=$(ECO_OUT) -D bin820=$(ECO12_OUT) -D base=$(FLOW_RESULTS) || status=1; \
 	exit $$status
 
 # Shift a pattern through every chain of the netlists of both bins
 scan-shift-eco:
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_OUT)/hjt_slice.v
 
-scan-shift-1.1:
-	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.1/hjt_slice.v \
-	    SCAN_RUN=$(BUILD)/scan/eco-1.1
+scan-shift-1.2:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.2/hjt_slice.v \
+	    SCAN_RUN=$(BUILD)/scan/eco-1.2
 
-# Bring every control output of the revision 1.1 netlist to a known value
-reset-x-1.1:
-	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.1/hjt_slice.v \
-	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.1/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.1 RESETX_NETLIST_MINOR=1
+# Bring every control output of the 820 MHz netlist of release 1.2 to a known value
+# Release 1.2 keeps the RTL of revision 1.1, so ID reads MINOR 1.
+reset-x-1.2:
+	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.2/hjt_slice.v \
+	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.2/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.2 RESETX_NETLIST_MINOR=1
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.
@@ -129,3 +140,4 @@ images:
 	convert $(BUILD)/flow/hjt_slice_placed.png -resize 900x -colors 256 doc/images/hjt_slice_placed.png
 	convert $(BUILD)/flow/hjt_slice_routed.png -resize 900x -colors 256 doc/images/hjt_slice_routed.png
 	convert $(BUILD)/eco-1.1/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.1.png
+	convert $(BUILD)/eco-1.2/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.2.png

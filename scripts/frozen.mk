@@ -5,7 +5,7 @@ FROZEN_LAYOUT ?= $(or $(BUILD),build)/eco/hjt_slice.def
 FROZEN_OUT ?= $(or $(BUILD),build)/checks
 FROZEN_JOBS ?= 4
 
-.PHONY: check-frozen check-frozen-1.1 check-frozen-selftest
+.PHONY: check-frozen check-frozen-1.2 check-frozen-selftest
 
 # Hold the ECO layout to the outline, pins, macros, taps and power grid of its start
 check-frozen:
@@ -13,10 +13,10 @@ check-frozen:
 	@set -o pipefail; python3 -u scripts/check_frozen.py --start $(FROZEN_START) --layout $(FROZEN_LAYOUT) \
 	    2>&1 | tee $(FROZEN_OUT)/frozen.log
 
-# Hold the 820 MHz bin of revision 1.1 to the same parts of the 1.0 database
-check-frozen-1.1:
-	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1.1/hjt_slice.def \
-	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1.1
+# Hold the 820 MHz bin of release 1.2 to the same parts of the 1.0 database
+check-frozen-1.2:
+	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1.2/hjt_slice.def \
+	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1.2
 
 # Break copies of the start layout and expect the check to catch each fault
 check-frozen-selftest:
@@ -28,15 +28,21 @@ check-frozen-selftest:
 # The GDS carries the time of its writing, so the DEF, database and netlist
 # stand for it.
 BASE_RESULTS ?= $(or $(BUILD),build)/flow/results/asap7/hjt_slice/base
-BASE_SUMS := runs/base-1.0.sha256
+BASE_SUMS ?= runs/base-1.0.sha256
+BASE_RELEASE ?= 1.0
 
-.PHONY: check-base check-base-selftest
+.PHONY: check-base check-base-1.1 check-base-selftest
 
 check-base:
 	@echo "check-base: $(BASE_RESULTS) against $(BASE_SUMS)"
 	@grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RESULTS) && sha256sum --check --strict) \
-	    && echo "check-base: PASS, the 1.0 database equals that of release 1.0" \
-	    || { echo "check-base: FAIL, the rebuilt 1.0 database differs from release 1.0"; exit 1; }
+	    && echo "check-base: PASS, the $(BASE_RELEASE) database equals that of release $(BASE_RELEASE)" \
+	    || { echo "check-base: FAIL, the rebuilt $(BASE_RELEASE) database differs from release $(BASE_RELEASE)"; exit 1; }
+
+# Compare the rebuilt 820 MHz database of revision 1.1 with that of release 1.1
+check-base-1.1:
+	@$(MAKE) --no-print-directory check-base BASE_RESULTS=$(or $(BUILD),build)/eco-1.1 \
+	    BASE_SUMS=runs/base-1.1.sha256 BASE_RELEASE=1.1
 
 # Change one byte of a copy of the DEF and expect the comparison to fail
 check-base-selftest:

@@ -12,7 +12,7 @@ TARGETS_LEFS := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef $(TARGETS_PLATFORM)/lef/fakeregfile_128x64.lef
 TARGETS_OPENROAD = LEF_FILES="$(TARGETS_LEFS)" openroad -no_splash -threads $(TARGETS_THREADS) -exit
 
-.PHONY: targets targets-placed targets-eco targets-1.1 placed_cells targets-selftest
+.PHONY: targets targets-placed targets-eco targets-1.2 placed_cells targets-selftest
 
 # Check one stage and add its results to the totals: stage, DEF, checks
 # A run that stops before printing a result, or prints fewer results than
@@ -70,10 +70,10 @@ TARGETS_ECO_DEF ?= $(or $(BUILD),build)/eco/hjt_slice.def
 targets-eco:
 	$(call targets_eco,eco,$(TARGETS_ECO_DEF))
 
-# SLVT share of the 820 MHz bin of revision 1.1
-TARGETS_ECO11_DEF ?= $(or $(BUILD),build)/eco-1.1/hjt_slice.def
-targets-1.1:
-	$(call targets_eco,eco11,$(TARGETS_ECO11_DEF))
+# SLVT share of the 820 MHz bin of release 1.2
+TARGETS_ECO12_DEF ?= $(or $(BUILD),build)/eco-1.2/hjt_slice.def
+targets-1.2:
+	$(call targets_eco,eco12,$(TARGETS_ECO12_DEF))
 
 placed_cells:
 	@mkdir -p $(TARGETS_OUT)

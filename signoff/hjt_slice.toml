@@ -1,14 +1,15 @@
-# hjt_slice sign-off configuration, revision 1.1 at 820 MHz
+# hjt_slice sign-off configuration, release 1.2 at 820 MHz
 include = "signoff/hjt_slice.limits.toml"
 design = "design-1.1.json"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# The functional ECO on the routed 1.0 database, and the synthesis of the
-# revision 1.1 RTL that it is compared with
+# The spare ECO on the 820 MHz bin of revision 1.1, itself the functional
+# ECO on the routed 1.0 database, and the synthesis of the revision 1.1 RTL
+# that it is compared with. Release 1.2 keeps the RTL of revision 1.1.
 [vars]
-eco = "build/eco-1.1"
+eco = "build/eco-1.2"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
@@ -107,5 +108,5 @@ fails = "bench"
 start = "$base/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
-          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_"]
-reason = "revision 1.1 is a functional ECO on the routed 1.0 database: the outline, pins and every cell of 1.0 stay in place, and the clock tree keeps its cells; the four MAX_DISTANCE flip-flops are new sinks of a clk leaf net. logic is not kept, since the function changes, and the equiv and rtl checks prove the new netlist against revision 1.1"
+          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_", "spare*"]
+reason = "the 820 MHz bin of release 1.2 is the spare ECO on the functional ECO of revision 1.1, both on the routed 1.0 database: the outline, pins and every cell of 1.0 stay in place, and the clock tree keeps its cells; the four MAX_DISTANCE flip-flops of 1.1 and the spare flip-flops of 1.2 are new sinks of clk leaf nets. logic is not kept, since the function changed in 1.1, and the equiv and rtl checks prove the new netlist against revision 1.1"

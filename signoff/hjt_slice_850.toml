@@ -1,4 +1,4 @@
-# hjt_slice sign-off configuration, revision 1.1 at 850 MHz
+# hjt_slice sign-off configuration, release 1.2 at 850 MHz
 include = "signoff/hjt_slice.limits.toml"
 design = "design-1.1.json"
 name = "hjt_slice_850"
@@ -6,10 +6,12 @@ name = "hjt_slice_850"
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# Results of the timing ECO, and the routed 1.0 database under both ECOs
-# Round 0 of the ECO points eco at its own copy of the 1.1 database at 820 MHz.
+# Results of the timing ECO, the 820 MHz bin of release 1.2 that it starts
+# from, and the routed 1.0 database under all the ECOs
+# Round 0 of the ECO points eco at its own copy of the 820 MHz bin.
 [vars]
 eco = "build/eco"
+bin820 = "build/eco-1.2"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
@@ -92,24 +94,21 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 mode = "func"
 workload = "test=workload +period_ns=1.176"
 
-# Changes since the routed 1.0 database, under both ECOs
+# Changes made by the timing ECO alone
 [frozen]
-start = "$base/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
-          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_"]
-reason = "the 850 MHz bin of revision 1.1 is a timing ECO on the 820 MHz bin, itself a functional ECO on the routed 1.0 database: the outline, pins and clock tree of 1.0 stay, apart from the four new MAX_DISTANCE flip-flops on a clk leaf net. Round 0 of the timing ECO met every check and moved no cell, so placement holds too; logic changed with the function and is proved by equiv and rtl"
+start = "$bin820/hjt_slice.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+reason = "the 850 MHz bin of release 1.2 is the timing ECO on a copy of the 820 MHz bin of the same release, which may only size, buffer and swap cells: the outline, pins, placement, clock tree and logic of the 820 MHz bin stay, so that the touched share counts the timing ECO alone"
 
 # 850 MHz on the functional clock
 [[goal]]
 figure = "period_ns"
 max = 1.176
 
-# ECO changes within 5% of the 67,138 standard cells of the 820 MHz bin
-# The frozen check counts from the 1.0 database, so the 122 cells of the
-# functional ECO are in the figure too, and the bound on the timing rounds
-# is tighter than the specification's.
+# ECO changes within 5% of the 67,998 standard cells of the 820 MHz bin
+# (67,138 of revision 1.1 and 860 added by the spare ECO, taps, fill and
+# decap left out)
 [[goal]]
 figure = "eco_touched_share"
-value = "(cells_added + cells_resized + cells_moved) / 67138"
+value = "(cells_added + cells_resized + cells_moved) / 67998"
 max = 0.05

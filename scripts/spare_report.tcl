@@ -1,0 +1,784 @@
+# Spare cell report
+
+set db_file $::env(SPARE_DB)
+set report_file $::env(SPARE_REPORT)
+set plant [expr {[info exists ::env(SPARE_PLANT)] ? $::env(SPARE_PLANT) : ""}]
+set distance_limit [expr {[info exists ::env(SPARE_MAX_DISTANCE)] ? $::env(SPARE_MAX_DISTANCE) : 30}]
+set chain_limit [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 1000}]
+set channel_groups 2
+
+read_db $db_file
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts "spare-report: read $db_file"
+
+proc um {value} {
+    format %.2f [expr {$value / $::dbu}]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    $iterm getNet
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc master_name {iterm} {
+    [[$iterm getInst] getMaster] getName
+}
+
+proc kind_of {master} {
+    if {[regexp {^(SDFH|INV|BUF|NAND2|NOR2|AND2|OR2|AO22|AO21|OA21|XOR2|TIELO|TIEHI)x} [$master getName] -> kind]} {
+        return [string tolower $kind]
+    }
+    return ""
+}
+
+proc is_tie {master} {
+    expr {[$master getType] in {CORE_TIELOW CORE_TIEHIGH} || [regexp {^TIE(LO|HI)} [$master getName]]}
+}
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}
+        && ![is_tie $master] && ![string match spare_* [$inst getName]]}
+}
+
+proc spare_insts {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -index 0 $found] {lindex $pair 1}
+}
+
+proc spares_of_kind {kinds} {
+    lmap inst [spare_insts] {
+        if {[kind_of [$inst getMaster]] ni $kinds} continue
+        set inst
+    }
+}
+
+# Box of each group, from the boxes of its gates and ties
+# The flip-flop stands beside its clock leaf, away from the gates, so it is
+# left out.
+proc group_boxes {} {
+    set boxes [dict create]
+    foreach inst [spare_insts] {
+        if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} continue
+        if {[string match SDFH* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set next [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $group]} {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            set next [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        dict set boxes $group $next
+    }
+    return $boxes
+}
+
+# Tell whether the centre of a group's box lies in an area
+proc centre_in {box area} {
+    lassign $box bx0 by0 bx1 by1
+    lassign $area x0 y0 x1 y1
+    set x [expr {($bx0 + $bx1) / 2}]
+    set y [expr {($by0 + $by1) / 2}]
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+# Manhattan distance from a point to the nearest box
+proc nearest_group {x y boxes} {
+    set best ""
+    set nearest ""
+    dict for {group box} $boxes {
+        lassign $box x0 y0 x1 y1
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+        if {$best eq "" || $dx + $dy < $best} {
+            set best [expr {$dx + $dy}]
+            set nearest $group
+        }
+    }
+    list $best $nearest
+}
+
+# Follow a net back through buffers and inverters to an input port
+# Returns the port, or nothing where the trace stops, the count of
+# inverters, and the cell that stopped it with a note.
+proc trace_to_port {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return [list "" $inversions "" "no net"]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $inversions "" ""]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [list "" $inversions "" "net [$net getName] without a driver"]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^INV} $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            set note "[$inst getName] ($master)"
+            if {[string match ICG* $master]} {
+                set note "clock gate $note"
+            }
+            return [list "" $inversions $inst $note]
+        }
+        set net [pin_net $inst A]
+    }
+    return [list "" $inversions "" "more than 64 cells"]
+}
+
+# Connect a pin in a plant, around the dont_touch of its cell and nets
+proc plant_connect {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    foreach each [list $old $net] {
+        if {$each ne "NULL"} {
+            $each setDoNotTouch 0
+        }
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+    }
+    if {$net ne "NULL"} {
+        $iterm connect $net
+    }
+    $inst setDoNotTouch $kept
+}
+
+# Hand a flop's place in its chain to the cell before it
+proc plant_unstitch {flop} {
+    set before [pin_net $flop SI]
+    set after [pin_net $flop QN]
+    if {$after eq "NULL"} {
+        return
+    }
+    foreach iterm [$after getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [$flop getName]} {
+            plant_connect $iterm $before
+        }
+    }
+    foreach bterm [$after getBTerms] {
+        $bterm disconnect
+        $bterm connect $before
+    }
+}
+
+proc plant_destroy {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
+proc tie_net {kind} {
+    set tie [lindex [spares_of_kind $kind] 0]
+    if {$tie eq ""} {
+        error "spare-report: plant $::plant needs a spare $kind"
+    }
+    set iterm [lindex [lmap iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }] 0]
+    if {[$iterm getNet] eq "NULL"} {
+        plant_connect $iterm [odb::dbNet_create $::block spare_plant_$kind]
+    }
+    $iterm getNet
+}
+
+proc first_spare {kinds} {
+    set inst [lindex [spares_of_kind $kinds] 0]
+    if {$inst eq ""} {
+        error "spare-report: plant $::plant finds no spare of kind [join $kinds {, }]"
+    }
+    return $inst
+}
+
+proc plant_note {target} {
+    puts "spare-report: plant $::plant on $target"
+}
+
+# Find the channel of each bank between its two macros
+set bank_macros [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_bank\\\[(\d+)\\\]\.} [$inst getName] -> bank]} {
+        dict lappend bank_macros $bank $inst
+    }
+}
+set channels [dict create]
+set channel_problems {}
+foreach bank [lsort -integer [dict keys $bank_macros]] {
+    set macros [dict get $bank_macros $bank]
+    if {[llength $macros] != 2} {
+        lappend channel_problems "bank $bank has [llength $macros] macros, not 2"
+        continue
+    }
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] west east
+    set x0 [[$west getBBox] xMax]
+    set x1 [[$east getBBox] xMin]
+    set y0 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+    set y1 [expr {min([[$west getBBox] yMax], [[$east getBBox] yMax])}]
+    if {$x1 <= $x0 || $y1 <= $y0} {
+        lappend channel_problems "the macros of bank $bank leave no channel between them"
+        continue
+    }
+    dict set channels $bank [list $x0 $y0 $x1 $y1]
+}
+if {[dict size $bank_macros] == 0} {
+    lappend channel_problems "no bank macros (u_bank\[N\]) found"
+}
+puts "spare-report: [dict size $channels] bank channels found"
+
+# Plant one fault
+switch $plant {
+    "" {
+    }
+    untie_input {
+        set gate [first_spare {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}]
+        set iterm [lindex [lmap iterm [$gate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] 0]
+        plant_connect $iterm NULL
+        plant_note [$gate getName]/[[$iterm getMTerm] getName]
+    }
+    output_loaded {
+        set gate [first_spare {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}]
+        set iterm [$gate findITerm Y]
+        if {[$iterm getNet] eq "NULL"} {
+            plant_connect $iterm [odb::dbNet_create $block spare_plant_load]
+        }
+        [odb::dbBTerm_create [$iterm getNet] spare_plant_port] setIoType OUTPUT
+        plant_note [$gate getName]/Y
+    }
+    remove_group {
+        set groups [lsort [dict keys [group_boxes]]]
+        set group [lindex $groups [expr {[llength $groups] / 2}]]
+        foreach inst [spare_insts] {
+            if {[string match spare_g${group}_* [$inst getName]]} {
+                if {[kind_of [$inst getMaster]] eq "sdfh"} {
+                    plant_unstitch $inst
+                }
+                plant_destroy $inst
+            }
+        }
+        plant_note g$group
+    }
+    dont_touch {
+        set inst [lindex [spare_insts] 0]
+        $inst setDoNotTouch 0
+        plant_note [$inst getName]
+    }
+    d_high {
+        set flop [first_spare sdfh]
+        plant_connect [$flop findITerm D] [tie_net tiehi]
+        plant_note [$flop getName]/D
+    }
+    clock_tie {
+        set flop [first_spare sdfh]
+        plant_connect [$flop findITerm CLK] [tie_net tielo]
+        plant_note [$flop getName]/CLK
+    }
+    clock_gated - clock_axil {
+        set flop [first_spare sdfh]
+        set wrong ""
+        foreach inst [$block getInsts] {
+            if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+            set net [pin_net $inst CLK]
+            lassign [trace_to_port $net] port inversions stop
+            if {$plant eq "clock_axil" && $port eq "axil_clk"} {
+                set wrong $net
+            } elseif {$plant eq "clock_gated" && $stop ne "" && [string match ICG* [[$stop getMaster] getName]]
+                      && [lindex [trace_to_port [pin_net $stop CLK]] 0] eq "clk"} {
+                set wrong $net
+            }
+            if {$wrong ne ""} break
+        }
+        if {$wrong eq ""} {
+            error "spare-report: plant $plant finds no clock net to use"
+        }
+        plant_connect [$flop findITerm CLK] $wrong
+        plant_note [$flop getName]/CLK
+    }
+    se_tie {
+        set flop [first_spare sdfh]
+        plant_connect [$flop findITerm SE] [tie_net tielo]
+        plant_note [$flop getName]/SE
+    }
+    chain_drop {
+        set flop [first_spare sdfh]
+        plant_unstitch $flop
+        plant_note [$flop getName]
+    }
+    chain_join {
+        set tail [[$block findBTerm "scan_out\[0\]"] getNet]
+        set head [[$block findBTerm "scan_in\[1\]"] getNet]
+        foreach iterm [$head getITerms] {
+            if {[$iterm isInputSignal]} {
+                plant_connect $iterm $tail
+            }
+        }
+        plant_note "chain 1"
+    }
+    distance {
+        set boxes [group_boxes]
+        set core [$block getCoreArea]
+        set step [expr {int(2 * $dbu)}]
+        set far {-1 0 0}
+        for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+            for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+                set distance [lindex [nearest_group $x $y $boxes] 0]
+                if {$distance > [lindex $far 0]} {
+                    set far [list $distance $x $y]
+                }
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {[is_logic $inst]} break
+        }
+        lassign $far distance x y
+        set box [$inst getBBox]
+        $inst setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+        plant_note [$inst getName]
+    }
+    channel {
+        set boxes [group_boxes]
+        set moved {}
+        set target ""
+        foreach bank [lsort -integer [dict keys $channels]] {
+            set inside [dict keys [dict filter $boxes script {group box} {
+                centre_in $box [dict get $channels $bank]
+            }]]
+            if {[llength $inside] > 0} {
+                set moved [lrange $inside 1 end]
+                set target $bank
+                break
+            }
+        }
+        if {$target eq ""} {
+            error "spare-report: plant channel finds no group in a channel"
+        }
+        foreach group $moved {
+            set shift [expr {[lindex [dict get $channels $target] 1] - [lindex [dict get $boxes $group] 3] - int(10 * $dbu)}]
+            foreach inst [spare_insts] {
+                if {[string match spare_g${group}_* [$inst getName]]} {
+                    lassign [$inst getLocation] x y
+                    $inst setLocation $x [expr {$y + $shift}]
+                }
+            }
+        }
+        plant_note "bank $target"
+    }
+    none {
+        foreach inst [spare_insts] {
+            plant_destroy $inst
+        }
+        plant_note "every spare cell"
+    }
+    default {
+        error "spare-report: unknown plant $plant"
+    }
+}
+
+set violations [dict create]
+set results {}
+proc violation {check detail} {
+    dict lappend ::violations $check $detail
+}
+proc verdict {check note} {
+    set count [expr {[dict exists $::violations $check] ? [llength [dict get $::violations $check]] : 0}]
+    set result [expr {$count ? "FAIL" : "PASS"}]
+    lappend ::results [list $check $result $count $note]
+    puts "spare-report: $check $result, $note"
+    if {$count} {
+        foreach detail [lrange [dict get $::violations $check] 0 9] {
+            puts "spare-report: violation $check: $detail"
+        }
+        if {$count > 10} {
+            puts "spare-report: ... [expr {$count - 10}] more $check violations in the report"
+        }
+    }
+}
+
+# Find the spares and their groups by name and master
+set spares [spare_insts]
+if {[llength $spares] == 0} {
+    puts "spare-report: FAIL, no spare cells (spare_*) in $db_file"
+    exit 1
+}
+set kind_count [dict create]
+set group_kinds [dict create]
+set indices [dict create]
+set flops {}
+set gates {}
+set ties {}
+foreach inst $spares {
+    set name [$inst getName]
+    set kind [kind_of [$inst getMaster]]
+    if {![regexp {^spare_g(\d\d)_([a-z0-9]+)_(\d+)$} $name -> group name_kind index]} {
+        violation names "$name does not read spare_gNN_KIND_I"
+        continue
+    }
+    if {$kind eq ""} {
+        violation names "$name is a [[$inst getMaster] getName], which is no spare kind"
+        continue
+    }
+    if {$name_kind ne $kind} {
+        violation names "$name is a [[$inst getMaster] getName], a $kind"
+    }
+    dict incr kind_count $kind
+    set counts [expr {[dict exists $group_kinds $group] ? [dict get $group_kinds $group] : {}}]
+    dict incr counts $kind
+    dict set group_kinds $group $counts
+    dict lappend indices "$group $kind" $index
+    switch $kind {
+        sdfh {lappend flops $inst}
+        tielo - tiehi {lappend ties $inst}
+        default {lappend gates $inst}
+    }
+}
+dict for {key list} $indices {
+    lassign $key group kind
+    set expected {}
+    for {set index 0} {$index < [llength $list]} {incr index} {
+        lappend expected $index
+    }
+    if {[lsort -integer $list] ne $expected} {
+        violation names "group g$group numbers its $kind cells [join [lsort -integer $list] {, }], not from 0 on"
+    }
+}
+set kinds [lsort [dict keys $kind_count]]
+puts "spare-report: [llength $spares] spare cells of [llength $kinds] kinds in [dict size $group_kinds] groups"
+verdict names "[llength $spares] cells named spare_gNN_KIND_I"
+
+# Check that the groups run from 00 without a gap
+set numbers [lsort -integer [lmap group [dict keys $group_kinds] {scan $group %d}]]
+set last [lindex $numbers end]
+for {set number 0} {$number <= $last} {incr number} {
+    if {$number ni $numbers} {
+        violation groups "group g[format %02d $number] missing, the groups run from g00 to g[format %02d $last]"
+    }
+}
+set mixes [dict create]
+dict for {group counts} $group_kinds {
+    dict lappend mixes [lmap kind $kinds {expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}}] $group
+}
+set common [lindex [lsort -decreasing -integer -index 1 [lmap {mix members} $mixes {list $mix [llength $members]}]] 0 0]
+verdict groups "[dict size $group_kinds] groups, g00 to g[format %02d $last], [llength [dict get $mixes $common]] of them with the common mix"
+
+# Check that every gate input is tied and every gate output unloaded
+set inputs 0
+set outputs 0
+foreach inst $gates {
+    foreach iterm [$inst getITerms] {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            incr inputs
+            if {$net eq "NULL"} {
+                violation tied "$pin has no net"
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_tie [[$driver getInst] getMaster]]} {
+                set source [expr {$driver eq "" ? "nothing" : "[[$driver getInst] getName] ([master_name $driver])"}]
+                violation tied "$pin on net [$net getName] is driven by $source, not a tie cell"
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+            if {$net eq "NULL"} continue
+            set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            if {$others > 0} {
+                violation unloaded "$pin drives net [$net getName] with $others other pins or ports"
+            }
+        }
+    }
+}
+verdict tied "$inputs inputs of [llength $gates] gates"
+verdict unloaded "$outputs outputs of [llength $gates] gates"
+
+# Check each flop's D, clock and scan enable
+foreach flop $flops {
+    set name [$flop getName]
+    set net [pin_net $flop D]
+    set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    if {$driver eq ""} {
+        violation flop_d "$name/D is not driven"
+    } elseif {[[[$driver getInst] getMaster] getType] ne "CORE_TIELOW" && ![string match TIELO* [master_name $driver]]} {
+        violation flop_d "$name/D is driven by [[$driver getInst] getName] ([master_name $driver]), not a TIELO"
+    }
+
+    set net [pin_net $flop CLK]
+    lassign [trace_to_port $net] port inversions stop note
+    set where [expr {$net eq "NULL" ? "$name/CLK" : "$name/CLK on net [$net getName]"}]
+    if {$port eq ""} {
+        violation flop_clock "$where stops at $note, not at clk"
+    } elseif {$port ne "clk"} {
+        violation flop_clock "$where comes from $port, not clk"
+    } elseif {$inversions > 0} {
+        violation flop_clock "$where passes $inversions inverters on the way from clk"
+    }
+
+    set net [pin_net $flop SE]
+    lassign [trace_to_port $net] port inversions stop note
+    set where [expr {$net eq "NULL" ? "$name/SE" : "$name/SE on net [$net getName]"}]
+    if {$port eq ""} {
+        violation flop_scan_enable "$where stops at $note, not at scan_en"
+    } elseif {$port ne "scan_en"} {
+        violation flop_scan_enable "$where comes from $port, not scan_en"
+    } elseif {$inversions % 2} {
+        violation flop_scan_enable "$where is scan_en inverted ($inversions inverters)"
+    }
+}
+verdict flop_d "[llength $flops] flops with D on a TIELO"
+verdict flop_clock "[llength $flops] flops clocked from clk through buffers alone"
+
+# Compare with the scan enable of the other flops
+set other_enables [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    lassign [trace_to_port [pin_net $inst SE]] port inversions
+    dict incr other_enables [expr {$port eq "scan_en" && $inversions % 2 == 0 ? "scan_en" : "other"}]
+}
+set other_on [expr {[dict exists $other_enables scan_en] ? [dict get $other_enables scan_en] : 0}]
+set other_off [expr {[dict exists $other_enables other] ? [dict get $other_enables other] : 0}]
+verdict flop_scan_enable "[llength $flops] flops on scan_en through buffers and inverter pairs (of the other flops $other_on are and $other_off are not)"
+
+# Trace every chain back from its scan_out port, QN to SI
+set chain_of [dict create]
+set chain_length [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+    set net [$bterm getNet]
+    set length 0
+    set seen [dict create]
+    while 1 {
+        if {$net eq "NULL"} {
+            violation chain "chain $chain breaks at a pin without a net"
+            break
+        }
+        set ports [lmap port [$net getBTerms] {
+            if {![string match scan_in* [$port getName]]} continue
+            $port getName
+        }]
+        if {[llength $ports] > 0} {
+            if {"scan_in\[$chain\]" ni $ports} {
+                violation chain "chain $chain ends at [lindex $ports 0], not scan_in\[$chain\]"
+            }
+            break
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            violation chain "chain $chain breaks at net [$net getName], which has no driver"
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[dict exists $seen [$inst getName]]} {
+                violation chain "chain $chain loops at [$inst getName]"
+                break
+            }
+            dict set seen [$inst getName] 1
+            if {![dict exists $chain_of [$inst getName]]} {
+                dict set chain_of [$inst getName] $chain
+            }
+            incr length
+            set net [pin_net $inst SI]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set net [pin_net $inst A]
+        } else {
+            violation chain "chain $chain passes through [$inst getName] ($master)"
+            break
+        }
+    }
+    dict set chain_length $chain $length
+}
+if {[dict size $chain_length] == 0} {
+    violation chain "no scan_out ports"
+}
+set spare_chains [dict create]
+foreach flop $flops {
+    if {[dict exists $chain_of [$flop getName]]} {
+        dict incr spare_chains [dict get $chain_of [$flop getName]]
+    } else {
+        violation chain "[$flop getName] is in no chain"
+    }
+}
+dict for {chain length} $chain_length {
+    if {$length > $chain_limit} {
+        violation chain_limit "chain $chain holds $length flops, over the limit of $chain_limit"
+    }
+}
+set longest [tcl::mathfunc::max 0 {*}[dict values $chain_length]]
+verdict chain "[llength $flops] flops in [dict size $spare_chains] of [dict size $chain_length] chains"
+verdict chain_limit "longest chain $longest flops, limit $chain_limit"
+
+# Check dont_touch on every spare and tie
+foreach inst $spares {
+    if {![$inst isDoNotTouch]} {
+        violation dont_touch "[$inst getName] is not dont_touch"
+    }
+}
+verdict dont_touch "[llength $spares] cells"
+
+# Measure the distance from every logic cell to the nearest group
+set boxes [group_boxes]
+set logic 0
+set worst {-1 "" ""}
+set far {}
+foreach inst [$block getInsts] {
+    if {![is_logic $inst]} continue
+    incr logic
+    set box [$inst getBBox]
+    lassign [nearest_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes] distance group
+    if {$distance > [lindex $worst 0]} {
+        set worst [list $distance [$inst getName] $group]
+    }
+    if {$distance > $distance_limit * $dbu} {
+        lappend far [list $distance [$inst getName] $group]
+    }
+}
+foreach item [lsort -decreasing -integer -index 0 $far] {
+    lassign $item distance cell group
+    violation distance "[um $distance] um from $cell to group g$group, over $distance_limit um"
+}
+verdict distance "largest [um [lindex $worst 0]] um from [lindex $worst 1] to group g[lindex $worst 2], limit $distance_limit um, over $logic logic cells"
+
+# Count the groups in each bank channel
+foreach problem $channel_problems {
+    violation channel $problem
+}
+set channel_members [dict create]
+dict for {bank channel} $channels {
+    set members {}
+    dict for {group box} $boxes {
+        if {[centre_in $box $channel]} {
+            lappend members g$group
+        }
+    }
+    dict set channel_members $bank $members
+    if {[llength $members] < $channel_groups} {
+        violation channel "the channel of bank $bank holds [llength $members] groups ([join $members {, }]), fewer than $channel_groups"
+    }
+}
+verdict channel "[dict size $channels] channels with [join [lmap {bank members} $channel_members {llength $members}] {, }] groups"
+
+# Write the report
+set out [open $report_file w]
+puts $out "Spare cells of $db_file"
+if {$plant ne ""} {
+    puts $out "Planted fault: $plant"
+}
+puts $out ""
+puts $out "Count by kind"
+puts $out [format "%-8s %-22s %6s" kind master cells]
+foreach kind $kinds {
+    set masters [lsort -unique [lmap inst $spares {
+        if {[kind_of [$inst getMaster]] ne $kind} continue
+        [$inst getMaster] getName
+    }]]
+    puts $out [format "%-8s %-22s %6d" $kind [join $masters ,] [dict get $kind_count $kind]]
+}
+puts $out [format "%-8s %-22s %6d" total "" [llength $spares]]
+puts $out "[dict size $group_kinds] groups, [llength $kinds] kinds"
+puts $out ""
+
+puts $out "Count by group (box in um)"
+puts $out "[format %-6s group][join [lmap kind $kinds {format %6s $kind}] {}] [format %6s cells]  box"
+foreach group [lsort [dict keys $group_kinds]] {
+    set counts [dict get $group_kinds $group]
+    set total 0
+    set row [format %-6s g$group]
+    foreach kind $kinds {
+        set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        append row [format %6d $count]
+        incr total $count
+    }
+    lassign [dict get $boxes $group] x0 y0 x1 y1
+    puts $out "$row [format %6d $total]  [um $x0] [um $y0] [um $x1] [um $y1]"
+}
+if {[dict size $mixes] > 1} {
+    dict for {mix members} $mixes {
+        if {$mix ne $common} {
+            puts $out "Mix other than the common one: g[join $members {, g}]"
+        }
+    }
+}
+puts $out ""
+
+puts $out "Scan chains"
+puts $out [format "%-6s %6s %6s" chain flops spares]
+foreach chain [lsort -integer [dict keys $chain_length]] {
+    set count [expr {[dict exists $spare_chains $chain] ? [dict get $spare_chains $chain] : 0}]
+    puts $out [format "%-6s %6d %6d" $chain [dict get $chain_length $chain] $count]
+}
+puts $out ""
+
+puts $out "Bank channels (um)"
+puts $out [format "%-5s %-30s %s" bank channel groups]
+dict for {bank channel} $channels {
+    lassign $channel x0 y0 x1 y1
+    puts $out [format "%-5s %-30s %s" $bank "[um $x0] [um $y0] [um $x1] [um $y1]" [join [dict get $channel_members $bank] {, }]]
+}
+puts $out ""
+
+puts $out "Checks"
+puts $out [format "%-17s %-6s %10s  %s" check result violations note]
+foreach result $results {
+    puts $out [format "%-17s %-6s %10d  %s" {*}$result]
+}
+set failed [lmap result $results {
+    if {[lindex $result 1] eq "PASS"} continue
+    lindex $result 0
+}]
+set total [tcl::mathop::+ 0 {*}[lmap result $results {lindex $result 2}]]
+if {$total > 0} {
+    puts $out ""
+    puts $out "Violations"
+    dict for {check details} $violations {
+        foreach detail $details {
+            puts $out "$check: $detail"
+        }
+    }
+}
+puts $out ""
+if {[llength $failed]} {
+    set verdict "FAIL, $total violations ([join $failed {, }])"
+} else {
+    set verdict "PASS, [llength $spares] spare cells in [dict size $group_kinds] groups"
+}
+puts $out "Result: $verdict"
+close $out
+puts "spare-report: wrote $report_file"
+puts "spare-report: $verdict"
+if {[llength $failed]} {
+    exit 1
+}
