@@ -2,7 +2,7 @@
 
 ECO_OUT := $(abspath $(or $(BUILD),build)/eco)
 ECO_DIGESTS := $(ECO_OUT)/digests
-ECO_START ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.odb)
+ECO_START ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
 ECO_THREADS ?= $(NUM_CORES)
 ECO_SIGNOFF := signoff/hjt_slice_850.toml
 
@@ -31,15 +31,15 @@ eco: $(ECO_RESULTS)
 	    echo "eco: still failing after $(ECO_LAST): $$(cat $(ECO_OUT)/$(ECO_LAST)/failing.txt)"; exit 1; fi
 	@echo "eco: the sign-off's slack and electrical checks pass at 850 MHz on $(ECO_OUT)/hjt_slice.def"
 
-# Start from the functional ECO's database of revision 1.1
-# Its rule comes from the functional ECO's include. Until that exists, a
+# Start from the 820 MHz bin of release 1.2
+# Its rule comes from the spare ECO's include. Until that exists, a
 # missing start stops here with its name. The 1.0 database can still be
 # given as ECO_START, for trials.
 ifeq ($(ECO_START),$(FLOW_RESULTS)/6_final.odb)
 $(ECO_START): | $(FLOW_RESULTS)/6_final.gds
-else ifeq ($(wildcard $(FLOW_ROOT)/tools/functional_eco.mk),)
+else ifeq ($(wildcard $(FLOW_ROOT)/tools/spare_eco.mk),)
 $(ECO_START):
-	@echo "eco: the start $@ is missing, and no rule makes it without tools/functional_eco.mk"; exit 1
+	@echo "eco: the start $@ is missing, and no rule makes it without tools/spare_eco.mk"; exit 1
 endif
 
 # Rewrite a digest only when the content of its inputs or settings changes
@@ -100,7 +100,7 @@ eco-time:
 	@echo "eco: failing after $(ECO_ROUND): $$(cat $(ECO_OUT)/$(ECO_ROUND)/failing.txt)"
 ECO_COMMA := ,
 
-# Round 0: the routed 820 MHz database of revision 1.1, written through,
+# Round 0: the routed 820 MHz database of release 1.2, written through,
 # proved and timed
 # The clock check runs here alone, because no round may change the trees.
 $(ECO_DIGESTS)/round0.sha: $(ECO_START) $(FLOW_ROOT)/eco/round0.tcl $(ECO_SCRIPTS) $(ECO_TIMING_INPUTS)

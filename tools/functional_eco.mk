@@ -55,7 +55,7 @@ $(ECO11_WORK)/functional.odb: $(ECO11_DIGESTS)/functional.sha
 	    grep -E "^(functional|eco): |DRT-9903|DPL-9537" $(ECO11_WORK)/functional.log; echo "eco-1.1: step took $$((SECONDS - start)) s"
 
 # Hold on the new links, results and counts
-$(ECO11_DIGESTS)/hold.sha: $(ECO11_WORK)/functional.odb $(FLOW_ROOT)/eco/functional_hold.tcl $(ECO11_SCRIPTS) \
+$(ECO11_DIGESTS)/hold.sha: $(ECO11_WORK)/functional.odb $(FLOW_ROOT)/eco/functional_hold.tcl $(FLOW_ROOT)/eco/link_hold.tcl $(ECO11_SCRIPTS) \
     $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
 $(ECO11_DIGESTS)/hold.sha: DIGEST_SETTINGS = $(ECO11_SETTINGS)
 

@@ -14,16 +14,16 @@ VIEWS_CHECK := $(PYTHON) $(FLOW_ROOT)/scripts/check_views.py
 # The macros have a typical view only, which every corner reads.
 view_libs = $(subst _SS_,_$(1)_,$(SYNTH_LIBS))
 
-# 820 MHz bin of revision 1.1, from the functional ECO on the 1.0 database
+# 820 MHz bin of release 1.2, from the spare ECO on the 820 MHz bin of 1.1
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-ECO11_ODB ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.odb)
-ECO11_DEF ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.def)
-ECO11_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.v)
-ECO11_GDS ?= $(abspath $(or $(BUILD),build)/eco-1.1/hjt_slice.gds)
-VIEW_DEF_820 := $(ECO11_DEF)
-VIEW_GDS_820 := $(ECO11_GDS)
-VIEW_VERILOG_820 := $(ECO11_VERILOG)
-VIEW_INPUTS_820 := $(ECO11_ODB) $(ECO11_DEF) $(ECO11_VERILOG) $(ECO11_GDS)
+ECO12_ODB ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
+ECO12_DEF ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.def)
+ECO12_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.v)
+ECO12_GDS ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.gds)
+VIEW_DEF_820 := $(ECO12_DEF)
+VIEW_GDS_820 := $(ECO12_GDS)
+VIEW_VERILOG_820 := $(ECO12_VERILOG)
+VIEW_INPUTS_820 := $(ECO12_ODB) $(ECO12_DEF) $(ECO12_VERILOG) $(ECO12_GDS)
 VIEW_PERIODS_820 := clk=1219.5 axil_clk=2439
 
 # 850 MHz bin, from the timing ECO on a copy of the 820 MHz database
@@ -41,7 +41,7 @@ VIEW_PERIODS_850 := clk=1176 axil_clk=2352
 # A database named on the command line or in the environment is taken as it
 # stands, so the 850 MHz views can be made from a copy without rerunning eco.
 VIEW_ECO := $(if $(filter-out file,$(foreach name,ECO_ODB ECO_DEF ECO_VERILOG ECO_GDS,$(origin $(name)))),,eco)
-VIEW_ECO11 := $(if $(filter-out file,$(foreach name,ECO11_ODB ECO11_DEF ECO11_VERILOG ECO11_GDS,$(origin $(name)))),,eco-1.1)
+VIEW_ECO12 := $(if $(filter-out file,$(foreach name,ECO12_ODB ECO12_DEF ECO12_VERILOG ECO12_GDS,$(origin $(name)))),,eco-1.2)
 
 # Run one tool into its log and give its time: step, log, command
 view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
@@ -52,7 +52,7 @@ view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 	$(VIEWS_CHECK) revisions $(addprefix $(VIEWS_OUT)/,$(VIEW_REVISIONS))
 
-views-820: $(VIEW_ECO11) .WAIT $(VIEWS_OUT)/820/summary.txt
+views-820: $(VIEW_ECO12) .WAIT $(VIEWS_OUT)/820/summary.txt
 
 views-850: $(VIEW_ECO) .WAIT $(VIEWS_OUT)/850/summary.txt
 
