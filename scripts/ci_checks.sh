@@ -91,7 +91,7 @@ else
     # The revision 1.1 sources are patched once, before the lanes read them.
     prepare=(rev-1.1)
     sources=(signoff-quick)
-    benches=(lint unit unit-regs-banks-4 flow-checks-selftest)
+    benches=(lint unit unit-regs-banks-4 bench-takes flow-checks-selftest)
     early=(early)
     netlist=(equivalence scan-shift scan-shift-selftest reset-x reset-x-selftest)
     placed=(place check-floorplan check-floorplan-selftest targets-placed placed_cells targets-selftest)

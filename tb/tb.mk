@@ -11,6 +11,9 @@ BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 BENCH_MODELS := $(wildcard tb/macros/*.v) $(wildcard tb/cells/*.v)
 BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
+# These builds read the RTL, so the bench may also watch the banks inside it
+BENCH_DEFINES := +define+RTL_HIERARCHY
+
 # The reset runs start from zero here. The RTL's assertions hold only once a
 # reset has reached them, so random starts are left to the gate-level runs.
 
@@ -24,18 +27,18 @@ grep -v '^- ' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
   && ! grep -qE '%Error|Assertion failed' $(1)
 endef
 
-.PHONY: bench bench-build bench-break $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-break bench-takes $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_BIN)
 
 # Build without optimization. The top module compiles to one large C++ file
 # that took 18 minutes at Verilator's default -Os and 40 seconds at -O0, and
 # every run still takes about a second.
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN_JSON)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(DESIGN_JSON) tb/tb.mk
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BENCH_TOP)"
 	@verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) -CFLAGS -O0 \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj $(BENCH_DEFINES) \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep '%Error' $(BENCH_DIR)/build.log | head -20; echo "bench: build failed, see $(BENCH_DIR)/build.log"; exit 1; }
 
@@ -59,6 +62,12 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Count the edges on which several banks take a slot
+# The sign-off's bench builds cannot look inside the design, so these two
+# runs of the RTL bench carry the monitor, and fail on a count of 0.
+bench-takes: bench-traffic bench-workload
+	@grep '^bench: .* edges with takes in two or more banks' $(BENCH_DIR)/traffic.log $(BENCH_DIR)/workload.log
 
 # The bench must fail when the reference model is wrong
 bench-break: $(BENCH_BIN)

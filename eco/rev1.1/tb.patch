@@ -79,7 +79,36 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
    localparam bit [31:0] CTRL_ENABLE = 32'h1;
    localparam bit [31:0] CTRL_CLEAR = 32'h2;
    localparam bit [31:0] STATUS_BUSY = 32'h1;
-@@ -741,6 +745,23 @@
+@@ -505,6 +509,28 @@
+     end
+   end
+ 
++`ifdef RTL_HIERARCHY
++  // ------------------------------------------------------------------
++  // Takes in several banks
++
++  // The took outputs of the banks exist only in the RTL, so this monitor
++  // is compiled only where the bench's build defines RTL_HIERARCHY.
++  logic [NUM_BANKS-1:0] bank_took;
++  longint unsigned      shared_take_edges = 0;
++
++  for (genvar k = 0; k < NUM_BANKS; k++) begin : took_tap
++    assign bank_took[k] = dut.u_bank[k].u_core.took;
++  end
++
++  // Count the edges on which two or more banks take a slot
++  always @(posedge clk) begin : took_monitor
++    int takers;
++    takers = 0;
++    foreach (bank_took[k]) if (bank_took[k] === 1'b1) takers++;
++    if (takers >= 2) shared_take_edges++;
++  end
++`endif
++
+   // ------------------------------------------------------------------
+   // AXI4-Lite monitor and checks
+ 
+@@ -741,6 +767,23 @@
      return (count / 50 > 4) ? count / 50 : 4;
    endfunction
  
@@ -103,7 +132,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
    task automatic check_counters(string when);
      bit [31:0] status;
      bit [31:0] counted_displacements;
-@@ -770,9 +791,10 @@
+@@ -770,9 +813,10 @@
      reg_expect(REG_STALLS, stall_count, {"STALLS ", when});
      reg_read(REG_STATUS, status);
      if (status[2] != model.overflow) fail($sformatf("STATUS.OVERFLOW is %0d %s, expected %0d", status[2], when, model.overflow));
@@ -116,7 +145,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      check_memories(when, counted_occupancy, counted_displacements);
    endtask
  
-@@ -1007,12 +1029,51 @@
+@@ -1007,12 +1051,51 @@
      match_ready_pct = 100;
    endtask
  
@@ -168,7 +197,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
  
      start_slice();
      note($sformatf("workload: fill to %0d keys", FILL_KEYS));
-@@ -1022,9 +1083,15 @@
+@@ -1022,9 +1105,15 @@
      build_edges.delete();
      record_builds = 1'b1;
      for (int i = 0; i < FILL_KEYS; i++) push_build($urandom);
@@ -186,7 +215,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
  
      if (build_edges.size() == FILL_KEYS) begin
        for (int tenth = 0; tenth < 10; tenth++) begin
-@@ -1121,6 +1188,87 @@
+@@ -1121,6 +1210,87 @@
      foreach (repeated_keys[i]) push_probe(repeated_keys[i]);
      wait_quiet("traffic");
      check_counters("after the traffic");
@@ -274,7 +303,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
    endtask
  
    // Pick keys whose homes are apart from every home already taken
-@@ -1347,6 +1495,7 @@
+@@ -1347,6 +1517,7 @@
        reg_expect(REG_BUILDS, 0, "BUILDS right after a core reset");
        reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL right after a core reset");
        reg_expect(REG_SEED, SEED_RESET, "SEED right after a core reset");
@@ -282,7 +311,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
        reg_read(REG_STATUS, data);
        if (!data[1]) fail("STATUS.CLEARING is 0 during the sweep after a core reset");
      end else begin
-@@ -1654,6 +1803,10 @@
+@@ -1654,6 +1825,10 @@
      bit [31:0] new_seed;
      bit [31:0] matches_before;
      bit [31:0] counted;
@@ -293,7 +322,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      longint unsigned second_clear_edge;
      int homes_first;
  
-@@ -1677,6 +1830,13 @@
+@@ -1677,6 +1852,13 @@
      end
      while (build_queue.size() > 900) @(negedge clk);
  
@@ -307,7 +336,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      // Stop presenting builds before the write, so that every key the slice
      // has accepted is ordered before the clear and none arrives during it.
      note("clear: CTRL.CLEAR with chains in flight");
-@@ -1685,20 +1845,44 @@
+@@ -1685,20 +1867,44 @@
      old_keys = known_keys;
      known_keys.delete();
      matches_before = model.match_total;
@@ -352,7 +381,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      wait_streams_ready();
      note($sformatf("clear: readys back %0d edges after the second CLEAR", clk_edge - second_clear_edge));
      if (clk_edge - second_clear_edge >= 256) fail("a CLEAR written during the sweep started another sweep");
-@@ -1717,6 +1901,7 @@
+@@ -1717,6 +1923,7 @@
      reg_expect(REG_DISPLACEMENTS, 0, "DISPLACEMENTS after a clear");
      reg_expect(REG_DROPPED, 0, "DROPPED after a clear");
      reg_expect(REG_STALLS, 0, "STALLS after a clear");
@@ -360,7 +389,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      model.match_total = counted;
  
      note("clear: probes of the cleared keys");
-@@ -1743,10 +1928,11 @@
+@@ -1743,10 +1950,11 @@
      bit read_answered;
      bit [31:0] data;
      bit [31:0] seed_value;
@@ -375,7 +404,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      int home_bucket;
      longint unsigned accepted_before;
      int aw_delay;
-@@ -1760,6 +1946,12 @@
+@@ -1760,6 +1968,12 @@
      match_ready_pct = 100;
  
      note("errors: reset values");
@@ -388,7 +417,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
      reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL reset value");
      reg_expect(REG_STATUS, 0, "STATUS reset value");
      reg_expect(REG_SEED, SEED_RESET, "SEED reset value");
-@@ -1863,13 +2055,18 @@
+@@ -1863,13 +2077,18 @@
        push_build(overflow_keys[$]);
      end
      push_build(overflow_keys[0]);
@@ -407,7 +436,7 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
  
      note("errors: CTRL.CLEAR clears STATUS.OVERFLOW and the counters");
      reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR);
-@@ -1878,6 +2075,43 @@
+@@ -1878,6 +2097,43 @@
      stall_count = '0;
      reg_expect(REG_STATUS, 0, "STATUS after a clear");
      check_counters("after the clear");
@@ -451,6 +480,21 @@ Applied by make (rev-1.1) to copies of the 1.0 benches in build/rev1.1.
    endtask
  
    // ------------------------------------------------------------------
+@@ -2458,6 +2714,14 @@
+     endcase
+ 
+     wait_edges(10);
++
++`ifdef RTL_HIERARCHY
++    // Report the shared takes, which the filling runs must reach
++    $display("bench: %0d edges with takes in two or more banks", shared_take_edges);
++    if (shared_take_edges == 0 && (test_name == "traffic" || test_name == "workload"))
++      fail($sformatf("run %s had no edge with takes in two or more banks", test_name));
++`endif
++
+     if (error_count == 0) $display("BENCH PASS");
+     else $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+     $finish;
 --- a/tb/unit/hjt_axil_csr_tb.sv
 +++ b/tb/unit/hjt_axil_csr_tb.sv
 @@ -6,7 +6,7 @@
