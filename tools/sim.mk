@@ -6,6 +6,9 @@ POPPY_THREADS := 2
 POPPY_RUNS    := workload traffic latency arbiter reset_core reset_axil reset_both backpressure clear errors cases probes
 POPPY_PERIOD  := 1.2195
 
+# These runs read the RTL, so the bench may also watch the banks inside it
+POPPY_DEFINES := +define+RTL_HIERARCHY
+
 # Every run starts with all registers unknown, so the reset runs show that
 # the resets alone bring the slice to a known state. A two-state random start
 # trips the RTL's assertions before the reset has reached them.
@@ -19,7 +22,7 @@ $(POPPY_FILES): $(DESIGN_JSON) rev-1.1
 
 $(addprefix bench-fourstate-,$(POPPY_RUNS)): bench-fourstate-%: $(POPPY_FILES)
 	@echo "bench-fourstate: run $*"
-	@poppy sim -f $(POPPY_FILES) --top hjt_slice_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) \
+	@poppy sim -f $(POPPY_FILES) --top hjt_slice_tb --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) $(POPPY_DEFINES) \
 	  $(POPPY_ARGS_$*) +test=$* +period_ns=$(POPPY_PERIOD) > $(POPPY_DIR)/$*.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && tail -n 1 $(POPPY_DIR)/$*.log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(POPPY_DIR)/$*.log; then \
