@@ -217,7 +217,7 @@ run that covers it.
        extracted wires at FF with scan_en free and repairs them to 10 ps (the
        cut link had no hold buffer). The hold round now reads the func and
        shift constraints.
-     - Sign-off hold in both modes at FF; make scan-shift-1.1 and
+     - Sign-off hold in both modes at FF; the scan shift of make eco-1.1 and
        scan-shift-eco; make eco-hold-selftest (a shift link with its hold
        buffers taken out)
    * - E5
@@ -236,3 +236,84 @@ run that covers it.
      - medium
      - MAX_DISTANCE is zeroed by the counters' sync clear.
      - Clear, errors and traffic runs; sign-off fault max_distance_clear
+
+Review of release 1.2
+---------------------
+
+The review of the spare-cell plan found the cases below before the ECO was
+written. Each has its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - A spare flip-flop with its clock tied is an unclocked register. The
+       sign-off's timing setup reports an unclocked register pin for each in
+       func and in shift, and the timing ECO's rounds, which run only the
+       slack, electrical and clock checks, never see it.
+     - high
+     - Each spare flip-flop is clocked from the clk leaf net of the register
+       nearest its group, whose driver is a clock buffer with no clock gate
+       above it, and stands beside that register. The frozen section of the
+       820 MHz bin lists ``spare*`` under except for the new sinks.
+     - Sign-off constrained and clocks checks of both bins; make
+       spare-report (every flip-flop clocked from clk through buffers alone)
+       and its plants clock_tie, clock_gated and clock_axil
+   * - D2
+     - A spare flip-flop outside the chains breaks full scan, and the
+       project's scan trace fails on it ("1 flip-flops on no chain").
+     - high
+     - Each spare flip-flop goes into the nearest chain on clk, ahead of the
+       nearest chain flop, with SE on that flop's scan enable net. Every
+       chain stays at 1,000 or fewer.
+     - The scan shift of make eco-1.2 and make scan-shift-1.2 and
+       scan-shift-eco (chain lengths); make spare-report (every flip-flop in
+       a chain) and its plants chain_drop and chain_join
+   * - D3
+     - dont_touch blocks the rewiring that a metal-only change needs: the
+       database refuses to disconnect a pin of a dont_touch cell, so the
+       first move of a spare's input off its tie stops.
+     - medium
+     - The integration notes say that a metal-only script clears dont_touch
+       on each spare that it takes, keeps a used flip-flop in its chain and
+       clock, and routes only the touched nets.
+     - The integration notes; make spare-report checks dont_touch on every
+       spare (plant dont_touch). The first real metal-only change runs the
+       script.
+   * - D4
+     - Hold could fall below the 10 ps margin with every sign-off check
+       passing. The worst end of 1.1 (+10.147 ps at FF, bank 3
+       wb_data[0][121] into its macro) lies in a channel where groups go,
+       and the spare flip-flops load clk leaf nets, which clocks their
+       registers later.
+     - high
+     - The spare ECO repairs hold on every link that it makes or cuts and on
+       every register and macro input on the leaf nets that it loads, to
+       12 ps in the router's timing. The insertion is accepted only if the
+       sign-off's hold at FF is at least 10 ps in both modes and setup at SS
+       loses no more than 3 ps (make eco-1.2-accept).
+     - make eco-1.2-accept (before and after, both modes, SS and FF); the
+       sign-off's hold figures at FF of both bins in run signoff-3
+   * - D5
+     - A rehearsed metal-only change is a demonstration and a test of a
+       build script, which needs its own RTL patch, synthesis, design
+       description, configuration and record, and ships in neither bin.
+     - low
+     - No rehearsal. The integration notes say how a change takes spares,
+       and the metal-only script is written and first run on a real change.
+     - The integration notes
+
+A first trial of the spare ECO placed each group's flip-flop with its gates
+and repaired only the links that it made or cut, to 10 ps. The sign-off then
+read 7.6 ps of hold at FF on existing scan links whose capture clock the new
+loads had delayed by up to 9 ps, and on new links that the router had timed
+at 10.1 ps, and its clocks check failed the slew limit at TT (68.6 ps) on a
+flip-flop at the top of a channel. The fixes above (flip-flop beside its
+clock register, repair of the loaded leaf nets' ends, 12 ps aim) come from
+those two runs.

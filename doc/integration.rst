@@ -12,9 +12,9 @@ Revisions
 ---------
 
 ======== ========= ========= ============================================ ==================
-Bin      clk       axil_clk  Layout (release 1.1)                         Views
+Bin      clk       axil_clk  Layout (release 1.2)                         Views
 ======== ========= ========= ============================================ ==================
-820 MHz  1219.5 ps 2439 ps   functional ECO on the routed 1.0 database    ``build/views/820``
+820 MHz  1219.5 ps 2439 ps   spare ECO on the 820 MHz bin of 1.1          ``build/views/820``
 850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz bin      ``build/views/850``
 ======== ========= ========= ============================================ ==================
 
@@ -33,15 +33,13 @@ the power grid and the clock tree buffers are those of release 1.0, so a
 chip that placed a 1.0 view takes the 1.1 view in the same place. Software
 reads MINOR in ID before it reads MAX_DISTANCE.
 
-The base layers of release 1.1 hold no spare cells. The ECO made room for its
-cells by taking out fill and decap beside the logic that they join, so it
-changed the base layers. A change made after the base layers of a chip are
-fixed would therefore need every layer again. To make metal-only changes
-possible, you would add spare cells to the block before the base layers are
-fixed: a few hundred gates, flip-flops and buffers spread over the core after
-global placement, with inputs tied and marked dont_touch, as the sign-off
-command's notes on closing describe for ECOs. No spare cells are added in this
-release.
+Release 1.2 adds spare cells to both bins for metal-only changes, with the
+function of revision 1.1 unchanged (ID still reads 0x484A1104). They are an
+ECO on the routed 820 MHz database of revision 1.1, and the 850 MHz bin is
+the timing ECO on a copy of the result. The ports, the outline, the pins, the
+macros, the power grid and the clock tree buffers stay as in releases 1.0
+and 1.1, so a chip that placed a 1.1 view takes the 1.2 view in the same
+place.
 
 Against release 1.0 (run signoff-1), no port margin of release 1.1 moved by
 more than 1.3 ps (axil_clk outputs, setup at SS), the clk insertion delays
@@ -53,6 +51,65 @@ Take all the views of a chip from one folder. The timing models of the two
 revisions have the same cell name (``hjt_slice``), but their libraries are
 named after the revision and the corner (``hjt_slice_820_SS``,
 ``hjt_slice_850_FF`` and so on), so you can see which set a session has read.
+
+Spare cells
+-----------
+
+The base layers of release 1.2 hold 52 groups of spare cells, the same in
+both bins. Each group has one scan flip-flop and 13 gates and buffers, with
+its own tie cells. The specification's Spare cells section gives the mix and
+its reason.
+
+============ ===== ========== =========================================
+Cell         Count Per group  Inputs
+============ ===== ========== =========================================
+SDFHx1       52    1          D low, CLK on clk, SI and SE in a chain
+INVx2        104   2          low
+BUFx4        52    1          low
+NAND2x1      104   2          low
+NOR2x1       104   2          high
+AND2x2       52    1          low
+OR2x2        52    1          high
+AO22x1       52    1          low
+AO21x1       52    1          low
+OA21x2       52    1          low
+XOR2x1       52    1          low
+TIELOx1      52    1          drives the group's ``spare_gNN_lo``
+TIEHIx1      52    1          drives the group's ``spare_gNN_hi``
+============ ===== ========== =========================================
+
+Each bank's channel holds three groups, and the band south of the banks a
+grid of ten columns and four rows, less the points on the output buffer's
+macros. Every logic cell lies within 30 um, Manhattan, of a group's gates
+(25.3 um at most). ``make spare-report`` writes
+``build/eco-1.2/spare_report.txt`` with every group's cells and place, and
+``build/eco-1.2/scan_links.txt`` gives each spare flip-flop's clock net and
+the chain that it sits in.
+
+Every spare and tie cell is named ``spare_gNN_KIND_I``: the group, the kind
+in lower case (sdfh, inv, buf, nand2, nor2, and2, or2, ao22, ao21, oa21,
+xor2, tielo, tiehi) and the index in the group. A spare gate's outputs are
+unconnected and its inputs are on its group's tie nets. A spare flip-flop
+holds 0, is clocked from the clk leaf net of a nearby register and shifts
+with its chain, so the chains are one flip-flop longer for each spare that
+they hold.
+
+A later change takes spares by rewiring metal alone. The script that makes
+it must:
+
+* clear dont_touch on each spare that it takes, since the spares, their ties
+  and tie nets carry dont_touch, and the database refuses to disconnect a pin
+  of a dont_touch cell;
+* move each taken input from its tie net to the logic and connect the
+  spare's output to its load;
+* keep a taken flip-flop on its clock net and in its chain, and move only its
+  D pin off the tie;
+* add, remove and move no cell, and route only the nets that it touched;
+* be signed off under a frozen section that keeps base_layers against the
+  bin that it changes.
+
+No metal-only change is made or rehearsed in this release. The script is
+written and first run on a real change.
 
 Views
 -----

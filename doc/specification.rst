@@ -627,14 +627,118 @@ The outline, pins, macros, power grid and clock tree buffers are those of
 carry the scan shift pattern. ``build/eco-1.1/touched.txt`` counts what the
 ECO changed against the 67,016 standard cells of the 1.0 database.
 
+Spare cells
+-----------
+
+Chip integration fixes the base layers of the chip before its metal layers,
+so a late change must be made by rewiring metal alone. Release 1.2 adds
+spare cells for such a change to both bins. Its RTL is that of revision 1.1,
+and ID keeps its value. ``make eco-1.2`` runs ``eco/spare.tcl`` and
+``eco/spare_hold.tcl`` on a copy of the 820 MHz bin of revision 1.1 and
+writes the 820 MHz bin of release 1.2 to ``build/eco-1.2/``. The timing ECO
+of the 850 MHz bin starts from a copy of that.
+
+Group mix
+~~~~~~~~~
+
+The change of revision 1.1 used 4 scan flip-flops, 21 inverters, 31 buffers
+and 66 gates (AO22, AO21, OA21, NOR2, NOR3, AND2, AND3, OR2 and NAND2), and
+the netlist itself adds XOR2 for its counters and AO and OA gates for its
+multiplexers. A group holds the cells below, all RVT, with its own tie
+cells. The gates and ties stand in two rows, 2.43 and 2.484 um wide, and the
+flip-flop beside the nearest clk register. A wider gate than these is built
+from two of them, and a late register comes from the group's scan
+flip-flop.
+
+============ ===== ===============================================
+Cell         Count Use in a late change
+============ ===== ===============================================
+SDFHx1       1     a register, already clocked and in a chain
+INVx2        2     polarity, and the true value of a register's QN
+BUFx4        1     a repeater on a long net
+NAND2x1      2     decode and any two-input function
+NOR2x1       2     decode and any two-input function
+AND2x2       1     enables and decode
+OR2x2        1     event ORs, such as took in revision 1.1
+AO22x1       1     a two-way multiplexer
+AO21x1       1     a next-state term ORed into a register's D
+OA21x2       1     a gated enable
+XOR2x1       1     a counter bit or a compare
+TIELOx1      1     ties of the group's inputs
+TIEHIx1      1     ties of the NOR2 and OR2 inputs
+============ ===== ===============================================
+
+Every input of a spare gate is tied, so that every output is a known value.
+The inputs of NOR2 and OR2 are tied high and the rest low, since with those
+values the stacked devices of each gate are off and it leaks least. Outputs
+are left unconnected. The flip-flop has D tied low, its clock on the nearest
+clk leaf net that a clock buffer drives (never a clock gate's output or
+axil_clk), and SI and SE in the nearest chain on clk. It is a working scan
+flop that holds 0, and feeds only the next flop's SI, so the function does
+not change and full scan is kept.
+
+Groups and their reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+There are 52 groups, 832 cells (728 spares and 104 tie cells), 1.2% of the
+standard cells. Each bank's channel holds three, at a sixth, a half and five
+sixths of its height. The band south of the banks holds a grid of ten
+columns and four rows, less the points on the output buffer's macros. Every
+logic cell (not fill, decap, tap, tie or spare) then lies within 30 um,
+Manhattan, of a group.
+
+The routed rows hold no free site, so a group's gates go where fill and decap
+alone fill a window of its width in two abutting rows, the nearest such
+window to its point. Where the logic is packed, as at the foot of the
+channels, no such window lies within 4 um of the point, and the two rows go
+into the nearest two runs of fill, each row still abutting. The flip-flop
+goes into the run of fill nearest the clk register that lies nearest the
+group, whose leaf net clocks it. The tops of the channels hold macro pin
+buffers but no register, and a flip-flop there, clocked over a wire of
+20 um or more, broke the clock slew limit at TT (68.6 ps against 60 ps, in
+a trial run of the sign-off's clocks check). The fill and decap under each
+cell are taken out, the cells are placed, legalized with every start cell
+locked (none moves), and the gaps are filled again. Only the tie nets, the
+flip-flops' clock, scan enable and scan links, and the cut links are
+routed.
+
+Names and dont_touch
+~~~~~~~~~~~~~~~~~~~~
+
+Every spare and tie cell is named ``spare_gNN_KIND_I`` (group, kind as in
+the table in lower case, index in the group), and the tie nets
+``spare_gNN_lo`` and ``spare_gNN_hi``. Scripts find them by the prefix, and
+the frozen sections name them as ``spare*``. Spares, ties and tie nets carry
+dont_touch in the database, so that the timing ECO never sizes, swaps or
+buffers them. The integration notes say how a later change takes a spare.
+
+Timing
+~~~~~~
+
+Each spare flip-flop makes two scan links and cuts one, and loads a clk leaf
+net that is routed again, so the registers on that net are clocked a few ps
+later. Hold on every link that the ECO makes or cuts, and on the data and
+scan inputs of every register and macro on those leaf nets, is repaired on
+extracted wires at FF, with scan_en free so that both modes are timed. The
+repair aims at 12 ps, because the sign-off read the new scan links up to
+1.6 ps below the router's timing in a first trial, which met 10 ps in the
+router's timing and left 7.6 ps in the sign-off's. The insertion is
+accepted only if the sign-off's hold at FF stays at 10 ps or more in func
+and in shift and its setup at SS loses no more than 3 ps, which
+``make eco-1.2-accept`` checks on the sign-off's slack figures of both bins.
+``make spare-report`` checks the spares in the database: the count by kind,
+every gate input tied, every gate output unloaded, every flip-flop clocked
+from clk and in a chain, dont_touch, the groups in each channel and the
+largest distance from a logic cell to a group.
+
 850 MHz revision
 ----------------
 
 The 850 MHz revision is the routed 820 MHz database with timing fixes made
 by ECO. Both revisions ship. The RTL, the flow scripts and the constraints
-are those of the 820 MHz revision. In release 1.1, ``make eco`` works on a
-copy of the 820 MHz bin of revision 1.1 (``build/eco-1.1``), and each round
-is proved against the revision 1.1 RTL. The outline, pins, macros,
+are those of the 820 MHz revision. In release 1.2, ``make eco`` works on a
+copy of the 820 MHz bin of release 1.2 (``build/eco-1.2``), and each round
+is proved against the revision 1.1 RTL, which release 1.2 keeps. The outline, pins, macros,
 power grid and clock trees stay as they are.
 
 Clocks
@@ -697,12 +801,16 @@ swap keeps the footprint, so it needs no placement or routing.
 Frozen layout
 ~~~~~~~~~~~~~
 
-In release 1.1 the sign-off's frozen check of both bins starts from the
-routed 1.0 database. It keeps the pins, the pin order, the outline, the
+In release 1.2 the sign-off's frozen check of the 820 MHz bin starts from
+the routed 1.0 database. It keeps the pins, the pin order, the outline, the
 placement of every start cell and the clock trees, except the four
-MAX_DISTANCE flip-flops, which are new sinks of a clk leaf net. The logic is
-not kept, because the function changed, and the equiv and rtl checks prove it
-instead. ``make check-frozen-1.1`` (820 MHz bin) and ``make check-frozen``
+MAX_DISTANCE flip-flops of revision 1.1 and the spare flip-flops, which are
+new sinks of clk leaf nets. The logic is not kept, because the function
+changed in revision 1.1, and the equiv and rtl checks prove it instead. The
+frozen check of the 850 MHz bin starts from the 820 MHz bin of the same
+release and keeps the logic too, since a timing ECO may only size, buffer
+and swap, so its touched share counts the timing ECO alone.
+``make check-frozen-1.2`` (820 MHz bin) and ``make check-frozen``
 (850 MHz bin) compare the routed DEF files with the 1.0 DEF for the rest of
 what must stay: the die, rows and tracks, every pin shape, the places,
 orientations and placement status of the ten macros and of every tap cell,
@@ -722,23 +830,23 @@ includes clock tree, hold and tie cells, and leaves out the macros, the tap
 cells, and the fill and decap cells of the final stage, which carry no
 logic.
 
-=================================== ========= ============
-Cells of the 820 MHz database       1.0       1.1
-=================================== ========= ============
-Standard cells, counted             67,016    67,138
-Tap cells, left out                 5,228     5,228
-Fill and decap cells, left out      106,404   106,402
-Macros, left out                    10        10
-Touched cells allowed (5%)          3,350     3,356
-=================================== ========= ============
+=================================== ========= ============ ============
+Cells of the 820 MHz database       1.0       1.1          1.2
+=================================== ========= ============ ============
+Standard cells, counted             67,016    67,138       67,998
+Tap cells, left out                 5,228     5,228        5,228
+Fill and decap cells, left out      106,404   106,402      106,383
+Macros, left out                    10        10           10
+Touched cells allowed (5%)          3,350     3,356        3,399
+=================================== ========= ============ ============
 
 The 1.1 database is the 1.0 one with the functional ECO's 122 cells added,
-892 fill and decap cells taken out and 890 put back. The SLVT share stays
-within 32% of the counted cells.
+892 fill and decap cells taken out and 890 put back. The 1.2 database is
+the 1.1 one with the spare ECO's 832 cells and 28 hold buffers added. The
+SLVT share stays within 32% of the counted cells.
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
-goal on the touched share in the revision's sign-off configuration divides by
-the count above. Its frozen check counts from the 1.0 database, so the figure
-includes the functional ECO's 122 cells and bounds the timing rounds more
-tightly than 5%. When the 820 MHz database changes, you must renew the count
+goal on the touched share in the 850 MHz sign-off configuration divides by
+the count above, and its frozen check counts from the 820 MHz bin of the
+same release. When the 820 MHz database changes, you must renew the count
 in this table and in that goal.
