@@ -146,11 +146,9 @@ $(ECO12_OUT)/scan_shift.txt: $(ECO12_OUT)/hjt_slice.v
 	grep -q "^scan-shift: PASS" $@.new && mv $@.new $@
 
 # Picture of the routed layout with the spare groups marked
-$(ECO12_OUT)/hjt_slice.png: $(ECO12_OUT)/hjt_slice.def $(FLOW_ROOT)/eco/functional_image.tcl
-	grep -o '^spare_g[0-9]*_[a-z0-9]*_[0-9]*' $(ECO12_WORK)/cells_added.txt > $(ECO12_WORK)/spare_cells.txt
+$(ECO12_OUT)/hjt_slice.png: $(ECO12_OUT)/hjt_slice.def $(FLOW_ROOT)/eco/spare_image.tcl
 	cd $(ECO12_WORK) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< IMAGE_FILE=$@.new.png \
-	    ECO_CELLS=$(ECO12_WORK)/spare_cells.txt ECO_NETS=/dev/null \
-	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/eco/functional_image.tcl \
+	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/eco/spare_image.tcl \
 	    > $(ECO12_WORK)/image.log 2>&1 || { tail -20 $(ECO12_WORK)/image.log; exit 1; }
 	mv $@.new.png $@
 
