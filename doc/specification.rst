@@ -722,7 +722,12 @@ scan inputs of every register and macro on those leaf nets, is repaired on
 extracted wires at FF, with scan_en free so that both modes are timed. The
 repair aims at 12 ps, because the sign-off read the new scan links up to
 1.6 ps below the router's timing in a first trial, which met 10 ps in the
-router's timing and left 7.6 ps in the sign-off's. The insertion is
+router's timing and left 7.6 ps in the sign-off's. The sign-off's slack
+check then times the result, and a last round pads every end still under
+11 ps on the sign-off's own parasitics, on which the router and the sign-off
+read within a ps. It exists because the router's extraction read the worst
+macro input of 1.1 about 6 ps above the sign-off, and new wires beside it
+had taken 0.25 ps of its margin. The insertion is
 accepted only if the sign-off's hold at FF stays at 10 ps or more in func
 and in shift and its setup at SS loses no more than 3 ps, which
 ``make eco-1.2-accept`` checks on the sign-off's slack figures of both bins.

@@ -47,6 +47,7 @@ Command                      Result
 ``make bench-RUN``           one run, for example ``make bench-latency``
 ``make bench-break``         the errors run with a broken model, which must fail
 ``make bench-fourstate``     every run in the four-state simulator named in ``tools/``
+``make bench-takes``         traffic and workload, with the count of same-edge takes
 ============================ ===============================================================
 
 The Verilator targets are in ``tb/tb.mk`` and write their logs to
@@ -65,6 +66,17 @@ start is not used on the RTL, because the RTL's assertions check invariants
 that hold only once a reset has reached them. Random starts are left to the
 sign-off command's gate-level runs on the netlists. The bench judges no
 output before the first reset has reached it.
+
+The project's own RTL builds define ``RTL_HIERARCHY``, and only there the
+bench also watches each bank's took output inside the design. It counts the
+edges of clk on which two or more banks take a slot, prints the count at the
+end of every run, and fails traffic and workload on a count of 0, since the
+MAX_DISTANCE rule on same-edge takes is only tested where they happen. On
+revision 1.1 traffic sees 242 such edges and workload 1,237. The sign-off
+command's bench must not reach inside the design, so its builds leave the
+monitor out, and the count runs in ``make bench-takes``, which CI runs. It
+was seen to fail with the count forced to 0 and on the probes run, which has
+no such edge.
 
 The bench changes its inputs on the falling edge of clk and reads the outputs
 on the rising edge, so no result depends on the order in which processes wake
