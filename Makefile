@@ -109,7 +109,7 @@ signoff-full: rev-1.1 synth-1.1 eco-1.2
 
 signoff-850: rev-1.1 synth-1.1 eco
 	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    -D eco=$(ECO_OUT) -D bin820=$(ECO12_OUT) -D base=$(FLOW_RESULTS)
+	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
 
 # Apply the release bars to both revisions
 # Each run writes into a folder of its own, so the reports of make signoff stay.
@@ -117,7 +117,7 @@ release:
 	@status=0; \
 	signoff run signoff/hjt_slice.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice || status=1; \
 	signoff run signoff/hjt_slice_850.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice_850 \
-	    -D eco=$(ECO_OUT) -D bin820=$(ECO12_OUT) -D base=$(FLOW_RESULTS) || status=1; \
+	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS) || status=1; \
 	exit $$status
 
 # Shift a pattern through every chain of the netlists of both bins

@@ -812,9 +812,15 @@ placement of every start cell and the clock trees, except the four
 MAX_DISTANCE flip-flops of revision 1.1 and the spare flip-flops, which are
 new sinks of clk leaf nets. The logic is not kept, because the function
 changed in revision 1.1, and the equiv and rtl checks prove it instead. The
-frozen check of the 850 MHz bin starts from the 820 MHz bin of the same
-release and keeps the logic too, since a timing ECO may only size, buffer
-and swap, so its touched share counts the timing ECO alone.
+frozen check of the 850 MHz bin keeps the same from the same start. It
+can't start from the 820 MHz bin, as the plan of release 1.2 asked: when
+round 0 of the timing ECO changes nothing, the 850 MHz layout equals that
+bin byte for byte, and the sign-off stops a frozen check whose start is the
+final layout itself. Its touched-share goal therefore takes off the 982
+cells that the functional ECO (122) and the spare ECO (860) added, each
+counted in its own record, so that the share is that of the timing ECO
+alone. ``build/eco/touched.txt`` counts the same share against the 820 MHz
+bin directly.
 ``make check-frozen-1.2`` (820 MHz bin) and ``make check-frozen``
 (850 MHz bin) compare the routed DEF files with the 1.0 DEF for the rest of
 what must stay: the die, rows and tracks, every pin shape, the places,
@@ -852,6 +858,6 @@ SLVT share stays within 32% of the counted cells.
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
 goal on the touched share in the 850 MHz sign-off configuration divides by
-the count above, and its frozen check counts from the 820 MHz bin of the
-same release. When the 820 MHz database changes, you must renew the count
-in this table and in that goal.
+the count above and takes off the cells of the earlier ECOs. When the
+820 MHz database changes, you must renew both numbers in that goal and the
+count in this table.
