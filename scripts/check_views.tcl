@@ -44,7 +44,7 @@ proc timing_facts {} {
 
     # Sort the drivers without parasitics
     # A driver whose net reaches no load has no wire, so the extraction leaves
-    # it out.
+    # it out. The outputs of spare gates have no net at all.
     with_output_to_variable text {report_parasitic_annotation -report_unannotated}
     set loose 0
     set missing {}
@@ -60,7 +60,7 @@ proc timing_facts {} {
             set net [get_nets -quiet $name]
         }
         set loads 0
-        if {[llength $net]} {
+        if {[llength $net] && $net ne "NULL"} {
             incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             incr loads [llength [get_ports -quiet -filter "direction == output" [get_full_name $net]]]
         }
