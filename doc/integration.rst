@@ -196,8 +196,8 @@ The table gives the worst slack of the paths between the ports and the
 block's registers, in the functional mode with the block's parasitics and
 constraints. It is the margin that the block leaves to the chip beyond the
 budgets above, the 8 ps of hold uncertainty and the setup uncertainty of the
-specification. The figures are from run signoff-2 (``make signoff`` from a
-clean clone of commit 6c5cc9e, release 1.1), whose ``make views`` printed them
+specification. The figures are from run signoff-3 (``make signoff`` from a
+clean clone of commit 3ae3611, release 1.2), whose ``make views`` printed them
 in each folder's ``summary.txt``. The 850 MHz bin of that run is the 820 MHz
 layout unchanged, because round 0 of the timing ECO found every timing check
 met at 1176 ps, so the two bins differ only where the period counts.
@@ -205,17 +205,24 @@ met at 1176 ps, so the two bins differ only where the period counts.
 ========================= ========= ========= ========= =========
 Worst slack (ps)          820 SS    820 FF    850 SS    850 FF
 ========================= ========= ========= ========= =========
-clk inputs, setup         +190.0*   +377.5*   +166.1*   +353.5*
-clk inputs, hold          +49.1     +17.7     +49.1     +17.7
-clk outputs, setup        +389.9    +518.0    +366.0    +494.1
-clk outputs, hold         +126.2    +55.7     +126.2    +55.7
+clk inputs, setup         +188.9*   +377.3*   +164.9*   +353.4*
+clk inputs, hold          +48.7     +18.0     +48.7     +18.0
+clk outputs, setup        +390.4    +517.8    +366.4    +493.8
+clk outputs, hold         +126.6    +55.5     +126.6    +55.5
 axil_clk inputs, setup    +672.0    +849.9    +632.8    +810.8
 axil_clk inputs, hold     +33.8     +12.3     +33.8     +12.3
 axil_clk outputs, setup   +816.3    +920.7    +777.1    +881.6
 axil_clk outputs, hold    +90.3     +42.8     +90.3     +42.8
-all paths, setup          +190.0*   +377.5*   +166.1*   +353.5*
-all paths, hold           +27.9     +10.1*    +27.9     +10.1*
+all paths, setup          +188.9*   +377.3*   +164.9*   +353.4*
+all paths, hold           +28.2     +11.1*    +28.2     +11.1*
 ========================= ========= ========= ========= =========
+
+Against release 1.1 (run signoff-2), no port margin of release 1.2 moved by
+more than 1.1 ps (clk inputs, setup at SS, a macro path), and the axil_clk
+port margins did not move. The clk insertion delays still round to 368 ps at
+SS and 210 ps at FF, and the clk minimum period of the models rose by 1.5 ps
+to 1007.6 ps at SS. The spares load clk leaf nets inside the block and reach
+no port.
 
 Hold at the axil_clk inputs is the tightest port margin. At FF it is 12.3 ps,
 on s_axil_araddr[9] into the read address register, so the neighbour's data
@@ -262,9 +269,9 @@ and add no check derate.
 A model holds no clock period, so ``make views`` ties each one to its
 revision in two ways: by the library name, and by the minimum period of its
 clock pins, which must fit the revision's clocks. The clk minimum period is
-the period less the worst setup slack of the clk registers. In run signoff-2
-it is 1006.1 ps at SS in both sets of release 1.1 (1003.0 ps in 1.0), which
-fits both 1219.5 and 1176 ps.
+the period less the worst setup slack of the clk registers. In run signoff-3
+it is 1007.6 ps at SS in both sets of release 1.2 (1006.1 ps in 1.1 and
+1003.0 ps in 1.0), which fits both 1219.5 and 1176 ps.
 
 The three SPEF files of a folder come from one extraction, because ASAP7 has
 one set of extraction rules, and they equal the parasitics that the sign-off
