@@ -7,7 +7,8 @@ database of revision 1.1 equals that of release 1.1 (``make
 check-base-1.1``). It added 52 spare groups to that database by script. The
 spare step took about a minute, the hold step 17 s, the sign-off's timing of
 the result 287 s, the hold round on the sign-off's parasitics 23 s, the proof
-27 s and the scan shift 5 s. Run signoff-3 repeats it from a clean clone.
+27 s and the scan shift 5 s. Run signoff-3 repeated it from a clean clone of
+commit 3ae3611 and wrote the same DEF and netlist, byte for byte.
 
 What it touched
 ---------------
@@ -90,5 +91,6 @@ Two trials on the same start did not pass and shaped the scripts.
   so no aim in its timing would have found it. The last round, on the
   sign-off's parasitics, was added for that reason.
 
-Not checked here: the clocks, gatesim, power, ir, drc and lvs checks of the
-final layout, which run signoff-3 runs in full.
+The clocks, gatesim, power, ir, drc and lvs checks of this layout were not
+run here. Run signoff-3 ran every check of the sign-off on it, and all
+passed.

@@ -1,30 +1,30 @@
 name,figure,value
 hjt_slice,bench_build_keys_per_kcycle,500
 hjt_slice,bench_probe_keys_per_kcycle,1000
-hjt_slice,cell_area_um2,13584.8
+hjt_slice,cell_area_um2,13674.8
 hjt_slice,core_area_um2,45951.6
 hjt_slice,die_area_um2,48169.2
 hjt_slice,excepted_endpoints,0
 hjt_slice,exceptions,2
-hjt_slice,hold_slack_ns,0.010147
+hjt_slice,hold_slack_ns,0.011073
 hjt_slice,period_ns,1.2195
-hjt_slice,power_mw,75.8417
-hjt_slice,setup_slack_ns,0.188933
+hjt_slice,power_mw,75.9084
+hjt_slice,setup_slack_ns,0.188614
 hjt_slice,synth_cells,49728
-hjt_slice,timed_endpoints,104326
-hjt_slice,wire_length_um,549329
+hjt_slice,timed_endpoints,104430
+hjt_slice,wire_length_um,551054
 hjt_slice_850,bench_build_keys_per_kcycle,500
 hjt_slice_850,bench_probe_keys_per_kcycle,1000
-hjt_slice_850,cell_area_um2,13584.8
+hjt_slice_850,cell_area_um2,13674.8
 hjt_slice_850,core_area_um2,45951.6
 hjt_slice_850,die_area_um2,48169.2
-hjt_slice_850,eco_touched_share,0.00181715
+hjt_slice_850,eco_touched_share,0
 hjt_slice_850,excepted_endpoints,0
 hjt_slice_850,exceptions,2
-hjt_slice_850,hold_slack_ns,0.010147
+hjt_slice_850,hold_slack_ns,0.011073
 hjt_slice_850,period_ns,1.176
-hjt_slice_850,power_mw,77.2834
-hjt_slice_850,setup_slack_ns,0.165009
+hjt_slice_850,power_mw,77.3527
+hjt_slice_850,setup_slack_ns,0.164689
 hjt_slice_850,synth_cells,49728
-hjt_slice_850,timed_endpoints,104326
-hjt_slice_850,wire_length_um,549329
+hjt_slice_850,timed_endpoints,104430
+hjt_slice_850,wire_length_um,551054

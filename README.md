@@ -49,14 +49,14 @@ build (`runs/signoff-3.rst`).
 | Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
 | Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-3 |
 | Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-3 |
-| SLVT share | at most 32% of cells | @@SLVT@@ | the same | `make targets-1.2`, `make targets-eco`, signoff-3 |
+| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.2`, `make targets-eco`, signoff-3 |
 | Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells in 1.2 | the same | signoff-3 |
 | SRAM macros | 10 | 10, in place (`make check-frozen-1.2`) | 10, in place (`make check-frozen`) | signoff-3 |
 | Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.2`), longest 950, spare flops included | the same (`make scan-shift-eco`) | signoff-3 |
-| Static IR drop | at most 2.5% per rail | @@IR820@@ | @@IR850@@ | sign-off ir check, signoff-3 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-3 |
 | DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-3 |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | @@MUT@@ | the same | sign-off mutants check, signoff-3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the draw of 1.0 and 1.1 | the same | sign-off mutants check, signoff-3 |
 | Faults of MAX_DISTANCE | planted wrong designs fail the bench | 3 of 3 caught | the same bench | sign-off faults check, signoff-3 |
 | Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-3 |
 | Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.1 | equiv and rtl pass, round 0 proved | signoff-3 |
@@ -136,7 +136,7 @@ the hand-off views of both bins, the full sign-off of each configuration
 (`signoff/hjt_slice.toml` and `signoff/hjt_slice_850.toml`, both of release
 1.2) and the project's own checks of both bins. With `SIGNOFF_ARGS=--record`
 both sign-offs write their figures to `runs/signoff.csv`. `make release` then
-runs both sign-offs with the release bars. @@SIGNOFFTIME@@ Run one sign-off at a time, because each takes much
+runs both sign-offs with the release bars. From a clean clone `make signoff` took 112 minutes (run signoff-3), 38 of them in the 820 MHz sign-off, 29 in the 850 MHz one and 31 in the three ECOs and the acceptance of the spares. Run one sign-off at a time, because each takes much
 of the machine's memory. Only the sign-off command's SIGNOFF PASS signs the
 block off.
 
