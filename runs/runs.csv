@@ -19,3 +19,4 @@ release-2,2026-12-24,6c5cc9e,sign-off with the release bars (both bins of releas
 eco12-1,2026-12-24,d3ee32e,spare ECO of release 1.2 on the 1.1 database (820 MHz; repeated in signoff-3),1.2195,SS and FF extracted (sign-off),+0.1886,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,52 spare groups (832 cells: 728 spares and 104 ties); 28 hold buffers; 0 removed resized or moved; 311 nets routed again; fill 254 out 444 back and decap 685 out 476 back; largest distance 23.6 um; accepted on hold FF +11.1 ps both modes and setup SS -0.3 ps; proved equal to the 1.1 RTL
 eco-3,2026-12-24,3ae3611,timing ECO round 0 on the 1.2 database in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.1647,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; rounds 1 and 2 not run; 0 of 3399 cells touched; round 0 proved equal to the 1.1 RTL
 signoff-3,2026-12-24,3ae3611,make signoff from a clean clone (release 1.2 both bins),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1886 and +0.1647,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 and 1.1 databases equal to their releases; SIGNOFF PASS for hjt_slice (30 passed) and hjt_slice_850 (29 passed); 31 of 31 steps pass; 112 min
+release-3,2026-12-24,3ae3611,sign-off with the release bars (both bins of release 1.2),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1886 and +0.1647,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,build of signoff-3; SIGNOFF PASS for hjt_slice (31 passed; record 16 of 16) and hjt_slice_850 (30 passed; record 17 of 17); release 1.2

@@ -142,4 +142,18 @@ Known weaknesses
 Release runs (release-3)
 ------------------------
 
-@@RELEASE@@
+After run signoff-3, in the same clone and build, the sign-off command ran
+each configuration with the release bars (the commands of ``make release``,
+one after the other, 6 cores each), comparing its figures with the record
+that signoff-3 had just written::
+
+    record                16 of 16 items passed
+    SIGNOFF PASS hjt_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+    record                17 of 17 items passed
+    goals                 5 of 5 items passed
+    SIGNOFF PASS hjt_slice_850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both ran from 08:20 to 09:25 together. The CI trial of commit db2efcb (a
+clean clone with an empty HOME, 6 cores) ran beside them and passed all 20
+steps in 673 s.

@@ -62,7 +62,7 @@ build (`runs/signoff-3.rst`).
 | Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.1 | equiv and rtl pass, round 0 proved | signoff-3 |
 | Control outputs after reset | never unknown | known from all-X and three random starts, 1.1 RTL and 1.2 netlist (`make reset-x-1.2`) | the same netlist | signoff-3 |
 | Rebuilt 1.0 and 1.1 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `make check-base-1.1`) | | signoff-3 |
-| Sign-off | SIGNOFF PASS for both bins | @@SO820@@ | @@SO850@@ | signoff-3, release-3 |
+| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS (30 checks in `make signoff`, 31 with the release bars) | SIGNOFF PASS (29 checks, 30 with the release bars) | signoff-3, release-3 |
 
 ## Status
 
@@ -72,7 +72,7 @@ from a clean clone gave SIGNOFF PASS for `hjt_slice` (820 MHz) and
 `hjt_slice_850` (850 MHz) of release 1.2, every own check of that run
 passed, and the sign-off command with the release bars then passed both on
 the same build. The rebuilt 1.0 and 1.1 databases equal those of their
-releases. @@AFTER@@
+releases. The commits after 3ae3611 change documents and records only.
 
 Release 1.1 is the design and scripts of commit 6c5cc9e (runs signoff-2 and
 release-2), and release 1.0 those of commit dfe03ab (runs signoff-1 and
@@ -118,8 +118,8 @@ that netlist equal to the 1.0 RTL, runs the sign-off command's early checks,
 and runs the project's own floorplan, scan shift, target, reset and
 flow-check selftests, in five lanes side by side. A miss
 listed in `signoff/pending` is named but does not fail the run. A run from a
-clean clone with an empty HOME passed all 19 steps in 414 s (commit
-2c6f44c).
+clean clone with an empty HOME passed all 20 steps in 673 s (commit
+db2efcb, on 6 cores, with run release-3 beside it).
 
 The RTL and benches of release 1.0 stay in `rtl/` and `tb/`, described by
 `design.json`. Revision 1.1 is the patch `eco/rev1.1/rtl.patch` with its bench
