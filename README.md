@@ -39,30 +39,30 @@ build (`runs/signoff-3.rst`).
 | Target | Required | 820 MHz bin, 1.2 | 850 MHz bin, 1.2 | Run |
 |---|---|---|---|---|
 | Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +188.6 ps at SS, hold +11.1 ps at FF | setup +164.7 ps at SS, hold +11.1 ps at FF | sign-off slack check, signoff-3, 3ae3611 |
-| Spare cells | about 1% of the cells, every logic cell within 30 um of a group, two groups or more in each bank channel, each flop clocked from clk and in a chain | 52 groups, 832 cells (728 spares and 104 ties, 1.2%), largest distance 23.6 um, 3 groups in each channel, 52 flops on clk leaves in 20 chains | the same layout | eco12-1 in signoff-3, `make spare-report` |
-| Spare ECO | function unchanged, hold at FF at least 10 ps in both modes, setup at SS within a few ps | 860 cells added (832 spares and ties, 28 hold buffers), 0 removed, resized or moved, 311 nets routed again; hold at FF +10.1 to +11.1 ps, setup at SS -0.3 ps, proved equal to the 1.1 RTL | the same layout | eco12-1 in signoff-3 |
-| Functional ECO | on the routed 1.0 database, a few hundred cells | 122 cells added in revision 1.1 (0.18% of 67,016), rebuilt equal to release 1.1 | the same | eco11-1, `make check-base-1.1`, signoff-3 |
-| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-3 in signoff-3 |
-| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-3 |
-| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-3 |
+| Spare cells | about 1% of the cells, every logic cell within 30 um of a group, two groups or more in each bank channel, each flop clocked from clk and in a chain | 52 groups, 832 cells (728 spares and 104 ties, 1.2%), largest distance 23.6 um, 3 groups in each channel, 52 flops on clk leaves in 20 chains | the same layout | eco12-1 in signoff-3, `make spare-report`, 3ae3611 |
+| Spare ECO | function unchanged, hold at FF at least 10 ps in both modes, setup at SS within a few ps | 860 cells added (832 spares and ties, 28 hold buffers), 0 removed, resized or moved, 311 nets routed again; hold at FF +11.1 ps in both modes (+10.1 ps in 1.1), setup at SS -0.3 ps, proved equal to the 1.1 RTL | the same layout | eco12-1 in signoff-3, 3ae3611 |
+| Functional ECO | on the routed 1.0 database, a few hundred cells | 122 cells added in revision 1.1 (0.18% of 67,016), rebuilt equal to release 1.1 | the same | eco11-1 (6c5cc9e); rebuilt and compared in signoff-3, 3ae3611 |
+| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-3 in signoff-3, 3ae3611 |
+| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-3, 3ae3611 |
+| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-3, 3ae3611 |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | the same RTL | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-3 |
-| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-3 |
-| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.2`, `make targets-eco`, signoff-3 |
-| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells in 1.2 | the same | signoff-3 |
-| SRAM macros | 10 | 10, in place (`make check-frozen-1.2`) | 10, in place (`make check-frozen`) | signoff-3 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.2`), longest 950, spare flops included | the same (`make scan-shift-eco`) | signoff-3 |
-| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-3 |
-| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-3 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the draw of 1.0 and 1.1 | the same | sign-off mutants check, signoff-3 |
-| Faults of MAX_DISTANCE | planted wrong designs fail the bench | 3 of 3 caught | the same bench | sign-off faults check, signoff-3 |
-| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-3 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.1 | equiv and rtl pass, round 0 proved | signoff-3 |
-| Control outputs after reset | never unknown | known from all-X and three random starts, 1.1 RTL and 1.2 netlist (`make reset-x-1.2`) | the same netlist | signoff-3 |
-| Rebuilt 1.0 and 1.1 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `make check-base-1.1`) | | signoff-3 |
-| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS (30 checks in `make signoff`, 31 with the release bars) | SIGNOFF PASS (29 checks, 30 with the release bars) | signoff-3, release-3 |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-3, 3ae3611 |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-3, 3ae3611 |
+| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.2`, `make targets-eco`, signoff-3, 3ae3611 |
+| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells in 1.2 | the same | signoff-3, 3ae3611 |
+| SRAM macros | 10 | 10, in place (`make check-frozen-1.2`) | 10, in place (`make check-frozen`) | signoff-3, 3ae3611 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.2`), longest 950, spare flops included | the same (`make scan-shift-eco`) | signoff-3, 3ae3611 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-3, 3ae3611 |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-3, 3ae3611 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-3, 3ae3611 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the draw of 1.0 and 1.1 | the same | sign-off mutants check, signoff-3, 3ae3611 |
+| Faults of MAX_DISTANCE | planted wrong designs fail the bench | 3 of 3 caught | the same bench | sign-off faults check, signoff-3, 3ae3611 |
+| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-3, 3ae3611 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.1 | equiv and rtl pass, round 0 proved | signoff-3, 3ae3611 |
+| Control outputs after reset | never unknown | known from all-X and three random starts, 1.1 RTL and 1.2 netlist (`make reset-x-1.2`) | the same netlist | signoff-3, 3ae3611 |
+| Rebuilt 1.0 and 1.1 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `make check-base-1.1`) | | signoff-3, 3ae3611 |
+| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS (30 checks in `make signoff`, 31 with the release bars) | SIGNOFF PASS (29 checks, 30 with the release bars) | signoff-3, release-3 (3ae3611) |
 
 ## Status
 
