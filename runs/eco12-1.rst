@@ -43,7 +43,7 @@ passes through all 27. The spare report (``make spare-report``) reads::
     Result: PASS, 832 spare cells in 52 groups
 
 Its selftest caught all 14 plants, each on its own check. The netlist is
-proved equal to the revision 1.1 RTL (``eqcheck: PASS ... in 27 s``), and the
+proved equal to the revision 1.1 RTL by the equivalence step in 27 s, and the
 router's DRC check found 0 violations after each step.
 
 Hold and setup, before and after
