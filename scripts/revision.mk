@@ -26,3 +26,29 @@ $(REV11_STAMP): $(REV11_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv)
 	mv $(REV11).new $(REV11)
 
 $(REV11_FILES) $(abspath $(REV11_FILES)): $(REV11_STAMP)
+
+# Revision 1.3 sources
+# The revision 1.3 patches go on top of those of 1.1, in a folder of their own.
+REV13 := build/rev1.3
+REV13_PATCHES := $(REV11_PATCHES) eco/rev1.3/rtl.patch $(wildcard eco/rev1.3/tb.patch)
+REV13_STAMP := $(REV13)/patched
+REV13_FILES := $(addprefix $(REV13)/,rtl/hjt_bank.sv rtl/hjt_csr.sv rtl/hjt_slice.sv \
+    tb/hjt_ref_model.sv tb/hjt_slice_tb.sv tb/unit/hjt_axil_csr_tb.sv)
+
+.PHONY: rev-1.3
+
+rev-1.3: $(REV13_STAMP)
+
+$(REV13_STAMP): $(REV13_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv)
+	@echo "rev-1.3: applying $(REV13_PATCHES)"
+	rm -rf $(REV13).new
+	mkdir -p $(REV13).new
+	cp -r rtl tb $(REV13).new/
+	for patch in $(REV13_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(REV13).new < $$patch || exit 1; \
+	done
+	touch $(REV13).new/patched
+	rm -rf $(REV13)
+	mv $(REV13).new $(REV13)
+
+$(REV13_FILES) $(abspath $(REV13_FILES)): $(REV13_STAMP)
