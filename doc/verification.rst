@@ -639,13 +639,119 @@ often several banks on one edge, and checks every read of 0x02C and of ID
 against its own model, at 3, 4 and 5 banks, with directed cases for takes in
 several banks on one edge.
 
-The sign-off configuration of the 820 MHz bin lists three faults, each a
+The sign-off configuration of the 820 MHz bin listed three faults, each a
 patch applied to the copy of the 1.1 RTL in ``build/rev1.1`` (tests/faults/
 rev1.1): MAX_DISTANCE as the OR of the banks' distances, as the lowest
 bank's distance, and without the clear's zeroing. The sign-off's faults check
 found each caught by the bench (traffic, workload and traffic runs in run
 signoff-2). The mutant draw of revision 1.1 equals that of 1.0 and has no
 mutant in the new logic, so these faults stand in for it.
+
+Revision 1.3
+------------
+
+The bench of revision 1.3 is the bench of 1.1 with ``eco/rev1.3/tb.patch``
+applied on top, written from the change request of revision 1.3 and not from
+the RTL patch. It keeps the twelve runs and every check of 1.1. The reference
+model now holds STATUS.WRITE_ERROR. A write that the bench expects to be
+answered SLVERR sets it, an accepted CTRL write with strobe 0 and bit 2 set
+clears it, a core reset zeroes it and a clear keeps it. Wherever the counters
+are compared with the model, WRITE_ERROR must equal the model's and bits 31:4
+of STATUS must read 0.
+
+============== ===============================================================
+Runs           WRITE_ERROR, read-only and ID checks
+============== ===============================================================
+all            ID reads 0x484A2104 at the start of every run.
+errors         The ID fields one by one: MAJOR (bits 11:8) 1, MINOR (bits
+               15:12) 2, bits 31:16 0x484A and NUM_BANKS in bits 7:0. Reads
+               of every register and of ten unmapped or misaligned addresses
+               (0x001, 0x005 and 0x00D among them) leave WRITE_ERROR clear, and
+               so do accepted SEED writes, CTRL writes without strobe 0 and
+               CLEAR_ERROR. Each of the ten read-only registers, written with
+               the inverse of its value, answers SLVERR, reads the same value
+               afterwards (STATUS with WRITE_ERROR added) and sets
+               WRITE_ERROR, as does a write to BUILDS with no strobe. Every
+               unmapped or misaligned write and every refused SEED write
+               (busy, not empty, during a clear) sets it. CLEAR_ERROR written
+               without strobe 0 and a CTRL write of ENABLE alone leave it set,
+               CLEAR_ERROR clears it, and CTRL then reads 1. A clear zeroes
+               OVERFLOW and keeps WRITE_ERROR.
+clear          A SEED write refused before CTRL.CLEAR sets WRITE_ERROR, which
+               must read 1 in the drain, in the sweep, after the clear and
+               after an accepted SEED write into the empty table, until
+               CLEAR_ERROR.
+reset_core     WRITE_ERROR set in mid-traffic reads 0 right after the core
+               reset. A write to ID with a core reset in each cycle of it
+               answers SLVERR, and WRITE_ERROR reads 0 after every reset.
+               Two writes with one half held across a core reset (address to
+               STATUS, or data to CTRL) and the other half sent after it are
+               answered SLVERR after the reset, and change neither CTRL nor
+               WRITE_ERROR.
+reset_axil     WRITE_ERROR set before the AXI4-Lite resets reads 1 after each
+               of them, and an AXI4-Lite reset with WRITE_ERROR clear leaves it
+               clear.
+reset_both     WRITE_ERROR set before each of the three resets in mid-traffic
+               reads 0 right after it.
+============== ===============================================================
+
+The register unit bench's model predicts WRITE_ERROR from every core access
+and checks every read of STATUS against it, the random traffic included.
+Directed cases cover each kind of refused write, the CTRL writes that must
+not clear it, CLEAR and CLEAR_ERROR in one write, a clear that keeps it, a
+SEED write refused during a clear, AXI4-Lite resets with it set and clear, and
+a core reset. Half the cases of the reset matrix start with WRITE_ERROR set,
+which an AXI4-Lite reset must keep and a core reset must clear. Writes to
+CTRL and to STATUS split by a core reset are answered SLVERR by the slave
+alone and must leave it clear.
+
+These runs were made on the revision 1.3 sources in ``build/rev1.3``:
+
+=============================================== ==========================================================
+Run                                             Result
+=============================================== ==========================================================
+``make unit-regs``                              pass at 3, 4 and 5 banks, 10,032 checks each, no failure
+``make bench``                                  12 of 12 runs pass
+``make bench-takes``                            pass, 242 edges with takes in two or more banks in
+                                                traffic and 1,237 in workload, as on 1.1
+sign-off bench, coverage and mutants            12 of 12 runs pass (2.1 s of simulation); 505 of 505
+(signoff-bench13, ``-j 4``)                     lines and 259 of 259 branches; 27 of 30 mutants caught
+                                                (2 more proved equivalent), control 19 of 20 (1 more
+                                                proved equivalent); bench 284 s, coverage 286 s,
+                                                mutants 661 s
+sign-off faults (signoff-faults13, ``-j 4``)    7 of 7 faults caught, in 316 s
+=============================================== ==========================================================
+
+The mutant draw of revision 1.3 holds two mutants in the new logic, the
+read-only term of the refused writes (caught by latency) and the bit 2 term
+of CLEAR_ERROR (caught by clear). The four survivors are those of 1.1, at the
+same places: ``rtl/hjt_order.sv:158``, ``rtl/hjt_clock_gate.sv:10``, and
+bank 0's idle output and bank 1's probe select in ``hjt_bank.sv`` (now lines
+672 and 315).
+
+The sign-off configuration of the 820 MHz bin lists seven faults, each a
+patch in ``tests/faults/rev1.3`` applied to ``build/rev1.3``. The three of
+1.1 are rebased onto the 1.3 sources, and four are new. The faults check
+names the first run that fails:
+
+============================= ==================================================================
+Fault                         Caught by
+============================= ==================================================================
+max_distance_or               workload: MAX_DISTANCE after the workload reads 7, expected 4
+max_distance_lowest_bank      traffic: MAX_DISTANCE after hot homes, round 4 reads 7, expected 8
+max_distance_clear            traffic: MAX_DISTANCE after the clear before hot homes, round 0
+                              reads 6, expected 0
+read_only_write_okay          reset_core: the write to ID answered OKAY, expected SLVERR
+write_error_cleared_by_clear  clear: STATUS.WRITE_ERROR is 0 during the sweep
+write_error_on_seed_write     errors: STATUS.WRITE_ERROR is 1 after accepted SEED and CTRL writes
+id_minor_one                  workload: ID reads 484a1104, expected 484a2104
+============================= ==================================================================
+
+Each of the four new faults was also run by hand on all twelve runs and on
+the register unit bench at 4 banks, which fails on each.
+read_only_write_okay fails reset_core, reset_axil, reset_both and errors,
+write_error_cleared_by_clear fails clear and errors, write_error_on_seed_write
+fails errors and probes, and id_minor_one fails every run.
 
 Not checked
 -----------

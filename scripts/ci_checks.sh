@@ -88,8 +88,8 @@ else
     # cores go to the sign-off of the sources and the rest, but two, to the
     # flow and the early sign-off, which runs its six timing sessions at once.
     # The other steps have small thread counts of their own.
-    # The revision 1.1 sources are patched once, before the lanes read them.
-    prepare=(rev-1.1)
+    # The revision 1.1 and 1.3 sources are patched once, before the lanes read them.
+    prepare=(rev-1.1 rev-1.3)
     sources=(signoff-quick)
     benches=(lint unit unit-regs-banks-4 bench-takes flow-checks-selftest)
     early=(early)

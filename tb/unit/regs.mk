@@ -9,8 +9,8 @@ REGS_SEED ?= 1
 REGS_BANKS ?= 3 4 5
 VERILATOR ?= verilator
 
-regs_sources := $(addprefix $(regs_root)/,rtl/hjt_axil_regs.sv build/rev1.1/rtl/hjt_csr.sv rtl/hjt_clock_gate.sv \
-  tb/cells/ICGx1_ASAP7_75t_R.v build/rev1.1/tb/unit/hjt_axil_csr_tb.sv)
+regs_sources := $(addprefix $(regs_root)/,rtl/hjt_axil_regs.sv build/rev1.3/rtl/hjt_csr.sv rtl/hjt_clock_gate.sv \
+  tb/cells/ICGx1_ASAP7_75t_R.v build/rev1.3/tb/unit/hjt_axil_csr_tb.sv)
 
 # Unknowns become random values, so that a register missed by a reset shows
 # up as wrong data. Splitting the C++ functions is turned off because this
