@@ -10,7 +10,7 @@ export THREADS
 
 # Design description of the revision that the benches and checks read
 # The flow builds the 1.0 database from design.json, the start of the ECO.
-DESIGN_JSON ?= design-1.1.json
+DESIGN_JSON ?= design-1.3.json
 
 -include tools/flow.mk
 -include tools/views.mk
@@ -28,10 +28,12 @@ DESIGN_JSON ?= design-1.1.json
 -include tools/functional_eco.mk
 -include tools/spare_eco.mk
 -include tools/spare.mk
+-include tools/metal_eco.mk
 -include scripts/frozen.mk
 -include scripts/revision.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.2 reset-x-1.2 images
+.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.2 scan-shift-1.3 \
+    reset-x-1.2 reset-x-1.3 images
 
 # Run what CI runs, in lanes side by side
 test:
@@ -48,22 +50,27 @@ help:
 	@echo "                 (SIGNOFF_ARGS=--record writes the figures of both sign-offs to runs/signoff.csv)"
 	@echo "make release     the sign-off of both revisions with the release bars, after make signoff"
 	@echo "make views       hand-off views of both revisions (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
-	@echo "make views-820   the views of the 820 MHz layout alone, from make final"
+	@echo "make views-820   the views of the 820 MHz bin alone, from make eco-1.3 (or ECO13_OUT=... of your own)"
 	@echo "make views-850   the views of the 850 MHz layout alone, from make eco (or ECO_DEF, ECO_GDS, ... of your own)"
 	@echo "make views-selftest  faults that the view checks must catch, on the views already made"
+	@echo "make views-commit  make views, then copy the LEF and Liberty of both bins into views/ for a commit"
 	@echo "make targets     utilization at the floorplan, SLVT share and placed cells of the current layout"
 	@echo "make reset-x     four-state simulation that the resets alone bring every control output to a known value"
 	@echo "make eco-1.1     revision 1.1: the functional ECO on the routed 1.0 database, proved"
 	@echo "make eco-1.2     820 MHz bin of release 1.2: spare cells by ECO on the 1.1 database, proved and shifted"
 	@echo "make eco-1.2-accept  the sign-off's hold at FF in both modes on the 1.1 and 1.2 bins, before and after"
 	@echo "make spare-report    the spare cells of the 1.2 database: kinds, ties, clocks, chains, dont_touch, reach"
+	@echo "make eco-1.3     820 MHz bin of release 1.3: revision 1.3 as a metal-only change on the spares of 1.2, proved and shifted"
+	@echo "make eco-1.3-accept  the sign-off's slack of the 1.2 and 1.3 bins, before and after"
+	@echo "make spare-report-1.3  the spare cells of the 1.3 database: used and free, ties, clocks, chains, reach"
+	@echo "make metal-layers    the GDS of the 1.2 and 1.3 bins compared layer by layer"
 	@echo "make eco         850 MHz bin: timing ECO rounds on a copy of the 820 MHz bin, each proved equal to the RTL"
 	@echo "make eco-signoff slack, electrical, clock, frozen and goal checks of the 850 MHz revision"
 
 # Lint the RTL
 # Unused bits of wide words (hash bits, zero match fields) are normal here.
-lint: rev-1.1
-	@for design in design.json $(DESIGN_JSON); do \
+lint: rev-1.1 rev-1.3
+	@for design in $(sort design.json design-1.1.json $(DESIGN_JSON)); do \
 	  echo "lint: RTL of $$design"; \
 	  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-UNUSEDSIGNAL --top-module hjt_slice \
 	    $$(python3 -c "import json;print(' '.join(json.load(open('$$design'))['files']))") \
@@ -84,19 +91,20 @@ early: $(LAYOUT_DEF)
 # Rebuild every result and sign it off
 # The steps run as in CI, so a step that fails stops nothing after it, and a
 # miss listed in signoff/pending is named but does not fail the target. The
-# flow rebuilds the 1.0 database, which must equal that of release 1.0, and
-# the functional ECO on it the 820 MHz database of revision 1.1, which must
-# equal that of release 1.1. The 820 MHz bin of release 1.2 is the spare ECO
-# on that, and the 850 MHz bin the timing ECO on a copy of it; each ECO
-# proves its netlists, and each bin has its own frozen-layout, SLVT, scan
-# shift and reset checks. The equivalence step writes the placed 1.0 netlist
-# that the base checks read.
-SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 eco-1.2-accept spare-report eco views \
-    signoff-full signoff-850 \
-    equivalence scan-shift-final scan-shift-1.2 scan-shift-eco targets targets-1.2 targets-eco placed_cells \
-    reset-x reset-x-1.2 check-floorplan check-frozen-1.2 check-frozen \
-    check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest spare-report-selftest \
-    bench-takes
+# flow rebuilds the 1.0 database, the functional ECO on it the 820 MHz
+# database of revision 1.1 and the spare ECO on that the 820 MHz bin of
+# release 1.2, and each must equal that of its release. The 820 MHz bin of
+# release 1.3 is the metal-only change on the 1.2 bin, and the 850 MHz bin
+# round 0 of the timing ECO on a copy of it; each step proves its netlist,
+# and each bin has its own frozen-layout, SLVT, scan shift, reset and slack
+# acceptance checks. The equivalence step writes the placed 1.0 netlist that
+# the base checks read.
+SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 check-base-1.2 eco-1.3 eco-1.3-accept \
+    spare-report-1.3 eco views signoff-full signoff-850 \
+    equivalence scan-shift-final scan-shift-1.3 scan-shift-eco targets targets-1.3 targets-eco placed_cells \
+    reset-x reset-x-1.3 check-floorplan check-frozen-1.3 check-frozen metal-layers eco-1.3-accept-850 \
+    check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest \
+    spare-report-1.3-selftest metal-route-selftest metal-layers-selftest metal-accept-selftest bench-takes
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 
@@ -104,10 +112,10 @@ signoff:
 # The full sign-off peaks near 30 GB at six cores, so it runs alone.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff-full: rev-1.1 synth-1.1 eco-1.2
+signoff-full: rev-1.3 synth-1.3 eco-1.3
 	signoff run signoff/hjt_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-850: rev-1.1 synth-1.1 eco
+signoff-850: rev-1.3 synth-1.3 eco
 	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
 
@@ -128,11 +136,20 @@ scan-shift-1.2:
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.2/hjt_slice.v \
 	    SCAN_RUN=$(BUILD)/scan/eco-1.2
 
+scan-shift-1.3:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.3/hjt_slice.v \
+	    SCAN_RUN=$(BUILD)/scan/eco-1.3
+
 # Bring every control output of the 820 MHz netlist of release 1.2 to a known value
 # Release 1.2 keeps the RTL of revision 1.1, so ID reads MINOR 1.
 reset-x-1.2:
 	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.2/hjt_slice.v \
 	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.2/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.2 RESETX_NETLIST_MINOR=1
+
+# Bring every control output of the 820 MHz netlist of release 1.3 to a known value
+reset-x-1.3:
+	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.3/hjt_slice.v \
+	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.3/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.3 RESETX_NETLIST_MINOR=2
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.
@@ -141,3 +158,4 @@ images:
 	convert $(BUILD)/flow/hjt_slice_routed.png -resize 900x -colors 256 doc/images/hjt_slice_routed.png
 	convert $(BUILD)/eco-1.1/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.1.png
 	convert $(BUILD)/eco-1.2/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.2.png
+	convert $(BUILD)/eco-1.3/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.3.png

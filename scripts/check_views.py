@@ -454,6 +454,29 @@ def check_netlist(arguments):
     return checks.finish()
 
 
+def check_writer(arguments):
+    """The views step's own first line, and no word of the list anywhere."""
+    path = Path(arguments.file)
+    checks = Checks("writer")
+    lines = path.read_text(errors="replace").splitlines()
+    first = lines[0] if lines else ""
+    checks.result("header", first == arguments.header,
+                  f"{path.name} begins with the views step's line" if first == arguments.header
+                  else f"{path.name} begins with: {first[:80]}")
+
+    # Look for each word in any case
+    words = arguments.words.split()
+    found = []
+    for number, line in enumerate(lines, 1):
+        lower = line.lower()
+        found += [f"{word} on line {number}" for word in words if word.lower() in lower]
+    checks.result("words", bool(words) and not found,
+                  "no words to look for" if not words
+                  else f"none of {len(words)} in {len(lines)} lines" if not found
+                  else f"{len(found)} found, {', '.join(found[:3])}")
+    return checks.finish()
+
+
 def check_revisions(arguments):
     """Both revisions must fit the same place in the chip."""
     checks = Checks("revisions")
@@ -890,6 +913,11 @@ def main():
     timing.add_argument("--logs", required=True)
     timing.add_argument("--summary", required=True)
 
+    writer = commands.add_parser("writer")
+    writer.add_argument("file")
+    writer.add_argument("--header", required=True, help="the first line that the views step writes")
+    writer.add_argument("--words", required=True, help="words that the file must not hold, in any case")
+
     revisions = commands.add_parser("revisions")
     revisions.add_argument("folders", nargs=2, help="view folders of two revisions")
 
@@ -900,7 +928,7 @@ def main():
 
     arguments = parser.parse_args()
     handler = {"gds": check_gds, "lef": check_lef, "netlist": check_netlist, "liberty": check_liberty,
-               "timing": check_timing, "revisions": check_revisions,
+               "timing": check_timing, "writer": check_writer, "revisions": check_revisions,
                "summary": summarize}[arguments.command]
     return handler(arguments)
 

@@ -6,11 +6,67 @@ set plant [expr {[info exists ::env(SPARE_PLANT)] ? $::env(SPARE_PLANT) : ""}]
 set distance_limit [expr {[info exists ::env(SPARE_MAX_DISTANCE)] ? $::env(SPARE_MAX_DISTANCE) : 30}]
 set chain_limit [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 1000}]
 set channel_groups 2
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+
+# Stop on a list path that names no file
+# An unset or empty SPARE_USED means that no spare is used. A path without a
+# file is an error, so that a mistyped path never reads as an empty list.
+if {$used_file ne "" && ![file isfile $used_file]} {
+    puts "spare-report: FAIL, no list of used spares at $used_file"
+    exit 1
+}
 
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 puts "spare-report: read $db_file"
+
+set violations [dict create]
+set results {}
+proc violation {check detail} {
+    dict lappend ::violations $check $detail
+}
+proc verdict {check note} {
+    set count [expr {[dict exists $::violations $check] ? [llength [dict get $::violations $check]] : 0}]
+    set result [expr {$count ? "FAIL" : "PASS"}]
+    lappend ::results [list $check $result $count $note]
+    puts "spare-report: $check $result, $note"
+    if {$count} {
+        foreach detail [lrange [dict get $::violations $check] 0 9] {
+            puts "spare-report: violation $check: $detail"
+        }
+        if {$count > 10} {
+            puts "spare-report: ... [expr {$count - 10}] more $check violations in the report"
+        }
+    }
+}
+
+# Read the list of used spares, INSTANCE KIND FUNCTION a line
+set listed [dict create]
+if {$used_file ne ""} {
+    set in [open $used_file]
+    set number 0
+    while {[gets $in line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3} {
+            violation used_list "line $number of the list reads \"$line\", not INSTANCE KIND FUNCTION"
+            continue
+        }
+        lassign $fields name master function
+        if {[dict exists $listed $name]} {
+            violation used_list "$name is listed twice, on lines [dict get $listed $name line] and $number"
+            continue
+        }
+        dict set listed $name [dict create line $number master $master function $function]
+    }
+    close $in
+    puts "spare-report: [dict size $listed] used spares listed in $used_file"
+} else {
+    puts "spare-report: no list of used spares, so every spare counts as free"
+}
 
 proc um {value} {
     format %.2f [expr {$value / $::dbu}]
@@ -64,21 +120,76 @@ proc spare_insts {} {
     lmap pair [lsort -index 0 $found] {lindex $pair 1}
 }
 
+# Tell a used spare, one that the list names, from a free one
+# A tie cell stays free even when listed, since it ties the group's free
+# spares, and the list check reports it.
+proc is_used {inst} {
+    expr {[dict exists $::listed [$inst getName]] && ![is_tie [$inst getMaster]]}
+}
+
 proc spares_of_kind {kinds} {
     lmap inst [spare_insts] {
-        if {[kind_of [$inst getMaster]] ni $kinds} continue
+        if {[kind_of [$inst getMaster]] ni $kinds || [is_used $inst]} continue
         set inst
     }
 }
 
+# Tell what drives a net: a tie, logic (a cell or an input port) or none
+proc source_kind {net} {
+    if {$net eq "NULL"} {
+        return none
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return logic
+        }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return none
+    }
+    expr {[is_tie [[$driver getInst] getMaster]] ? "tie" : "logic"}
+}
+
+# Count the loads of a flop's output other than the scan chain
+# Buffers and inverters are followed, because the hold round put buffers on
+# some spare flops' scan links.
+proc data_loads {net {depth 0}} {
+    if {$net eq "NULL" || $depth > 16} {
+        return 0
+    }
+    set count 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" && ![string match scan_out* [$bterm getName]]} {
+            incr count
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            incr count [data_loads [pin_net $inst Y] [expr {$depth + 1}]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Box of each group, from the boxes of its gates and ties
 # The flip-flop stands beside its clock leaf, away from the gates, so it is
-# left out.
-proc group_boxes {} {
+# left out. With free_only set, only the groups that keep a free gate count.
+proc group_boxes {{free_only 0}} {
     set boxes [dict create]
+    set free [dict create]
     foreach inst [spare_insts] {
         if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} continue
         if {[string match SDFH* [[$inst getMaster] getName]]} continue
+        if {![is_tie [$inst getMaster]] && ![is_used $inst]} {
+            dict set free $group 1
+        }
         set box [$inst getBBox]
         set next [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {[dict exists $boxes $group]} {
@@ -87,6 +198,9 @@ proc group_boxes {} {
                 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
         }
         dict set boxes $group $next
+    }
+    if {$free_only} {
+        return [dict filter $boxes script {group box} {dict exists $free $group}]
     }
     return $boxes
 }
@@ -156,8 +270,10 @@ proc plant_connect {iterm net} {
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set old [$iterm getNet]
+    set nets_kept {}
     foreach each [list $old $net] {
         if {$each ne "NULL"} {
+            lappend nets_kept $each [$each isDoNotTouch]
             $each setDoNotTouch 0
         }
     }
@@ -166,6 +282,9 @@ proc plant_connect {iterm net} {
     }
     if {$net ne "NULL"} {
         $iterm connect $net
+    }
+    foreach {each state} $nets_kept {
+        $each setDoNotTouch $state
     }
     $inst setDoNotTouch $kept
 }
@@ -219,6 +338,36 @@ proc first_spare {kinds} {
         error "spare-report: plant $::plant finds no spare of kind [join $kinds {, }]"
     }
     return $inst
+}
+
+# Find the output net of the combinational cell nearest a cell
+proc nearest_logic_net {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach other [$::block getInsts] {
+        if {![is_logic $other] || ![regexp {^(NAND|NOR|AND|OR|AO|OA|XOR|XNOR)\d} [[$other getMaster] getName]]} continue
+        set net [pin_net $other Y]
+        if {$net eq "NULL"} continue
+        set other_box [$other getBBox]
+        set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "spare-report: plant $::plant finds no logic net"
+    }
+    lindex $best 1
+}
+
+# List a spare as used in a plant, as the list of the change would
+proc plant_list {inst {master ""}} {
+    if {$master eq ""} {
+        set master [[$inst getMaster] getName]
+    }
+    dict set ::listed [$inst getName] [dict create line plant master $master function plant]
 }
 
 proc plant_note {target} {
@@ -279,7 +428,14 @@ switch $plant {
         plant_note [$gate getName]/Y
     }
     remove_group {
-        set groups [lsort [dict keys [group_boxes]]]
+        set taken [lmap name [dict keys $listed] {
+            if {![regexp {^spare_g(\d+)_} $name -> group]} continue
+            set group
+        }]
+        set groups [lmap group [lsort [dict keys [group_boxes]]] {
+            if {$group in $taken} continue
+            set group
+        }]
         set group [lindex $groups [expr {[llength $groups] / 2}]]
         foreach inst [spare_insts] {
             if {[string match spare_g${group}_* [$inst getName]]} {
@@ -292,7 +448,10 @@ switch $plant {
         plant_note g$group
     }
     dont_touch {
-        set inst [lindex [spare_insts] 0]
+        set inst [lindex [lmap each [spare_insts] {
+            if {[is_used $each]} continue
+            set each
+        }] 0]
         $inst setDoNotTouch 0
         plant_note [$inst getName]
     }
@@ -348,7 +507,7 @@ switch $plant {
         plant_note "chain 1"
     }
     distance {
-        set boxes [group_boxes]
+        set boxes [group_boxes 1]
         set core [$block getCoreArea]
         set step [expr {int(2 * $dbu)}]
         set far {-1 0 0}
@@ -396,6 +555,61 @@ switch $plant {
         }
         plant_note "bank $target"
     }
+    unlisted {
+        # Drop the first used spare from the list, or wire a free gate where none is used
+        set taken [lmap inst [spare_insts] {
+            if {![is_used $inst]} continue
+            set inst
+        }]
+        if {[llength $taken]} {
+            set spare [lindex $taken 0]
+            dict unset listed [$spare getName]
+        } else {
+            set spare [first_spare {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}]
+            set input [lindex [lmap iterm [$spare getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set iterm
+            }] 0]
+            plant_connect $input [nearest_logic_net $spare]
+            set output [$spare findITerm Y]
+            if {[$output getNet] eq "NULL"} {
+                plant_connect $output [odb::dbNet_create $block spare_plant_unlisted]
+            }
+            [odb::dbBTerm_create [$output getNet] spare_plant_port] setIoType OUTPUT
+            $spare setDoNotTouch 0
+        }
+        plant_note [$spare getName]
+    }
+    tie_net {
+        set names [lsort [lmap net [$block getNets] {
+            if {![regexp {^spare_g\d+_(lo|hi)$} [$net getName]]} continue
+            $net getName
+        }]]
+        if {[llength $names] == 0} {
+            error "spare-report: plant tie_net finds no tie net"
+        }
+        [$block findNet [lindex $names 0]] setDoNotTouch 0
+        plant_note [lindex $names 0]
+    }
+    used_tied {
+        set gate [first_spare {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}]
+        plant_list $gate
+        $gate setDoNotTouch 0
+        plant_note [$gate getName]
+    }
+    used_flop {
+        set flop [first_spare sdfh]
+        plant_list $flop
+        $flop setDoNotTouch 0
+        [odb::dbBTerm_create [pin_net $flop QN] spare_plant_port] setIoType OUTPUT
+        plant_note [$flop getName]/D
+    }
+    list_kind {
+        set gate [first_spare {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}]
+        set other [first_spare [lsearch -all -inline -not -exact {inv buf nand2 nor2} [kind_of [$gate getMaster]]]]
+        plant_list $gate [[$other getMaster] getName]
+        plant_note [$gate getName]
+    }
     none {
         foreach inst [spare_insts] {
             plant_destroy $inst
@@ -404,26 +618,6 @@ switch $plant {
     }
     default {
         error "spare-report: unknown plant $plant"
-    }
-}
-
-set violations [dict create]
-set results {}
-proc violation {check detail} {
-    dict lappend ::violations $check $detail
-}
-proc verdict {check note} {
-    set count [expr {[dict exists $::violations $check] ? [llength [dict get $::violations $check]] : 0}]
-    set result [expr {$count ? "FAIL" : "PASS"}]
-    lappend ::results [list $check $result $count $note]
-    puts "spare-report: $check $result, $note"
-    if {$count} {
-        foreach detail [lrange [dict get $::violations $check] 0 9] {
-            puts "spare-report: violation $check: $detail"
-        }
-        if {$count > 10} {
-            puts "spare-report: ... [expr {$count - 10}] more $check violations in the report"
-        }
     }
 }
 
@@ -437,8 +631,11 @@ set kind_count [dict create]
 set group_kinds [dict create]
 set indices [dict create]
 set flops {}
-set gates {}
-set ties {}
+set free_flops {}
+set free_gates {}
+set free_gates_of [dict create]
+set used_spares {}
+set used_count [dict create]
 foreach inst $spares {
     set name [$inst getName]
     set kind [kind_of [$inst getMaster]]
@@ -458,10 +655,24 @@ foreach inst $spares {
     dict incr counts $kind
     dict set group_kinds $group $counts
     dict lappend indices "$group $kind" $index
+    if {[is_used $inst]} {
+        lappend used_spares $inst
+        dict incr used_count $kind
+        if {$kind eq "sdfh"} {
+            lappend flops $inst
+        }
+        continue
+    }
     switch $kind {
-        sdfh {lappend flops $inst}
-        tielo - tiehi {lappend ties $inst}
-        default {lappend gates $inst}
+        sdfh {
+            lappend flops $inst
+            lappend free_flops $inst
+        }
+        tielo - tiehi {}
+        default {
+            lappend free_gates $inst
+            dict incr free_gates_of $group
+        }
     }
 }
 dict for {key list} $indices {
@@ -493,10 +704,28 @@ dict for {group counts} $group_kinds {
 set common [lindex [lsort -decreasing -integer -index 1 [lmap {mix members} $mixes {list $mix [llength $members]}]] 0 0]
 verdict groups "[dict size $group_kinds] groups, g00 to g[format %02d $last], [llength [dict get $mixes $common]] of them with the common mix"
 
-# Check that every gate input is tied and every gate output unloaded
+# Check each line of the list against the spares
+dict for {name entry} $listed {
+    set inst [$block findInst $name]
+    set line [dict get $entry line]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+        violation used_list "$name (line $line) is no spare cell of the database"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $entry master]} {
+        violation used_list "$name (line $line) is listed as a [dict get $entry master] but is a $master"
+    }
+    if {[is_tie [$inst getMaster]]} {
+        violation used_list "$name (line $line) is a tie cell, which must stay to tie its group"
+    }
+}
+verdict used_list "[dict size $listed] entries, [llength $used_spares] used spares"
+
+# Check that every free gate input is tied and every free gate output unloaded
 set inputs 0
 set outputs 0
-foreach inst $gates {
+foreach inst $free_gates {
     foreach iterm [$inst getITerms] {
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -521,11 +750,85 @@ foreach inst $gates {
         }
     }
 }
-verdict tied "$inputs inputs of [llength $gates] gates"
-verdict unloaded "$outputs outputs of [llength $gates] gates"
+verdict tied "$inputs inputs of [llength $free_gates] free gates"
+verdict unloaded "$outputs outputs of [llength $free_gates] free gates"
 
-# Check each flop's D, clock and scan enable
-foreach flop $flops {
+# Check that each used spare is off dont_touch and wired into the logic
+# A used gate needs one input off the ties and a load on its output. A used
+# flop needs D off the ties and a load on QN besides its scan chain.
+foreach inst $used_spares {
+    set name [$inst getName]
+    if {[$inst isDoNotTouch]} {
+        violation used "$name is still dont_touch"
+    }
+    if {[kind_of [$inst getMaster]] eq "sdfh"} {
+        set net [pin_net $inst D]
+        set source [source_kind $net]
+        if {$source eq "none"} {
+            violation used "$name/D is not driven"
+        } elseif {$source eq "tie"} {
+            set driver [driver_of $net]
+            violation used "$name/D is still driven by [[$driver getInst] getName] ([master_name $driver])"
+        }
+        if {[data_loads [pin_net $inst QN]] == 0} {
+            violation used "$name/QN drives nothing but the scan chain"
+        }
+        continue
+    }
+    set logic_inputs 0
+    foreach iterm [$inst getITerms] {
+        set pin $name/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            set source [source_kind $net]
+            if {$source eq "none"} {
+                violation used "$pin is not driven"
+            } elseif {$source eq "logic"} {
+                incr logic_inputs
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                violation used "$pin drives no load"
+            }
+        }
+    }
+    if {$logic_inputs == 0} {
+        violation used "$name has every input on a tie"
+    }
+}
+verdict used "[llength $used_spares] used spares off dont_touch, each with an input off the ties and a load"
+
+# Check that no free spare is wired into the logic
+# Such a spare was taken without a line in the list.
+foreach inst [concat $free_gates $free_flops] {
+    set name [$inst getName]
+    set signs {}
+    if {[kind_of [$inst getMaster]] eq "sdfh"} {
+        if {[source_kind [pin_net $inst D]] eq "logic"} {
+            lappend signs "D on net [[pin_net $inst D] getName]"
+        }
+        if {[data_loads [pin_net $inst QN]] > 0} {
+            lappend signs "QN loaded besides the scan chain"
+        }
+    } else {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && [source_kind $net] eq "logic"} {
+                lappend signs "[[$iterm getMTerm] getName] on net [$net getName]"
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend signs "[[$iterm getMTerm] getName] loaded on net [$net getName]"
+            }
+        }
+    }
+    if {[llength $signs]} {
+        set touch [expr {[$inst isDoNotTouch] ? "still dont_touch" : "dont_touch cleared"}]
+        violation unlisted "$name is in no line of the list, yet has [join $signs {, }] ($touch)"
+    }
+}
+verdict unlisted "[expr {[llength $free_gates] + [llength $free_flops]}] free gates and flops wired to no logic"
+
+# Check the D of each free flop and the clock and scan enable of every flop
+foreach flop $free_flops {
     set name [$flop getName]
     set net [pin_net $flop D]
     set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
@@ -534,7 +837,9 @@ foreach flop $flops {
     } elseif {[[[$driver getInst] getMaster] getType] ne "CORE_TIELOW" && ![string match TIELO* [master_name $driver]]} {
         violation flop_d "$name/D is driven by [[$driver getInst] getName] ([master_name $driver]), not a TIELO"
     }
-
+}
+foreach flop $flops {
+    set name [$flop getName]
     set net [pin_net $flop CLK]
     lassign [trace_to_port $net] port inversions stop note
     set where [expr {$net eq "NULL" ? "$name/CLK" : "$name/CLK on net [$net getName]"}]
@@ -557,7 +862,7 @@ foreach flop $flops {
         violation flop_scan_enable "$where is scan_en inverted ($inversions inverters)"
     }
 }
-verdict flop_d "[llength $flops] flops with D on a TIELO"
+verdict flop_d "[llength $free_flops] free flops with D on a TIELO"
 verdict flop_clock "[llength $flops] flops clocked from clk through buffers alone"
 
 # Compare with the scan enable of the other flops
@@ -641,24 +946,54 @@ set longest [tcl::mathfunc::max 0 {*}[dict values $chain_length]]
 verdict chain "[llength $flops] flops in [dict size $spare_chains] of [dict size $chain_length] chains"
 verdict chain_limit "longest chain $longest flops, limit $chain_limit"
 
-# Check dont_touch on every spare and tie
+# Check dont_touch on every free spare and tie
 foreach inst $spares {
-    if {![$inst isDoNotTouch]} {
+    if {![is_used $inst] && ![$inst isDoNotTouch]} {
         violation dont_touch "[$inst getName] is not dont_touch"
     }
 }
-verdict dont_touch "[llength $spares] cells"
+verdict dont_touch "[expr {[llength $spares] - [llength $used_spares]}] free spares and ties"
 
-# Measure the distance from every logic cell to the nearest group
+# Check that each group keeps its two tie nets, dont_touch and tied
+set tie_nets 0
+foreach net [$block getNets] {
+    if {![regexp {^spare_g\d+_(lo|hi)$} [$net getName] -> level]} continue
+    incr tie_nets
+    set name [$net getName]
+    if {![$net isDoNotTouch]} {
+        violation tie_nets "$name is not dont_touch"
+    }
+    set tie [expr {$level eq "lo" ? "TIELO" : "TIEHI"}]
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        violation tie_nets "$name has no driver"
+    } elseif {![string match $tie* [master_name $driver]]} {
+        violation tie_nets "$name is driven by [[$driver getInst] getName] ([master_name $driver]), not a $tie"
+    }
+}
+foreach group [lsort [dict keys $group_kinds]] {
+    foreach level {lo hi} {
+        if {[$block findNet spare_g${group}_$level] eq "NULL"} {
+            violation tie_nets "spare_g${group}_$level is missing"
+        }
+    }
+}
+verdict tie_nets "$tie_nets nets spare_gNN_lo and spare_gNN_hi"
+
+# Measure the distance from every logic cell to the nearest group with a free gate
 set boxes [group_boxes]
+set free_boxes [group_boxes 1]
 set logic 0
 set worst {-1 "" ""}
 set far {}
+if {[dict size $free_boxes] == 0} {
+    violation distance "no group keeps a free gate"
+}
 foreach inst [$block getInsts] {
-    if {![is_logic $inst]} continue
+    if {![is_logic $inst] || [dict size $free_boxes] == 0} continue
     incr logic
     set box [$inst getBBox]
-    lassign [nearest_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $boxes] distance group
+    lassign [nearest_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $free_boxes] distance group
     if {$distance > [lindex $worst 0]} {
         set worst [list $distance [$inst getName] $group]
     }
@@ -670,7 +1005,7 @@ foreach item [lsort -decreasing -integer -index 0 $far] {
     lassign $item distance cell group
     violation distance "[um $distance] um from $cell to group g$group, over $distance_limit um"
 }
-verdict distance "largest [um [lindex $worst 0]] um from [lindex $worst 1] to group g[lindex $worst 2], limit $distance_limit um, over $logic logic cells"
+verdict distance "largest [um [lindex $worst 0]] um from [lindex $worst 1] to group g[lindex $worst 2], limit $distance_limit um, over $logic logic cells and [dict size $free_boxes] of [dict size $boxes] groups with a free gate"
 
 # Count the groups in each bank channel
 foreach problem $channel_problems {
@@ -694,25 +1029,33 @@ verdict channel "[dict size $channels] channels with [join [lmap {bank members} 
 # Write the report
 set out [open $report_file w]
 puts $out "Spare cells of $db_file"
+puts $out [expr {$used_file eq "" ? "No list of used spares" : "Used spares listed in $used_file"}]
 if {$plant ne ""} {
     puts $out "Planted fault: $plant"
 }
 puts $out ""
 puts $out "Count by kind"
-puts $out [format "%-8s %-22s %6s" kind master cells]
+puts $out [format "%-8s %-22s %6s %6s %6s" kind master cells used free]
+set free_summary {}
 foreach kind $kinds {
     set masters [lsort -unique [lmap inst $spares {
         if {[kind_of [$inst getMaster]] ne $kind} continue
         [$inst getMaster] getName
     }]]
-    puts $out [format "%-8s %-22s %6d" $kind [join $masters ,] [dict get $kind_count $kind]]
+    set used [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
+    set free [expr {[dict get $kind_count $kind] - $used}]
+    puts $out [format "%-8s %-22s %6d %6d %6d" $kind [join $masters ,] [dict get $kind_count $kind] $used $free]
+    if {$kind ni {tielo tiehi}} {
+        lappend free_summary "$kind $free"
+    }
 }
-puts $out [format "%-8s %-22s %6d" total "" [llength $spares]]
+puts $out [format "%-8s %-22s %6d %6d %6d" total "" [llength $spares] [llength $used_spares] [expr {[llength $spares] - [llength $used_spares]}]]
 puts $out "[dict size $group_kinds] groups, [llength $kinds] kinds"
 puts $out ""
+puts "spare-report: free by kind: [join $free_summary {, }]"
 
 puts $out "Count by group (box in um)"
-puts $out "[format %-6s group][join [lmap kind $kinds {format %6s $kind}] {}] [format %6s cells]  box"
+puts $out "[format %-6s group][join [lmap kind $kinds {format %6s $kind}] {}] [format %6s cells] [format %6s free]  box"
 foreach group [lsort [dict keys $group_kinds]] {
     set counts [dict get $group_kinds $group]
     set total 0
@@ -722,14 +1065,40 @@ foreach group [lsort [dict keys $group_kinds]] {
         append row [format %6d $count]
         incr total $count
     }
-    lassign [dict get $boxes $group] x0 y0 x1 y1
-    puts $out "$row [format %6d $total]  [um $x0] [um $y0] [um $x1] [um $y1]"
+    set free [expr {[dict exists $free_gates_of $group] ? [dict get $free_gates_of $group] : 0}]
+    set place ""
+    if {[dict exists $boxes $group]} {
+        lassign [dict get $boxes $group] x0 y0 x1 y1
+        set place "[um $x0] [um $y0] [um $x1] [um $y1]"
+    }
+    puts $out "$row [format %6d $total] [format %6d $free]  $place"
 }
 if {[dict size $mixes] > 1} {
     dict for {mix members} $mixes {
         if {$mix ne $common} {
             puts $out "Mix other than the common one: g[join $members {, g}]"
         }
+    }
+}
+set spent [lmap group [lsort [dict keys $group_kinds]] {
+    if {[dict exists $free_boxes $group]} continue
+    string cat g $group
+}]
+if {[llength $spent]} {
+    puts $out "Groups without a free gate, left out of the distance check: [join $spent {, }]"
+}
+puts $out "The free column counts gates, without the flop and the ties."
+puts $out ""
+
+puts $out "Used spares"
+if {[llength $used_spares] == 0} {
+    puts $out "none"
+} else {
+    puts $out [format "%-24s %-22s %-20s %s" cell master function dont_touch]
+    foreach inst $used_spares {
+        set entry [dict get $listed [$inst getName]]
+        puts $out [format "%-24s %-22s %-20s %s" [$inst getName] [[$inst getMaster] getName] [dict get $entry function] \
+            [expr {[$inst isDoNotTouch] ? "set" : "cleared"}]]
     }
 }
 puts $out ""
@@ -773,7 +1142,7 @@ puts $out ""
 if {[llength $failed]} {
     set verdict "FAIL, $total violations ([join $failed {, }])"
 } else {
-    set verdict "PASS, [llength $spares] spare cells in [dict size $group_kinds] groups"
+    set verdict "PASS, [llength $spares] spare cells in [dict size $group_kinds] groups, [llength $used_spares] of them used"
 }
 puts $out "Result: $verdict"
 close $out

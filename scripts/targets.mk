@@ -12,7 +12,7 @@ TARGETS_LEFS := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef $(TARGETS_PLATFORM)/lef/fakeregfile_128x64.lef
 TARGETS_OPENROAD = LEF_FILES="$(TARGETS_LEFS)" openroad -no_splash -threads $(TARGETS_THREADS) -exit
 
-.PHONY: targets targets-placed targets-eco targets-1.2 placed_cells targets-selftest
+.PHONY: targets targets-placed targets-eco targets-1.2 targets-1.3 placed_cells targets-selftest
 
 # Check one stage and add its results to the totals: stage, DEF, checks
 # A run that stops before printing a result, or prints fewer results than
@@ -74,6 +74,11 @@ targets-eco:
 TARGETS_ECO12_DEF ?= $(or $(BUILD),build)/eco-1.2/hjt_slice.def
 targets-1.2:
 	$(call targets_eco,eco12,$(TARGETS_ECO12_DEF))
+
+# SLVT share of the 820 MHz bin of release 1.3
+TARGETS_ECO13_DEF ?= $(or $(BUILD),build)/eco-1.3/hjt_slice.def
+targets-1.3:
+	$(call targets_eco,eco13,$(TARGETS_ECO13_DEF))
 
 placed_cells:
 	@mkdir -p $(TARGETS_OUT)

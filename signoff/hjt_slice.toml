@@ -1,19 +1,18 @@
-# hjt_slice sign-off configuration, release 1.2 at 820 MHz
+# hjt_slice sign-off configuration, release 1.3 at 820 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design-1.1.json"
+design = "design-1.3.json"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# The spare ECO on the 820 MHz bin of revision 1.1, itself the functional
-# ECO on the routed 1.0 database, and the synthesis of the revision 1.1 RTL
-# that it is compared with. Release 1.2 keeps the RTL of revision 1.1.
+# The metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2, and
+# the synthesis of the revision 1.3 RTL that it is compared with
 [vars]
-eco = "build/eco-1.2"
+eco = "build/eco-1.3"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/synth-1.1/hjt_slice.v"
+synth = "build/flow/synth-1.3/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -87,26 +86,54 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 mode = "func"
 workload = "test=workload"
 
-# Wrong ways of joining the banks' distances, planted in the revision 1.1 copy
+# Faults of MAX_DISTANCE, WRITE_ERROR and ID, planted in the revision 1.3 copy
 [[fault]]
 name = "max_distance_or"
-build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_or.patch"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_or.patch"
 fails = "bench"
 
 [[fault]]
 name = "max_distance_lowest_bank"
-build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_lowest_bank.patch"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_lowest_bank.patch"
 fails = "bench"
 
 [[fault]]
 name = "max_distance_clear"
-build = "make --no-print-directory rev-1.1 && patch -p1 -d build/rev1.1 < tests/faults/rev1.1/max_distance_clear.patch"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_clear.patch"
 fails = "bench"
 
-# Changes since the routed 1.0 database
+[[fault]]
+name = "read_only_write_okay"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/read_only_write_okay.patch"
+fails = "bench"
+
+[[fault]]
+name = "write_error_cleared_by_clear"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/write_error_cleared_by_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "write_error_on_seed_write"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/write_error_on_seed_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "id_minor_one"
+build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/id_minor_one.patch"
+fails = "bench"
+
+# Committed abstract and timing models, against those of make views
+[[rebuilt]]
+committed = "views/820/*.lef"
+built = "build/views/820/*.lef"
+
+[[rebuilt]]
+committed = "views/820/*.lib"
+built = "build/views/820/*.lib"
+
+# Base layers of release 1.2
 [frozen]
-start = "$base/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
-          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_", "spare*"]
-reason = "the 820 MHz bin of release 1.2 is the spare ECO on the functional ECO of revision 1.1, both on the routed 1.0 database: the outline, pins and every cell of 1.0 stay in place, and the clock tree keeps its cells; the four MAX_DISTANCE flip-flops of 1.1 and the spare flip-flops of 1.2 are new sinks of clk leaf nets. logic is not kept, since the function changed in 1.1, and the equiv and rtl checks prove the new netlist against revision 1.1"
+start = "build/eco-1.2/hjt_slice.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the 820 MHz bin of release 1.3 is the metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3, and the equiv and rtl checks prove the new netlist against revision 1.3"

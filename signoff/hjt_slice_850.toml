@@ -1,19 +1,19 @@
-# hjt_slice sign-off configuration, release 1.2 at 850 MHz
+# hjt_slice sign-off configuration, release 1.3 at 850 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design-1.1.json"
+design = "design-1.3.json"
 name = "hjt_slice_850"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# Results of the timing ECO, and the routed 1.0 database under all the ECOs
-# Round 0 of the ECO points eco at its own copy of the 820 MHz bin.
+# Results of the timing ECO on a copy of the 820 MHz bin of release 1.3
+# Round 0 of the ECO points eco at its own copy of that bin.
 [vars]
 eco = "build/eco"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/synth-1.1/hjt_slice.v"
+synth = "build/flow/synth-1.3/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -92,29 +92,32 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 mode = "func"
 workload = "test=workload +period_ns=1.176"
 
-# Changes since the routed 1.0 database, under all three ECOs
-# The start can't be the 820 MHz bin: when round 0 changes nothing, the
-# 850 MHz layout equals that bin byte for byte, and the frozen check stops on
-# a start that is the final layout itself.
+# Committed abstract and timing models, against those of make views
+[[rebuilt]]
+committed = "views/850/*.lef"
+built = "build/views/850/*.lef"
+
+[[rebuilt]]
+committed = "views/850/*.lib"
+built = "build/views/850/*.lib"
+
+# Base layers of release 1.2
+# Both bins share the base layers of the 820 MHz bin of release 1.2, the
+# start of the metal-only ECO, so the timing ECO may only rewire.
 [frozen]
-start = "$base/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.max_distance[0]$_SDFFE_PP0P_", "u_csr.max_distance[1]$_SDFFE_PP0P_",
-          "u_csr.max_distance[2]$_SDFFE_PP0P_", "u_csr.max_distance[3]$_SDFFE_PP0P_", "spare*"]
-reason = "the 850 MHz bin of release 1.2 is the timing ECO on a copy of the 820 MHz bin, itself the spare ECO on the functional ECO of revision 1.1, all on the routed 1.0 database: the outline, pins, placement of every 1.0 cell and clock tree of 1.0 stay, apart from the four MAX_DISTANCE flip-flops of 1.1 and the spare flip-flops of 1.2, new sinks of clk leaf nets. logic changed with the function in 1.1 and is proved by equiv and rtl. The start is the 1.0 database because the sign-off refuses a start equal to the final layout, which the 820 MHz bin is when the timing ECO changes nothing"
+start = "build/eco-1.2/hjt_slice.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the 850 MHz bin of release 1.3 is round 0 of the timing ECO on a copy of the 820 MHz bin, itself the metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3, and the equiv and rtl checks prove the new netlist against revision 1.3"
 
 # 850 MHz on the functional clock
 [[goal]]
 figure = "period_ns"
 max = 1.176
 
-# Timing ECO changes within 5% of the 67,998 standard cells of the 820 MHz
-# bin (67,138 of revision 1.1 and 860 added by the spare ECO, taps, fill and
-# decap left out)
-# The frozen check counts from the 1.0 database, so the 982 cells that the
-# functional ECO (122) and the spare ECO (860) added, each counted in its own
-# record, are taken off, and the share is that of the timing ECO alone.
+# Changes within 5% of the 67,998 standard cells of the 820 MHz bin of
+# release 1.2, counted from that bin (taps, fill and decap left out)
 [[goal]]
 figure = "eco_touched_share"
-value = "(cells_added - 982 + cells_resized + cells_moved) / 67998"
+value = "(cells_added + cells_resized + cells_moved) / 67998"
 max = 0.05
