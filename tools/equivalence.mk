@@ -61,6 +61,15 @@ $(EQCHECK_OUT)/hjt_slice-1.1.ref.v: $(SYNTH11_SOURCES) $(REV11_DESIGN)
 	    || { tail -20 $(EQCHECK_OUT)/reference-1.1.log; exit 1; }
 	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference-1.1.log || true
 
+# Write the reference of revision 1.3 in the same way
+$(EQCHECK_OUT)/hjt_slice-1.3.ref.v: $(SYNTH13_SOURCES) $(REV13_DESIGN)
+	@echo "eqcheck: reference from the RTL of revision 1.3"
+	@mkdir -p $(EQCHECK_OUT)
+	gatesyn ref --top hjt_slice $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_OUT)/reference-1.3_findings.txt -o $@ $(SYNTH13_SOURCES) > $(EQCHECK_OUT)/reference-1.3.log 2>&1 \
+	    || { tail -20 $(EQCHECK_OUT)/reference-1.3.log; exit 1; }
+	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference-1.3.log || true
+
 # Prove one netlist copy against the reference
 # The second argument names the revision: empty for 1.0, -1.1 for 1.1, whose
 # reference and synthesis hints sit beside those of 1.0.

@@ -104,6 +104,32 @@ $(SYNTH11_NETLIST): $(SYNTH11_OUT)/synth.sha
 	    || { tail -20 $(SYNTH11_OUT)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH11_OUT)/synth.log || true
 
+# Synthesis of revision 1.3
+# The sign-off of revision 1.3 compares the metal-only ECO's netlist with
+# this one.
+REV13_DESIGN := $(FLOW_ROOT)/design-1.3.json
+SYNTH13_OUT := $(FLOW_OUT)/synth-1.3
+SYNTH13_NETLIST := $(SYNTH13_OUT)/hjt_slice.v
+SYNTH13_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REV13_DESIGN)"))["files"]))'))
+SYNTH13_INPUTS := $(SYNTH13_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
+
+.PHONY: synth-1.3
+synth-1.3: $(SYNTH13_NETLIST)
+
+$(SYNTH13_OUT)/synth.sha: $(SYNTH13_INPUTS) flow-digests
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$.new; { sha256sum $(SYNTH13_INPUTS) | sed 's| .*/rev1.3/| rev1.3/|'; echo "$(SYNTH_LIBS) $(shell gatesyn --version 2>&1)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: revision 1.3 synthesis inputs changed"; fi
+
+$(SYNTH13_NETLIST): $(SYNTH13_OUT)/synth.sha
+	@echo "flow: synthesis of revision 1.3"
+	DESIGN_NAME=hjt_slice SYNTH_DIR=$(SYNTH13_OUT) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_SOURCES="$(SYNTH13_SOURCES)" SYNTH_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	gatesyn $(FLOW_ROOT)/tools/synth.tcl > $(SYNTH13_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH13_OUT)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH13_OUT)/synth.log || true
+
 # Floorplan, macros, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan.sha

@@ -21,11 +21,12 @@ RESETX_RUNS := rtl rtl-minimum $(addprefix rtl-random-,$(RESETX_SEEDS)) gates $(
 RESETX_FAULTS := fault-counter-gate fault-counter-gate-random fault-short-reset
 
 resetx_files = $(RESETX_DIR)/$(firstword $(subst -, ,$(1))).f
-# The RTL is that of revision 1.1, and the netlist that of the revision that
+# The RTL is that of revision 1.3, and the netlist that of the revision that
 # RESETX_NETLIST_MINOR names (0 for the 1.0 base flow).
+RESETX_RTL_MINOR ?= 2
 RESETX_NETLIST_MINOR ?= 0
 resetx_args = $(if $(findstring random-,$(1)),$(call RESETX_RANDOM,$(lastword $(subst -, ,$(1))))) \
-    $(if $(filter gates%,$(1)),-nospecify +minor=$(RESETX_NETLIST_MINOR),+minor=1) $(RESETX_ARGS_$(1))
+    $(if $(filter gates%,$(1)),-nospecify +minor=$(RESETX_NETLIST_MINOR),+minor=$(RESETX_RTL_MINOR)) $(RESETX_ARGS_$(1))
 
 # rtl-minimum holds each reset for the shortest time that the specification
 # gives under Reset paths, and fault-short-reset holds axil_rst_n one cycle less.

@@ -16,7 +16,7 @@ POPPY_DEFINES := +define+RTL_HIERARCHY
 .PHONY: bench-fourstate $(addprefix bench-fourstate-,$(POPPY_RUNS))
 
 # List the macro and cell models, the revision's RTL in the order of its design description, and the bench
-$(POPPY_FILES): $(DESIGN_JSON) rev-1.1
+$(POPPY_FILES): $(DESIGN_JSON) rev-1.3
 	@mkdir -p $(POPPY_DIR)
 	@python3 -c 'import json, glob; design = json.load(open("$(DESIGN_JSON)")); print("\n".join(sorted(glob.glob("tb/macros/*.v")) + sorted(glob.glob("tb/cells/*.v")) + design["files"] + design["bench"]["files"]))' > $@
 

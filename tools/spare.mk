@@ -1,4 +1,4 @@
-# Spare cell report of release 1.2
+# Spare cell report of releases 1.2 and 1.3
 
 SPARE_DB ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
 SPARE_REPORT ?= $(abspath $(or $(BUILD),build)/eco-1.2/spare_report.txt)
@@ -6,19 +6,27 @@ SPARE_SELFTEST ?= $(dir $(abspath $(SPARE_REPORT)))spare_selftest
 SPARE_MAX_DISTANCE ?= 30
 SPARE_THREADS ?= 4
 
+# List of the spares that a change takes, none for release 1.2
+SPARE_USED ?=
+SPARE_DB_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/hjt_slice.odb)
+SPARE_USED_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/used_spares.txt)
+SPARE_REPORT_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/spare_report.txt)
+
 # Faults of the selftest, each with the check that must name its target
 SPARE_PLANTS := untie_input:tied output_loaded:unloaded remove_group:groups dont_touch:dont_touch \
     d_high:flop_d clock_tie:flop_clock clock_gated:flop_clock clock_axil:flop_clock se_tie:flop_scan_enable \
-    chain_drop:chain chain_join:chain_limit distance:distance channel:channel none:none
+    chain_drop:chain chain_join:chain_limit distance:distance channel:channel \
+    unlisted:unlisted tie_net:tie_nets used_tied:used used_flop:used list_kind:used_list none:none
 
 # Run the report: report file, plant
-spare_run = SPARE_DB=$(abspath $(SPARE_DB)) SPARE_REPORT=$(1) SPARE_PLANT=$(2) \
+spare_run = SPARE_DB=$(abspath $(SPARE_DB)) SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) \
+    SPARE_REPORT=$(1) SPARE_PLANT=$(2) \
     SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) SCAN_CHAIN_LIMIT=$(or $(SCAN_CHAIN_LIMIT),1000) \
     laypnr -threads $(SPARE_THREADS) -exit $(CURDIR)/scripts/spare_report.tcl
 
 spare_need_db = if [ ! -f $(SPARE_DB) ]; then echo "$(1): FAIL, no database $(SPARE_DB)"; exit 1; fi
 
-.PHONY: spare-report spare-report-selftest
+.PHONY: spare-report spare-report-selftest spare-report-1.3 spare-report-1.3-selftest
 
 spare-report:
 	@$(call spare_need_db,spare-report)
@@ -38,7 +46,7 @@ spare-report-selftest:
 	@mkdir -p $(SPARE_SELFTEST)
 	@rm -f $(SPARE_SELFTEST)/*.txt $(SPARE_SELFTEST)/*.log
 	@passed=0; failed=0; \
-	echo "spare-report-selftest: clean run on $(SPARE_DB)"; \
+	echo "spare-report-selftest: clean run on $(SPARE_DB), used spares from $(or $(SPARE_USED),no list)"; \
 	$(call spare_run,$(SPARE_SELFTEST)/clean.txt,) > $(SPARE_SELFTEST)/clean.log 2>&1; status=$$?; \
 	verdict=$$(grep '^spare-report: PASS' $(SPARE_SELFTEST)/clean.log); \
 	if [ $$status -eq 0 ] && [ -n "$$verdict" ]; then \
@@ -65,3 +73,8 @@ spare-report-selftest:
 	done; \
 	echo "spare-report-selftest: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Run the report and its selftest on the 1.3 database with its list
+spare-report-1.3 spare-report-1.3-selftest:
+	@$(MAKE) --no-print-directory $(subst -1.3,,$@) SPARE_DB=$(SPARE_DB_13) SPARE_USED=$(SPARE_USED_13) \
+	    SPARE_REPORT=$(SPARE_REPORT_13)

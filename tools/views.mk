@@ -14,16 +14,17 @@ VIEWS_CHECK := $(PYTHON) $(FLOW_ROOT)/scripts/check_views.py
 # The macros have a typical view only, which every corner reads.
 view_libs = $(subst _SS_,_$(1)_,$(SYNTH_LIBS))
 
-# 820 MHz bin of release 1.2, from the spare ECO on the 820 MHz bin of 1.1
+# 820 MHz bin of release 1.3, from the metal-only ECO of revision 1.3 on the 820 MHz bin of 1.2
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-ECO12_ODB ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
-ECO12_DEF ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.def)
-ECO12_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.v)
-ECO12_GDS ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.gds)
-VIEW_DEF_820 := $(ECO12_DEF)
-VIEW_GDS_820 := $(ECO12_GDS)
-VIEW_VERILOG_820 := $(ECO12_VERILOG)
-VIEW_INPUTS_820 := $(ECO12_ODB) $(ECO12_DEF) $(ECO12_VERILOG) $(ECO12_GDS)
+ECO13_OUT ?= $(abspath $(or $(BUILD),build)/eco-1.3)
+ECO13_ODB ?= $(abspath $(ECO13_OUT))/hjt_slice.odb
+ECO13_DEF ?= $(abspath $(ECO13_OUT))/hjt_slice.def
+ECO13_VERILOG ?= $(abspath $(ECO13_OUT))/hjt_slice.v
+ECO13_GDS ?= $(abspath $(ECO13_OUT))/hjt_slice.gds
+VIEW_DEF_820 := $(ECO13_DEF)
+VIEW_GDS_820 := $(ECO13_GDS)
+VIEW_VERILOG_820 := $(ECO13_VERILOG)
+VIEW_INPUTS_820 := $(ECO13_ODB) $(ECO13_DEF) $(ECO13_VERILOG) $(ECO13_GDS)
 VIEW_PERIODS_820 := clk=1219.5 axil_clk=2439
 
 # 850 MHz bin, from the timing ECO on a copy of the 820 MHz database
@@ -39,9 +40,23 @@ VIEW_PERIODS_850 := clk=1176 axil_clk=2352
 
 # Run the ECO before its views
 # A database named on the command line or in the environment is taken as it
-# stands, so the 850 MHz views can be made from a copy without rerunning eco.
+# stands, so the views can be made from a copy without rerunning either ECO.
 VIEW_ECO := $(if $(filter-out file,$(foreach name,ECO_ODB ECO_DEF ECO_VERILOG ECO_GDS,$(origin $(name)))),,eco)
-VIEW_ECO12 := $(if $(filter-out file,$(foreach name,ECO12_ODB ECO12_DEF ECO12_VERILOG ECO12_GDS,$(origin $(name)))),,eco-1.2)
+VIEW_ECO13 := $(if $(filter-out file,$(foreach name,ECO13_OUT ECO13_ODB ECO13_DEF ECO13_VERILOG ECO13_GDS,$(origin $(name)))),,eco-1.3)
+
+# First lines of the abstract and the timing models: bin, corner
+# The writer puts its own name and version there, which the committed copies
+# must not carry.
+VIEW_WRITER_WORDS := gatesyn laypnr Poppy eqcheck generated-by
+view_lef_header = \# hjt_slice abstract of the $(1) MHz bin, written by make views (tools/views.mk, flow/views_abstract.tcl)
+view_lib_header = /* hjt_slice timing model of the $(1) MHz bin at $(2), written by make views (tools/views.mk, flow/views_timing.tcl) */
+
+# Replace the writer's first line and check the file: file, first line
+# A file that does not begin with the writer's line stops the step, so that
+# no line of the view itself is lost.
+view_writer = head -1 $(1) | grep -q 'generated-by: ' \
+    || { echo "views: $(1) does not begin with the writer's generated-by line"; exit 1; }; \
+    sed -i '1c\$(2)' $(1) && $(VIEWS_CHECK) writer --header '$(2)' --words "$(VIEW_WRITER_WORDS)" $(1)
 
 # Run one tool into its log and give its time: step, log, command
 view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; \
@@ -52,7 +67,7 @@ view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 	$(VIEWS_CHECK) revisions $(addprefix $(VIEWS_OUT)/,$(VIEW_REVISIONS))
 
-views-820: $(VIEW_ECO12) .WAIT $(VIEWS_OUT)/820/summary.txt
+views-820: $(VIEW_ECO13) .WAIT $(VIEWS_OUT)/820/summary.txt
 
 views-850: $(VIEW_ECO) .WAIT $(VIEWS_OUT)/850/summary.txt
 
@@ -103,6 +118,7 @@ $(VIEWS_OUT)/$(1)/hjt_slice.lef $(VIEWS_OUT)/$(1)/hjt_slice.v &: $(VIEW_INPUTS_$
 	    LEF_FILES="$(VIEW_LEFS)" FINAL_DEF=$(VIEW_DEF_$(1)) LEF_FILE=$(VIEWS_OUT)/$(1)/hjt_slice.lef \
 	    NETLIST_FILE=$(VIEWS_OUT)/$(1)/hjt_slice.v \
 	    laypnr -threads $(VIEWS_THREADS) -exit $(FLOW_ROOT)/flow/views_abstract.tcl)
+	@$$(call view_writer,$(VIEWS_OUT)/$(1)/hjt_slice.lef,$$(call view_lef_header,$(1)))
 	$(VIEWS_CHECK) lef --lef $(VIEWS_OUT)/$(1)/hjt_slice.lef --def $(VIEW_DEF_$(1))
 	$(VIEWS_CHECK) netlist --netlist $(VIEWS_OUT)/$(1)/hjt_slice.v --def $(VIEW_DEF_$(1)) \
 	    --reference $(VIEW_VERILOG_$(1))
@@ -164,6 +180,7 @@ $(VIEWS_OUT)/$(1)/hjt_slice_%.lib: $(VIEWS_OUT)/$(1)/hjt_slice_%.spef $(VIEWS_SC
 	    CORNER=$$* REVISION=$(1) LIB_FILES="$$(call view_libs,$$*)" LEF_FILES="$(VIEW_LEFS)" \
 	    FINAL_DEF=$(VIEW_DEF_$(1)) SPEF_FILE=$$< MODEL_SDC=$(VIEWS_SCRATCH)/$(1)/hjt_slice_model.sdc LIBERTY_FILE=$$@ \
 	    laypnr -threads $(VIEWS_THREADS) -exit $(FLOW_ROOT)/flow/views_timing.tcl)
+	@$$(call view_writer,$$@,$$(call view_lib_header,$(1),$$*))
 	$(VIEWS_CHECK) liberty --liberty $$@ --corner $$* --revision $(1) --clocks "$(VIEW_PERIODS_$(1))" \
 	    --cell-library $$(firstword $$(call view_libs,$$*)) --netlist $(VIEWS_OUT)/$(1)/hjt_slice.v \
 	    --sdc $(VIEWS_OUT)/$(1)/hjt_slice_func.sdc --interface $(FLOW_ROOT)/doc/interface.rst \
@@ -190,11 +207,32 @@ endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call revision_views,$(revision))))
 
+# Commit-ready copies of the abstracts and timing models
+# The sign-off compares them with the views that every make signoff builds.
+# The layout, netlist, parasitics and constraints are built again each time
+# and stay out of the repository.
+VIEWS_COMMITTED := $(FLOW_ROOT)/views
+VIEW_COMMITTED := hjt_slice.lef $(foreach corner,$(VIEW_CORNERS),hjt_slice_$(corner).lib)
+
+.PHONY: views-commit
+views-commit: views
+	@$(foreach revision,$(VIEW_REVISIONS), \
+	    echo "views-commit: $(VIEW_COMMITTED) of $(revision) MHz to $(VIEWS_COMMITTED)/$(revision)" && \
+	    mkdir -p $(VIEWS_COMMITTED)/$(revision) && \
+	    cp $(addprefix $(VIEWS_OUT)/$(revision)/,$(VIEW_COMMITTED)) $(VIEWS_COMMITTED)/$(revision)/ && \
+	    $(VIEWS_CHECK) writer --header '$(call view_lef_header,$(revision))' --words "$(VIEW_WRITER_WORDS)" \
+	        $(VIEWS_COMMITTED)/$(revision)/hjt_slice.lef && \
+	    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK) writer --header '$(call view_lib_header,$(revision),$(corner))' \
+	        --words "$(VIEW_WRITER_WORDS)" $(VIEWS_COMMITTED)/$(revision)/hjt_slice_$(corner).lib && ) \
+	) true
+	@git -C $(FLOW_ROOT) status --short $(VIEWS_COMMITTED)
+
 # Faults that the view checks must catch
 # Each revision's views are checked as the other revision's, against a
 # clock that no SS layout meets, and beside a copy of the other set with one
 # pin moved or one port budget changed. The period writer must refuse a copy
-# that has its period written out already.
+# that has its period written out already, and the writer check an abstract
+# with the writer's own first line and a model that names a tool inside.
 VIEWS_SELFTEST := $(VIEWS_SCRATCH)/selftest
 view_other = $(filter-out $(1),$(VIEW_REVISIONS))
 view_comma := ,
@@ -233,6 +271,12 @@ views-selftest: $(foreach revision,$(VIEW_REVISIONS),$(addprefix $(VIEWS_OUT)/$(
 	        tclsh $(FLOW_ROOT)/flow/views_constraints.tcl > $(VIEWS_SELFTEST)/$(revision)-twice.log 2>&1 \
 	        && { echo "views-selftest: $(revision)-twice missed"; missed=$$((missed + 1)); } \
 	        || echo "views-selftest: $(revision)-twice caught: $$(head -1 $(VIEWS_SELFTEST)/$(revision)-twice.log)"; \
+	    sed '1c\# generated-by: laypnr' $(VIEWS_OUT)/$(revision)/hjt_slice.lef > $(VIEWS_SELFTEST)/$(revision)-writer-line.lef; \
+	    $(call view_expect,$(revision)-writer-line,$(VIEWS_CHECK) writer --header '$(call view_lef_header,$(revision))' \
+	        --words "$(VIEW_WRITER_WORDS)" $(VIEWS_SELFTEST)/$(revision)-writer-line.lef,header); \
+	    sed '3a\  /* checked with Poppy */' $(VIEWS_OUT)/$(revision)/hjt_slice_SS.lib > $(VIEWS_SELFTEST)/$(revision)-writer-name.lib; \
+	    $(call view_expect,$(revision)-writer-name,$(VIEWS_CHECK) writer --header '$(call view_lib_header,$(revision),SS)' \
+	        --words "$(VIEW_WRITER_WORDS)" $(VIEWS_SELFTEST)/$(revision)-writer-name.lib,words); \
 	) \
 	echo "views-selftest: $$missed missed"; \
 	test $$missed -eq 0
