@@ -317,3 +317,91 @@ at 10.1 ps, and its clocks check failed the slew limit at TT (68.6 ps) on a
 flip-flop at the top of a channel. The fixes above (flip-flop beside its
 clock register, repair of the loaded leaf nets' ends, 12 ps aim) come from
 those two runs.
+
+Review of release 1.3
+---------------------
+
+The review of the write-error change found the cases below. E1 to E5 were
+known before the change was made, E6 and E7 came up on its first runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - MINOR is bits 15:12 and MAJOR bits 11:8, so revision 1.3 reads
+       0x484A21nn. A value written as 0x484A12nn would set MAJOR to 2 and
+       leave MINOR at 1, and software would take the block for another
+       major revision.
+     - high
+     - The RTL sets ID to {24'h484A21, NUM_BANKS}. Bit 12 falls and bit 13
+       rises against 1.2.
+     - The bench checks MAJOR and MINOR as separate fields in every run; the
+       fault id_minor_one (MINOR still 1) is caught by the sign-off's faults
+       check; make reset-x-1.3 reads ID 0x484A2104 from the 1.3 netlist
+   * - E2
+     - The 1.2 ECO set dont_touch on every tie net, so the first move of a
+       spare's input off its tie stops (ODB-0372, ODB-0373), while the free
+       spares on the same net must keep it.
+     - high
+     - ``eco/metal.tcl`` clears the tie net's dont_touch around each
+       disconnect and sets it again at once.
+     - make eco-1.3; make spare-report-1.3 checks dont_touch on all 104 tie
+       nets (plant tie_net)
+   * - E3
+     - The project's ECO route step removes each changed net's whole wire
+       and runs the full router, which also moves neighbours and clock
+       trunks, so no mask is held. A routing session from the DEF drops
+       dont_touch.
+     - high
+     - A route step of its own holds every other net as special wiring,
+       routes the changed nets on M2 to M4 and splices their wiring into
+       the edited DEF; make compares every other line with the edit. The
+       final step sets dont_touch again by name on the free spares, their
+       ties and the tie nets.
+     - make metal-route-selftest (six plants); make metal-layers (M1 and V4
+       to M9 equal to 1.2); the sign-off's frozen check of both bins with
+       base_layers and layers; make spare-report-1.3 (dont_touch on every
+       free spare)
+   * - E4
+     - The three 1.1 fault plants patch build/rev1.1, which the 1.3 bench
+       never reads, so the faults check would pass on plants that change
+       nothing that it runs.
+     - medium
+     - The plants are rebased onto the 1.3 sources (tests/faults/rev1.3)
+       and applied to build/rev1.3, beside the four plants of revision 1.3.
+     - The sign-off's faults check, 7 of 7 caught (a helper's run on the
+       1.3 sources, and make signoff)
+   * - E5
+     - The view writer puts its own name and version on the first line of
+       each LEF and Liberty file, which committed views must not carry.
+     - low
+     - The views step replaces that line with one naming the make target
+       and the project's script, and fails a file that names any of the
+       four tools.
+     - make views-selftest (plants writer-line and writer-name for each
+       bin); the sign-off's rebuilt check compares the committed views
+   * - E6
+     - WRITE_ERROR is a spare flip-flop that keeps its spare name, and the
+       equivalence checker pairs registers by the names of synthesis, so
+       its proof of the first edit ended undecided after 532 s.
+     - medium
+     - The proof's copy of the netlist names the spare as synthesis names
+       u_csr.write_error (scripts/proof_names.py). A rename changes no
+       function. The netlist itself keeps the spare's name.
+     - make eco-1.3 and make eco (proof in 28 s and 21 s); the sign-off's
+       equiv and rtl checks on the netlists as they are
+   * - E7
+     - Rerouting a net that already reaches M5 changes masks above M4. The
+       first trial read access, the inverted core reset and req_wstrb[0]
+       there, and V4 to M7 changed.
+     - high
+     - The script reads the nearest copy of such a net behind the existing
+       buffers and inverters whose wiring stays on M1 to M4, through a spare
+       inverter where only the other sense qualifies.
+     - make metal-layers on the second trial and on make signoff

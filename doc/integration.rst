@@ -12,9 +12,9 @@ Revisions
 ---------
 
 ======== ========= ========= ============================================ ==================
-Bin      clk       axil_clk  Layout (release 1.2)                         Views
+Bin      clk       axil_clk  Layout (release 1.3)                         Views
 ======== ========= ========= ============================================ ==================
-820 MHz  1219.5 ps 2439 ps   spare ECO on the 820 MHz bin of 1.1          ``build/views/820``
+820 MHz  1219.5 ps 2439 ps   metal-only change of the 820 MHz bin of 1.2  ``build/views/820``
 850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz bin      ``build/views/850``
 ======== ========= ========= ============================================ ==================
 
@@ -40,6 +40,26 @@ the timing ECO on a copy of the result. The ports, the outline, the pins, the
 macros, the power grid and the clock tree buffers stay as in releases 1.0
 and 1.1, so a chip that placed a 1.1 view takes the 1.2 view in the same
 place.
+
+Release 1.3 makes refused writes visible, as a metal-only change of both
+bins on the base layers of release 1.2. The interface description gives each
+rule. At the ports you see:
+
+=================================== ====================== ======================
+Event                               Release 1.2            Release 1.3
+=================================== ====================== ======================
+Write to ID, STATUS, a counter or   BRESP OKAY             BRESP SLVERR, nothing
+MAX_DISTANCE                                               changes
+STATUS bit 3                        reads 0                WRITE_ERROR, set by
+                                                           every SLVERR write
+CTRL bit 2                          ignored, reads 0       CLEAR_ERROR, write 1
+                                                           with strobe 0; reads 0
+ID                                  0x484A1104             0x484A2104
+=================================== ====================== ======================
+
+Every cell, fill and decap cell of release 1.2 stays in place, so a chip
+that placed a 1.2 view takes the 1.3 view in the same place, and only the
+masks M2 to M4 and the vias V1 to V3 differ from release 1.2.
 
 Against release 1.0 (run signoff-1), no port margin of release 1.1 moved by
 more than 1.3 ps (axil_clk outputs, setup at SS), the clk insertion delays
@@ -80,11 +100,16 @@ TIEHIx1      52    1          drives the group's ``spare_gNN_hi``
 
 Each bank's channel holds three groups, and the band south of the banks a
 grid of ten columns and four rows, less the points on the output buffer's
-macros. Every logic cell lies within 30 um, Manhattan, of a group's gates
-(25.3 um at most). ``make spare-report`` writes
+macros. Every logic cell lies within 30 um, Manhattan, of a group's gates.
+The largest such distance is 23.6 um, from the spare report of runs eco12-1
+and signoff-3, measured from each logic cell's center to the nearest edge
+of a group's footprint. ``make spare-report`` writes
 ``build/eco-1.2/spare_report.txt`` with every group's cells and place, and
 ``build/eco-1.2/scan_links.txt`` gives each spare flip-flop's clock net and
 the chain that it sits in.
+
+Every spare flip-flop is clocked from clk. A late change in the AXI4-Lite
+domain that needs a register finds none, and would need every layer.
 
 Every spare and tie cell is named ``spare_gNN_KIND_I``: the group, the kind
 in lower case (sdfh, inv, buf, nand2, nor2, and2, or2, ao22, ao21, oa21,
@@ -94,27 +119,57 @@ holds 0, is clocked from the clk leaf net of a nearby register and shifts
 with its chain, so the chains are one flip-flop longer for each spare that
 they hold.
 
-A later change takes spares by rewiring metal alone. The script that makes
-it must:
+A later change takes spares by rewiring metal alone, as release 1.3 did
+(``eco/metal.tcl``). Such a script clears dont_touch on each spare that it
+takes and on a tie net around each disconnect, moves the inputs from the
+ties to the logic, keeps a flip-flop on its clock net and in its chain,
+adds, removes and moves no cell, and routes only the nets that it touched,
+on M2 to M4. A DEF carries no dont_touch, so it is set again by name in the
+final database.
 
-* clear dont_touch on each spare that it takes, since the spares, their ties
-  and tie nets carry dont_touch, and the database refuses to disconnect a pin
-  of a dont_touch cell;
-* move each taken input from its tie net to the logic and connect the
-  spare's output to its load;
-* keep a taken flip-flop on its clock net and in its chain, and move only its
-  D pin off the tie;
-* add, remove and move no cell, and route only the nets that it touched;
-* be signed off under a frozen section that keeps base_layers against the
-  bin that it changes.
+Spares used in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No metal-only change is made or rehearsed in this release. The script is
-written and first run on a real change.
+Release 1.3 took 19 spares from g22 and g32, the two groups nearest
+hjt_csr. ``build/eco-1.3/used_spares.txt`` lists them and ``make
+spare-report-1.3`` checks them.
+
+=================== ======== ================================================
+Spare               Kind     Function
+=================== ======== ================================================
+spare_g22_sdfh_0    SDFHx1   WRITE_ERROR (QN is WRITE_ERROR inverted)
+spare_g22_inv_0     INVx2    WRITE_ERROR in true sense
+spare_g22_inv_1     INVx2    copy of req_wstrb[0] in inverted sense
+spare_g22_and2_0    AND2x2   decode: the low block 0x000 to 0x00C
+spare_g22_nand2_0   NAND2x1  decode: not the low block
+spare_g22_nor2_0    NOR2x1   decode: CTRL or SEED
+spare_g22_nand2_1   NAND2x1  decode: not CTRL
+spare_g32_nand2_1   NAND2x1  decode: not STATUS
+spare_g22_oa21_0    OA21x2   refuse: a write that is not to CTRL or SEED
+spare_g22_ao21_0    AO21x1   refuse: next state of ack_error
+spare_g22_ao22_0    AO22x1   WRITE_ERROR set on a write answered SLVERR
+spare_g32_and2_0    AND2x2   WRITE_ERROR: a write is taken
+spare_g32_oa21_0    OA21x2   WRITE_ERROR kept unless cleared
+spare_g32_ao22_0    AO22x1   WRITE_ERROR next state, zero on core reset
+spare_g22_nor2_1    NOR2x1   CLEAR_ERROR: strobe 0 and bit 2 written
+spare_g32_nand2_0   NAND2x1  CLEAR_ERROR: not a CTRL write of bit 2
+spare_g22_or2_0     OR2x2    STATUS: address bit 3 or WRITE_ERROR low
+spare_g32_nor2_0    NOR2x1   STATUS: WRITE_ERROR read at 0x008
+spare_g32_ao21_0    AO21x1   STATUS: next state of ack_rdata[3]
+=================== ======== ================================================
+
+What is left, by kind: 51 SDFHx1, 102 INVx2, 52 BUFx4, 100 NAND2x1, 101
+NOR2x1, 50 AND2x2, 51 OR2x2, 50 AO22x1, 50 AO21x1, 50 OA21x2 and 52 XOR2x1,
+with every group's ties. Every group still has free gates, so the largest
+distance from a logic cell to a group with free gates stays 23.6 um (spare
+report of the 1.3 database). g22 has 2 gates left and g32 has 6.
 
 Views
 -----
 
-Each folder holds the same files.
+``make views`` writes the views of the 820 MHz bin into ``build/views/820/``
+and those of the 850 MHz bin into ``build/views/850/``. Each folder holds the
+same files.
 
 ================================================= ===============================================
 File                                              Content
@@ -127,6 +182,16 @@ File                                              Content
 ``hjt_slice_func.sdc``, ``hjt_slice_shift.sdc``   the block's own constraints by mode
 ``summary.txt``                                   model values, port budgets and worst slacks
 ================================================= ===============================================
+
+The abstract and the three timing models of each bin are also committed under
+``views/820/`` and ``views/850/``, so you can take them from a clone without
+running the layout. ``make views-commit`` copies them there once ``make
+views`` has checked them. Each ``make signoff`` builds the views again, and
+the sign-off compares the committed copies with the new ones, allowing 1% or
+0.5 ps on timing values. The first line of each of these files names the bin,
+the corner of a model, and the make target and script that wrote it. The
+layout, netlist, parasitics and constraints are not committed, and you build
+them with ``make views``.
 
 Abstract and power
 ------------------

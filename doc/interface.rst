@@ -168,12 +168,12 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide.
 
-======= ============= ====== ============ ===================================================
+======= ============= ====== ============ ================================================================
 Address Name          Access Reset        Content
-======= ============= ====== ============ ===================================================
-0x000   ID            RO     0x484A11nn   bits 7:0 NUM_BANKS, bits 11:8 MAJOR, bits 15:12 MINOR
-0x004   CTRL          RW     0x00000001   bit 0 ENABLE, bit 1 CLEAR (reads 0)
-0x008   STATUS        RO     0x00000000   bit 0 BUSY, bit 1 CLEARING, bit 2 OVERFLOW
+======= ============= ====== ============ ================================================================
+0x000   ID            RO     0x484A21nn   bits 7:0 NUM_BANKS, bits 11:8 MAJOR, bits 15:12 MINOR
+0x004   CTRL          RW     0x00000001   bit 0 ENABLE, bit 1 CLEAR and bit 2 CLEAR_ERROR (both read 0)
+0x008   STATUS        RO     0x00000000   bit 0 BUSY, bit 1 CLEARING, bit 2 OVERFLOW, bit 3 WRITE_ERROR
 0x00C   SEED          RW     0x9E3779B9   hash seed, written only while the table is empty and idle
 0x010   BUILDS        RO     0            build keys accepted
 0x014   PROBES        RO     0            probe keys accepted
@@ -183,20 +183,43 @@ Address Name          Access Reset        Content
 0x024   OCCUPANCY     RO     0            entries stored in the table
 0x028   STALLS        RO     0            cycles with build_valid or probe_valid high and its ready low
 0x02C   MAX_DISTANCE  RO     0            bits 3:0 largest distance at which an entry took a slot
-======= ============= ====== ============ ===================================================
+======= ============= ====== ============ ================================================================
 
 The reset values are those after a core reset. An AXI4-Lite reset alone
 changes no register.
 
 * A read of any other address, or of an address whose bits 1:0 are not zero,
-  returns 0 with SLVERR. A write to such an address changes nothing and gets
-  SLVERR.
-* A write to a read-only register changes nothing and gets OKAY.
+  returns 0 with SLVERR. Every other read returns the register with OKAY.
 * Write strobes apply per byte to CTRL and SEED. A byte whose strobe is 0 keeps
-  its value, and CTRL.CLEAR is written only when strobe 0 is set.
+  its value, and CTRL.CLEAR and CTRL.CLEAR_ERROR are written only when strobe
+  0 is set.
 * The counters are 32 bits wide and wrap. STALLS counts at most one per
   cycle. BUILDS, PROBES and STALLS take an event into the count one edge after
   the event.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+The core answers a write with OKAY when it carries the write out, and with
+SLVERR when it refuses it. A refused write changes nothing but
+STATUS.WRITE_ERROR, which it sets (see WRITE_ERROR). The response does not
+depend on the strobes. Revision 1.3 refuses writes to the read-only
+registers, which the earlier revisions answered with OKAY.
+
+=============================== ======== ======================= ===================================
+Write                           Response Effect                  Before revision 1.3
+=============================== ======== ======================= ===================================
+CTRL, strobe 0 set              OKAY     ENABLE, CLEAR and       OKAY, without CLEAR_ERROR
+                                         CLEAR_ERROR written
+CTRL, strobe 0 clear            OKAY     none                    OKAY
+SEED, table empty and idle      OKAY     bytes with strobe set   OKAY
+SEED, at any other time         SLVERR   none                    SLVERR
+ID, STATUS, the seven counters  SLVERR   none                    OKAY, no effect
+MAX_DISTANCE                    SLVERR   none                    OKAY, no effect, in 1.1 and 1.2.
+                                                                 SLVERR in 1.0, where 0x02C is
+                                                                 unmapped.
+Unmapped or misaligned address  SLVERR   none                    SLVERR
+=============================== ======== ======================= ===================================
 
 CTRL
 ~~~~
@@ -219,14 +242,29 @@ kept and delivered.
 The end of a core reset starts the same sweep, so STATUS.CLEARING is 1 and the
 stream readys are low for 256 to 270 cycles after rst_n rises.
 
+Writing 1 to CLEAR_ERROR clears STATUS.WRITE_ERROR, and writing 0 leaves it.
+CLEAR_ERROR does not touch the table, the counters or the streams. Every CTRL
+write with strobe 0 set also writes ENABLE, so write 0x00000005 to clear
+WRITE_ERROR and keep the slice enabled.
+
 ID
 ~~
 
-ID reads 0x484A11nn, where nn is NUM_BANKS (0x04). MAJOR (bits 11:8) is 1 and
-MINOR (bits 15:12) is the revision of this register map: 1 in revision 1.1,
-which adds MAX_DISTANCE, and 0 in revision 1.0 (0x484A01nn), where 0x02C
-is unmapped and answers SLVERR. Software that finds MINOR at 0 must not
-read MAX_DISTANCE.
+ID reads 0x484A21nn, where nn is NUM_BANKS (0x04). MAJOR (bits 11:8) is 1 and
+MINOR (bits 15:12) is the revision of this register map.
+
+======== ========== ===== ============================================================
+Release  ID         MINOR Register map
+======== ========== ===== ============================================================
+1.0      0x484A01nn 0     first map, 0x02C unmapped
+1.1, 1.2 0x484A11nn 1     adds MAX_DISTANCE at 0x02C (release 1.2 changes no register)
+1.3      0x484A21nn 2     adds SLVERR for writes to read-only registers,
+                          STATUS.WRITE_ERROR and CTRL.CLEAR_ERROR
+======== ========== ===== ============================================================
+
+Software that finds MINOR at 0 must not read MAX_DISTANCE. Software that finds
+MINOR below 2 must not rely on the rules of revision 1.3 (the SLVERR of a
+write to a read-only register, WRITE_ERROR and CLEAR_ERROR).
 
 STATUS
 ~~~~~~
@@ -235,7 +273,37 @@ BUSY is 1 while any key is inside the slice, from its acceptance to the end of
 its chain or its last compare. Matches waiting in the output buffer do not
 count. CLEARING is 1 during the drain and the sweep of a clear and during the
 sweep after a core reset. OVERFLOW is set by the first dropped entry and stays
-set until a core reset or a clear.
+set until a core reset or a clear. WRITE_ERROR is set by a refused write, as
+the next section gives.
+
+WRITE_ERROR
+~~~~~~~~~~~
+
+WRITE_ERROR tells you that the core has refused a write since the last core
+reset or since you last cleared it. Every write that the core answers with
+SLVERR sets it, whatever the reason (see Write responses). It stays set until
+a core reset or until you write 1 to CTRL.CLEAR_ERROR with strobe 0 set. A
+table clear (CTRL.CLEAR) leaves it as it is, and so do reads and every other
+write answered with OKAY.
+
+A refused write can meet another event that acts on WRITE_ERROR, with the
+outcomes below.
+
+================================== =======================================================
+Events                             Outcome
+================================== =======================================================
+Refused write and core reset       The reset wins, and WRITE_ERROR reads 0 after the
+                                   reset. A write caught by the reset is answered with
+                                   SLVERR by the AXI4-Lite slave itself (see Core reset
+                                   alone). It never reaches the core and sets nothing.
+Refused write and CLEAR_ERROR      They can't meet. The core takes one request at a
+                                   time and accepts every CTRL write, so a set and a
+                                   clear never fall on one edge. The later of the two
+                                   writes decides the value.
+Refused write and AXI4-Lite reset  A write that reached the core before the reset sets
+                                   WRITE_ERROR, although the reset drops its response.
+                                   A write that had not reached the core sets nothing.
+================================== =======================================================
 
 SEED
 ~~~~

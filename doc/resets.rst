@@ -28,8 +28,9 @@ Edge      Event
 0         rst_n is sampled low into the first register.
 1         core_reset rises.
 2         Every register of hjt_csr takes the reset. The acknowledge toggle
-          is cleared and ack_error is set, CTRL, SEED and STATUS.OVERFLOW
-          return to their reset values, and the clear control enters the
+          is cleared and ack_error is set, CTRL, SEED, STATUS.OVERFLOW and
+          (from revision 1.3) STATUS.WRITE_ERROR return to their reset
+          values, and the clear control enters the
           drain. The counters take the reset at this edge too, because the
           latch of each clock gate is transparent while clk is low and
           passes enable, which includes core_reset, from edge 1 on.

@@ -583,6 +583,11 @@ release 1.0 in ``runs/base-1.0.sha256``. ``design.json`` describes revision
 1.0 and ``design-1.1.json`` revision 1.1, which names the patched copies of
 the changed modules and the unchanged ones in ``rtl/``.
 
+Revision 1.3 is kept in the same way. ``eco/rev1.3/rtl.patch`` changes
+hjt_csr alone, and ``make rev-1.3`` applies it after the revision 1.1 patches
+to copies in ``build/rev1.3/``. ``design-1.3.json`` names those copies, and
+the benches and the sign-off configurations of both bins read it.
+
 Revision 1.1
 ------------
 
@@ -736,15 +741,111 @@ every gate input tied, every gate output unloaded, every flip-flop clocked
 from clk and in a chain, dont_touch, the groups in each channel and the
 largest distance from a logic cell to a group.
 
+Revision 1.3
+------------
+
+Revision 1.3 refuses every write to a read-only register, records each
+refused write in STATUS.WRITE_ERROR and adds CTRL.CLEAR_ERROR to clear it.
+ID reads 0x484A21nn. The interface description gives the responses, the
+history of ID and the outcome where a refused write meets a reset or a clear
+(sections Write responses, ID and WRITE_ERROR). Release 1.3 carries the
+revision in both bins as a metal-only change on the base layers of release
+1.2, built from its spare cells.
+
+The change is in hjt_csr alone:
+
+* The error term of the acknowledge now also covers every write whose
+  address is neither CTRL nor SEED. No write enable changes, so such a write
+  still stores nothing.
+* WRITE_ERROR is one flip-flop on clk. It is set on the edge on which the
+  core takes a write that it answers with SLVERR, and cleared by core_reset
+  and by a CTRL write with strobe 0 and bit 2 set. The sync clear of the
+  counters does not reach it.
+* The core reset comes first in its next-state logic, and the core takes no
+  request while in reset. A set and a clear never fall on one edge, because
+  the acknowledge lets one request in at a time and a CTRL write is never
+  refused.
+* STATUS bit 3 reads WRITE_ERROR, and CTRL bit 2 reads 0. Against revision
+  1.1, bit 12 of ID falls and bit 13 rises.
+
+Metal-only change
+-----------------
+
+Release 1.3 keeps every cell, fill and decap cell of the 820 MHz bin of
+release 1.2 where it is, so the chip's base layers stay. The new logic is
+built from spare gates and one spare flip-flop, and only the wiring of the
+nets whose pins change is made again.
+
+``eco/metal.tcl`` finds its objects by query. The changed registers are found
+by name (ack_error, ack_rdata[3], [12] and [13], and the first stage of the
+core reset). The address decode, access and req_write are the nets on the
+pins of the decode that revision 1.1 added, and the old next states are the
+nets on the registers' D pins. The spares are taken kind by kind from the
+groups nearest the middle of hjt_csr, g22 first (7 um) and then g32 (18 um).
+
+============== ===== ==================================================
+Function       Cells Kinds
+============== ===== ==================================================
+decode         5     AND2, NAND2 (3), NOR2: the low block 0x000 to
+                     0x00C, CTRL or SEED, not CTRL, STATUS
+refuse         2     OA21 (read-only write), AO21 (next state of
+                     ack_error)
+write_error    7     SDFHx1, INV, AND2, AO22 (2), OA21, and the NOR2 and
+                     NAND2 of the clear (clear_error)
+status         3     OR2, NOR2, AO21 (next state of ack_rdata[3])
+copy           1     INV, for a copy of req_wstrb[0] in the needed sense
+============== ===== ==================================================
+
+Each gate that is taken has every input on logic and its output loaded.
+WRITE_ERROR is the spare SDFHx1 of g22. Its D leaves TIELO for the next
+state, and its CLK, SI and SE stay as release 1.2 stitched them, so it stays
+on its clk leaf and in its chain, whose next flop reads its QN as before.
+The flip-flop keeps its spare name, so the equivalence step names it as
+synthesis names u_csr.write_error in the copy of the netlist that it proves
+(``build/eco-1.3/register_names.txt``).
+
+ID needs no spare. The AO21 with which revision 1.1 raised bit 12 now
+raises bit 13, and bit 12 takes back its old next state, so only three pins
+move.
+
+A new load on a net whose wiring reaches M5 would have that net routed
+again from scratch, and so change the masks above M4. Three of the nets
+that the logic reads do (access, the inverted core reset and req_wstrb[0]).
+The script reads instead the nearest copy of each behind the existing
+buffers and inverters whose wiring stays on M1 to M4, and takes one spare
+inverter where only a copy of the other sense qualifies.
+
+The route step reads the edited DEF in a session of its own, holds every
+other net as special wiring, routes the 37 changed nets on M2 to M4 and
+splices their wiring back, so that every other line of the DEF stays as it
+was. A DEF carries no dont_touch, so the final step sets it again by name on
+the free spares, their ties and the tie nets. The masks that changed, from
+``make metal-layers`` on the GDS of the 1.2 and 1.3 bins, are M2, V1, V2,
+M3, V3 and M4. M1 and everything from V4 up, the power grid included, are
+equal in the GDS. The sign-off's frozen check holds V4 to M9 under its
+layers item. It counts a via on both of its metals, so the new M1 to M2 vias
+on pins count as changes on M1, and M1 is left out of that item.
+
+The change is accepted on the sign-off's slack of both bins against those
+of release 1.2 (``make eco-1.3-accept`` and ``make eco-1.3-accept-850``).
+Hold at FF must keep 10 ps in func and shift. Setup at SS may fall only on
+the registers whose next state was rewired (``build/eco-1.3/endpoints.txt``),
+and must stay positive there, since those paths are new or longer by the
+new gates. A hold miss would be mended by a route detour or by spare buffers
+and inverter pairs, because no cell can be added.
+
 850 MHz revision
 ----------------
 
 The 850 MHz revision is the routed 820 MHz database with timing fixes made
 by ECO. Both revisions ship. The RTL, the flow scripts and the constraints
-are those of the 820 MHz revision. In release 1.2, ``make eco`` works on a
-copy of the 820 MHz bin of release 1.2 (``build/eco-1.2``), and each round
-is proved against the revision 1.1 RTL, which release 1.2 keeps. The outline, pins, macros,
-power grid and clock trees stay as they are.
+are those of the 820 MHz revision. In release 1.3, ``make eco`` works on a
+copy of the 820 MHz bin of release 1.3 (``build/eco-1.3``), and each round
+is proved against the revision 1.3 RTL. The outline, pins, macros, power
+grid and clock trees stay as they are. Both bins share the base layers of
+release 1.2, so release 1.3 runs round 0 alone. A miss at 850 MHz would be
+mended inside the metal-only change, for both bins, and never by a sizing
+or buffering round.
 
 Clocks
 ~~~~~~
@@ -806,22 +907,17 @@ swap keeps the footprint, so it needs no placement or routing.
 Frozen layout
 ~~~~~~~~~~~~~
 
-In release 1.2 the sign-off's frozen check of the 820 MHz bin starts from
-the routed 1.0 database. It keeps the pins, the pin order, the outline, the
-placement of every start cell and the clock trees, except the four
-MAX_DISTANCE flip-flops of revision 1.1 and the spare flip-flops, which are
-new sinks of clk leaf nets. The logic is not kept, because the function
-changed in revision 1.1, and the equiv and rtl checks prove it instead. The
-frozen check of the 850 MHz bin keeps the same from the same start. It
-can't start from the 820 MHz bin, as the plan of release 1.2 asked: when
-round 0 of the timing ECO changes nothing, the 850 MHz layout equals that
-bin byte for byte, and the sign-off stops a frozen check whose start is the
-final layout itself. Its touched-share goal therefore takes off the 982
-cells that the functional ECO (122) and the spare ECO (860) added, each
-counted in its own record, so that the share is that of the timing ECO
-alone. ``build/eco/touched.txt`` counts the same share against the 820 MHz
-bin directly.
-``make check-frozen-1.2`` (820 MHz bin) and ``make check-frozen``
+In release 1.3 the sign-off's frozen check of both bins starts from the
+820 MHz bin of release 1.2, which differs from either 1.3 layout. It keeps
+the base layers (the same cells in the same places, fill and decap too), the
+pins, the pin order, the outline, the placement and the clock trees, and
+holds the layers from V4 to M9 under its layers item. The logic is not
+kept, because the function changed in revision 1.3, and the equiv and rtl
+checks prove it instead. Release 1.2 started both checks from the routed
+1.0 database, and its 850 MHz goal took off a typed count of the cells of
+the earlier ECOs, because the sign-off stops a frozen check whose start is
+the final layout itself. The 1.2 start removes both.
+``make check-frozen-1.3`` (820 MHz bin) and ``make check-frozen``
 (850 MHz bin) compare the routed DEF files with the 1.0 DEF for the rest of
 what must stay: the die, rows and tracks, every pin shape, the places,
 orientations and placement status of the ten macros and of every tap cell,
@@ -841,23 +937,23 @@ includes clock tree, hold and tie cells, and leaves out the macros, the tap
 cells, and the fill and decap cells of the final stage, which carry no
 logic.
 
-=================================== ========= ============ ============
-Cells of the 820 MHz database       1.0       1.1          1.2
-=================================== ========= ============ ============
-Standard cells, counted             67,016    67,138       67,998
-Tap cells, left out                 5,228     5,228        5,228
-Fill and decap cells, left out      106,404   106,402      106,383
-Macros, left out                    10        10           10
-Touched cells allowed (5%)          3,350     3,356        3,399
-=================================== ========= ============ ============
+=================================== ========= ============ ============ ============
+Cells of the 820 MHz database       1.0       1.1          1.2          1.3
+=================================== ========= ============ ============ ============
+Standard cells, counted             67,016    67,138       67,998       67,998
+Tap cells, left out                 5,228     5,228        5,228        5,228
+Fill and decap cells, left out      106,404   106,402      106,383      106,383
+Macros, left out                    10        10           10           10
+Touched cells allowed (5%)          3,350     3,356        3,399        3,399
+=================================== ========= ============ ============ ============
 
 The 1.1 database is the 1.0 one with the functional ECO's 122 cells added,
 892 fill and decap cells taken out and 890 put back. The 1.2 database is
-the 1.1 one with the spare ECO's 832 cells and 28 hold buffers added. The
-SLVT share stays within 32% of the counted cells.
+the 1.1 one with the spare ECO's 832 cells and 28 hold buffers added, and
+the 1.3 database has the same cells in the same places. The SLVT share stays
+within 32% of the counted cells.
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
-goal on the touched share in the 850 MHz sign-off configuration divides by
-the count above and takes off the cells of the earlier ECOs. When the
-820 MHz database changes, you must renew both numbers in that goal and the
-count in this table.
+goal on the touched share in the 850 MHz sign-off configuration counts from
+the 820 MHz bin of release 1.2 and divides by the count above. When that
+start changes, you must renew the count in the goal and in this table.
