@@ -110,9 +110,9 @@ message.
 ## Using the repository
 
 The test command is `make test`, which CI runs through `.ci/run`. It patches
-the revision 1.1 sources, lints the RTL of both revisions, runs the unit
+the revision 1.1 and 1.3 sources, lints the RTL of 1.0, 1.1 and 1.3, runs the unit
 testbenches and the count of same-edge takes in the RTL bench, runs the
-sign-off command on the revision 1.1 sources (`lock`, `design`, `bench`,
+sign-off command on the revision 1.3 sources (`lock`, `design`, `bench`,
 `coverage`, `mutants`), runs the 1.0 flow through global placement, proves
 that netlist equal to the 1.0 RTL, runs the sign-off command's early checks,
 and runs the project's own floorplan, scan shift, target, reset and
@@ -125,16 +125,20 @@ The RTL and benches of release 1.0 stay in `rtl/` and `tb/`, described by
 `design.json`. Revision 1.1 is the patch `eco/rev1.1/rtl.patch` with its bench
 changes in `eco/rev1.1/tb.patch`, which `make rev-1.1` applies to copies in
 `build/rev1.1/`, described by `design-1.1.json`. Release 1.2 keeps that RTL.
-The flow builds the 1.0 database, and the ECOs build revision 1.1 and
-release 1.2 on it.
+Revision 1.3 is `eco/rev1.3/rtl.patch` and `eco/rev1.3/tb.patch`, which `make
+rev-1.3` applies after the 1.1 patches to copies in `build/rev1.3/`,
+described by `design-1.3.json`. The flow builds the 1.0 database, and the
+ECOs build revision 1.1, release 1.2 and release 1.3 on it.
 
-`make signoff` rebuilds both bins of release 1.2 from the sources: the 1.0
+`make signoff` rebuilds both bins of release 1.3 from the sources: the 1.0
 flow to GDS and its comparison with release 1.0, the functional ECO of
 revision 1.1 on it and its comparison with release 1.1, the spare ECO on
-that with its acceptance and report, the timing ECO on a copy of the result,
-the hand-off views of both bins, the full sign-off of each configuration
-(`signoff/hjt_slice.toml` and `signoff/hjt_slice_850.toml`, both of release
-1.2) and the project's own checks of both bins. With `SIGNOFF_ARGS=--record`
+that and its comparison with release 1.2, the metal-only change of revision
+1.3 on that with its acceptance, layer comparison and spare report, the
+timing ECO on a copy of the result, the hand-off views of both bins, the
+full sign-off of each configuration (`signoff/hjt_slice.toml` and
+`signoff/hjt_slice_850.toml`, both of release 1.3) and the project's own
+checks of both bins. With `SIGNOFF_ARGS=--record`
 both sign-offs write their figures to `runs/signoff.csv`. `make release` then
 runs both sign-offs with the release bars. From a clean clone `make signoff` took 112 minutes (run signoff-3), 38 of them in the 820 MHz sign-off, 29 in the 850 MHz one and 31 in the three ECOs and the acceptance of the spares. Run one sign-off at a time, because each takes much
 of the machine's memory. Only the sign-off command's SIGNOFF PASS signs the
@@ -143,8 +147,8 @@ block off.
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs |
-| `make rev-1.1` | the revision 1.1 RTL and benches, patched into `build/rev1.1/` |
-| `make bench` | the top-level testbench of revision 1.1 in Verilator |
+| `make rev-1.1`, `make rev-1.3` | the revision 1.1 and 1.3 RTL and benches, patched into `build/rev1.1/` and `build/rev1.3/` |
+| `make bench` | the top-level testbench of revision 1.3 in Verilator |
 | `make model` | the protocol models (outside CI, needs rumur) |
 | `make place` | synthesis, floorplan and placement of 1.0 into `build/flow/` |
 | `make final` | clock trees, repair, routing and GDS of 1.0 after placement |
@@ -154,18 +158,26 @@ block off.
 | `make check-base-1.1` | the rebuilt 820 MHz database of 1.1 against the digests of release 1.1 |
 | `make eco-1.2` | the spare ECO of release 1.2 on the 1.1 database, into `build/eco-1.2/` |
 | `make eco-1.2-accept` | the sign-off's hold and setup of the 1.1 and 1.2 bins, before and after |
-| `make spare-report`, `make spare-report-selftest` | the spare cells of the 1.2 database, and 14 plants that the report must catch |
+| `make check-base-1.2` | the rebuilt 820 MHz bin of 1.2 against the digests of release 1.2 |
+| `make spare-report`, `make spare-report-selftest` | the spare cells of the 1.2 database, and the plants that the report must catch |
+| `make synth-1.3` | synthesis of revision 1.3, the netlist that its sign-off compares with |
+| `make eco-1.3` | the metal-only change of release 1.3 on the 1.2 bin, into `build/eco-1.3/` |
+| `make eco-1.3-accept`, `make eco-1.3-accept-850` | the sign-off's slack of each 1.3 bin beside the same bin of 1.2 |
+| `make metal-layers` | the GDS of the 1.2 and 1.3 bins compared layer by layer; fails if a layer above M4 changed |
+| `make spare-report-1.3`, `make spare-report-1.3-selftest` | used and free spares of the 1.3 database, and the plants that the report must catch |
+| `make metal-route-selftest`, `make metal-layers-selftest`, `make metal-accept-selftest` | plants that the route check, the layer comparison and the acceptance must catch |
 | `make bench-takes` | the traffic and workload runs with the count of same-edge takes |
 | `make eco` | the 850 MHz bin by timing ECO rounds on a copy of the 820 MHz bin, into `build/eco/` |
 | `make eco-hold-selftest` | a shift-link hold failure planted in a copy of the 1.0 database, mended by the hold round |
 | `make views` | the hand-off views of both bins into `build/views/820/` and `build/views/850/` |
+| `make views-commit` | the views, then their LEF and Liberty copied into `views/` for a commit |
 | `make check-floorplan` | the floorplan and scan target check |
 | `make place-global` | the flow through global placement, where CI stops |
 | `make flow-checks-selftest` | plants faults in the flow's design checks and expects each to fail |
 | `make signoff` | both bins from the sources, their full sign-offs and the own checks |
 | `make release` | both sign-offs with the release bars, after `make signoff` |
-| `make check-frozen-1.2`, `make check-frozen` | each bin against the outline, pins, macros, taps and power grid of the 1.0 database |
-| `make scan-shift`, `make reset-x`, `make targets` and their `-1.2` forms | the project's own checks |
+| `make check-frozen-1.3`, `make check-frozen` | each bin against the outline, pins, macros, taps and power grid of the 1.0 database |
+| `make scan-shift`, `make reset-x`, `make targets` and their `-1.2` and `-1.3` forms | the project's own checks |
 
 You need these tools:
 
@@ -176,7 +188,9 @@ You need these tools:
 - Verilator, OpenROAD, Python 3, ImageMagick for `make images` and, for
   `make model`, rumur.
 
-`build/` holds every result and is never committed. Make it a link to a folder
+`views/` holds the committed LEF and Liberty models of both bins, written by
+`make views-commit` and compared with the rebuilt ones by the sign-off's
+rebuilt check on every `make signoff`. `build/` holds every other result and is never committed. Make it a link to a folder
 outside the checkout if you want results to survive a clean checkout.
 
 ## Documents
