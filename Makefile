@@ -158,4 +158,4 @@ images:
 	convert $(BUILD)/flow/hjt_slice_routed.png -resize 900x -colors 256 doc/images/hjt_slice_routed.png
 	convert $(BUILD)/eco-1.1/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.1.png
 	convert $(BUILD)/eco-1.2/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.2.png
-	convert $(BUILD)/eco-1.3/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.3.png
+	convert $(BUILD)/eco-1.3/hjt_slice.png -resize 640x -colors 128 doc/images/hjt_slice_routed_1.3.png

@@ -261,38 +261,40 @@ The table gives the worst slack of the paths between the ports and the
 block's registers, in the functional mode with the block's parasitics and
 constraints. It is the margin that the block leaves to the chip beyond the
 budgets above, the 8 ps of hold uncertainty and the setup uncertainty of the
-specification. The figures are from run signoff-3 (``make signoff`` from a
-clean clone of commit 3ae3611, release 1.2), whose ``make views`` printed them
-in each folder's ``summary.txt``. The 850 MHz bin of that run is the 820 MHz
+specification. The figures are those that ``make views`` printed in each
+folder's ``summary.txt`` for release 1.3, on the development build of run
+eco13-1, whose views equal those committed under ``views/`` and those that
+run signoff-4 rebuilt (its rebuilt check). The 850 MHz bin is the 820 MHz
 layout unchanged, because round 0 of the timing ECO found every timing check
 met at 1176 ps, so the two bins differ only where the period counts.
 
 ========================= ========= ========= ========= =========
 Worst slack (ps)          820 SS    820 FF    850 SS    850 FF
 ========================= ========= ========= ========= =========
-clk inputs, setup         +188.9*   +377.3*   +164.9*   +353.4*
-clk inputs, hold          +48.7     +18.0     +48.7     +18.0
-clk outputs, setup        +390.4    +517.8    +366.4    +493.8
-clk outputs, hold         +126.6    +55.5     +126.6    +55.5
-axil_clk inputs, setup    +672.0    +849.9    +632.8    +810.8
+clk inputs, setup         +188.7*   +376.9*   +164.8*   +353.0*
+clk inputs, hold          +48.6     +17.6     +48.6     +17.6
+clk outputs, setup        +390.5    +518.2    +366.6    +494.3
+clk outputs, hold         +126.8    +55.9     +126.8    +55.9
+axil_clk inputs, setup    +671.9    +849.9    +632.8    +810.8
 axil_clk inputs, hold     +33.8     +12.3     +33.8     +12.3
-axil_clk outputs, setup   +816.3    +920.7    +777.1    +881.6
+axil_clk outputs, setup   +816.1    +920.6    +777.0    +881.5
 axil_clk outputs, hold    +90.3     +42.8     +90.3     +42.8
-all paths, setup          +188.9*   +377.3*   +164.9*   +353.4*
+all paths, setup          +98.2     +376.9*   +54.7     +353.0*
 all paths, hold           +28.2     +11.1*    +28.2     +11.1*
 ========================= ========= ========= ========= =========
 
-Against release 1.1 (run signoff-2), no port margin of release 1.2 moved by
-more than 1.1 ps (clk inputs, setup at SS, a macro path), and the axil_clk
-port margins did not move. The clk insertion delays still round to 368 ps at
-SS and 210 ps at FF, and the clk minimum period of the models rose by 1.5 ps
-to 1007.6 ps at SS. The spares load clk leaf nets inside the block and reach
-no port.
+Against release 1.2 (run signoff-3), no port margin of release 1.3 moved by
+more than 0.4 ps (clk inputs, hold at FF), and the axil_clk port margins
+moved by 0.2 ps at most. The clk insertion delays still round to 368 ps at
+SS and 210 ps at FF, and the clk minimum period of the models rose by
+2.0 ps to 1009.6 ps at SS. The worst setup of all paths at SS (+98.2 ps at
+820 MHz, +54.7 ps at 850 MHz) is new, from req_write on axil_clk into the
+WRITE_ERROR flip-flop, inside the block. It reaches no port.
 
 Hold at the axil_clk inputs is the tightest port margin. At FF it is 12.3 ps,
 on s_axil_araddr[9] into the read address register, so the neighbour's data
 must not change more than 12.3 ps before the mean clock arrival at the block.
-At the clk inputs it is 17.7 ps (probe_data[37] into the probe input buffer).
+At the clk inputs it is 17.6 ps (probe_data[37] into the probe input buffer).
 Flat timing at the chip can read a few ps worse than the block alone, and the
 chip's tree must take that into account. Hold does not depend on the period,
 so both revisions have the same hold figures until an ECO round changes a
