@@ -20,3 +20,7 @@ eco12-1,2026-12-24,d3ee32e,spare ECO of release 1.2 on the 1.1 database (820 MHz
 eco-3,2026-12-24,3ae3611,timing ECO round 0 on the 1.2 database in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.1647,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; rounds 1 and 2 not run; 0 of 3399 cells touched; round 0 proved equal to the 1.1 RTL
 signoff-3,2026-12-24,3ae3611,make signoff from a clean clone (release 1.2 both bins),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1886 and +0.1647,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 and 1.1 databases equal to their releases; SIGNOFF PASS for hjt_slice (30 passed) and hjt_slice_850 (29 passed); 31 of 31 steps pass; 112 min
 release-3,2026-12-24,3ae3611,sign-off with the release bars (both bins of release 1.2),1.2195 and 1.176,SS and FF extracted (sign-off),+0.1886 and +0.1647,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,build of signoff-3; SIGNOFF PASS for hjt_slice (31 passed; record 16 of 16) and hjt_slice_850 (30 passed; record 17 of 17); release 1.2
+eco13-1,2026-12-24,524a1e3,metal-only change of release 1.3 on the 1.2 bin (820 MHz; repeated in signoff-4),1.2195,SS and FF extracted (sign-off),+0.0982,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,19 spares taken (11 of g22 and 8 of g32); 0 cells added removed resized or moved; 37 nets routed again on M2 to M4; masks M2 M3 M4 V1 V2 V3 changed and M1 V4 to M9 equal; hold FF +11.1 ps unchanged; setup SS -0.1 ps on ends that the change left and +98.2 ps on the new path into WRITE_ERROR; proved equal to the 1.3 RTL
+eco-4,2026-12-24,e7bfae6,timing ECO round 0 on the 1.3 bin in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.0547,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; round 0 alone; 0 of 3399 cells touched; proved equal to the 1.3 RTL
+signoff-4,2026-12-24,e7bfae6,make signoff from a clean clone (release 1.3 both bins),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 1.1 and 1.2 databases equal to their releases; SIGNOFF FAIL for hjt_slice (30 passed) and hjt_slice_850 (29 passed) on the frozen layer M1 item alone (fixed in 7aa2bb4); 36 of 38 steps pass; 131 min
+release-4,2026-12-24,7aa2bb4,sign-off with the release bars (both bins of release 1.3),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,build of signoff-4 with the configurations of 7aa2bb4; SIGNOFF PASS for hjt_slice (32 passed; record 16 of 16; frozen 16 of 16) and hjt_slice_850 (31 passed; record 17 of 17; goals 5 of 5); release 1.3

@@ -8,11 +8,11 @@ hjt_slice,excepted_endpoints,0
 hjt_slice,exceptions,2
 hjt_slice,hold_slack_ns,0.011073
 hjt_slice,period_ns,1.2195
-hjt_slice,power_mw,75.9084
-hjt_slice,setup_slack_ns,0.188614
-hjt_slice,synth_cells,49728
-hjt_slice,timed_endpoints,104430
-hjt_slice,wire_length_um,551054
+hjt_slice,power_mw,75.9094
+hjt_slice,setup_slack_ns,0.098192
+hjt_slice,synth_cells,49739
+hjt_slice,timed_endpoints,104432
+hjt_slice,wire_length_um,551591
 hjt_slice_850,bench_build_keys_per_kcycle,500
 hjt_slice_850,bench_probe_keys_per_kcycle,1000
 hjt_slice_850,cell_area_um2,13674.8
@@ -23,8 +23,8 @@ hjt_slice_850,excepted_endpoints,0
 hjt_slice_850,exceptions,2
 hjt_slice_850,hold_slack_ns,0.011073
 hjt_slice_850,period_ns,1.176
-hjt_slice_850,power_mw,77.3527
-hjt_slice_850,setup_slack_ns,0.164689
-hjt_slice_850,synth_cells,49728
-hjt_slice_850,timed_endpoints,104430
-hjt_slice_850,wire_length_um,551054
+hjt_slice_850,power_mw,77.3537
+hjt_slice_850,setup_slack_ns,0.054692
+hjt_slice_850,synth_cells,49739
+hjt_slice_850,timed_endpoints,104432
+hjt_slice_850,wire_length_um,551591

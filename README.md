@@ -9,103 +9,107 @@ two to a 128-bit word, through an output buffer of two fakeregfile_128x64.
 Seed, control, counters and MAX_DISTANCE sit behind AXI4-Lite. The block is
 taken from RTL to GDS in ASAP7 at 820 MHz, and then to 850 MHz by timing ECO
 on the routed database. Release 1.1 adds MAX_DISTANCE by a functional ECO on
-the routed 1.0 database, and release 1.2 adds spare cells for metal-only
-changes by an ECO on the routed 1.1 database, with the function of 1.1.
+the routed 1.0 database, release 1.2 adds spare cells for metal-only changes
+by an ECO on the routed 1.1 database, with the function of 1.1, and release
+1.3 makes refused writes visible (SLVERR on a read-only register,
+STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2) as a metal-only change of
+both bins on the spares of 1.2.
 
-![Routed layout of release 1.2 with the spare groups marked, run signoff-3 at commit 3ae3611](doc/images/hjt_slice_routed_1.2.png)
+![Metal-only change of release 1.3 near the registers unit, run signoff-4 at commit e7bfae6](doc/images/hjt_slice_routed_1.3.png)
 
-The picture is the routed 820 MHz bin of release 1.2 from run signoff-3
-(`make signoff` from a clean clone of commit 3ae3611), drawn by
-`eco/spare_image.tcl`. The 52 spare groups are marked with
-their numbers, the gates in yellow and each group's flip-flop, which stands
-beside its clock register, in magenta. The four banks stand along the north
-edge in the column order 0, 1, 3, 2, each as a mirrored pair of macros around
-its logic channel, with three groups up each channel. The output buffer
-macros sit in the south-east under the match pins. The 1.1 layout with the
-functional ECO marked is `doc/images/hjt_slice_routed_1.1.png` (run
+The picture is the west edge of the routed 820 MHz bin of release 1.3 near
+hjt_csr, from run signoff-4 (`make signoff` from a clean clone of commit
+e7bfae6), drawn by `eco/metal_image.tcl`. The 37 nets that the metal-only
+change routed again, on M2 to M4, are drawn in yellow over the cells, and the
+19 spares that it took from groups g22 and g32 in magenta. The whole die of
+release 1.2 with its 52 spare groups numbered is
+`doc/images/hjt_slice_routed_1.2.png` (run signoff-3), the 1.1 layout with
+the functional ECO marked `doc/images/hjt_slice_routed_1.1.png` (run
 signoff-2), and the 1.0 layout `doc/images/hjt_slice_routed.png` (run
 signoff-1).
 
 ## Targets and results
 
-Both bins of release 1.2 share one layout: the spare ECO on the 820 MHz bin of
-revision 1.1, which round 0 of the timing ECO found met at 850 MHz, so that
-no cell was touched for 850 MHz. Figures are from the runs named in the last
-column, recorded in `runs/`. Run signoff-3 is `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 3ae3611 with an empty
-HOME, and run release-3 the sign-off command with `--release` on the same
-build (`runs/signoff-3.rst`).
+Both bins of release 1.3 share one layout: the metal-only change of revision
+1.3 on the 820 MHz bin of release 1.2, which round 0 of the timing ECO found
+met at 850 MHz, so that no cell was touched for 850 MHz. Figures are from the
+runs named in the last column, recorded in `runs/`. Run signoff-4 is `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of commit e7bfae6 with an
+empty HOME, and run release-4 the sign-off command with `--release` on the
+same build with the configurations of commit 7aa2bb4 (`runs/signoff-4.rst`).
 
-| Target | Required | 820 MHz bin, 1.2 | 850 MHz bin, 1.2 | Run |
+| Target | Required | 820 MHz bin, 1.3 | 850 MHz bin, 1.3 | Run |
 |---|---|---|---|---|
-| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +188.6 ps at SS, hold +11.1 ps at FF | setup +164.7 ps at SS, hold +11.1 ps at FF | sign-off slack check, signoff-3, 3ae3611 |
-| Spare cells | about 1% of the cells, every logic cell within 30 um of a group, two groups or more in each bank channel, each flop clocked from clk and in a chain | 52 groups, 832 cells (728 spares and 104 ties, 1.2%), largest distance 23.6 um, 3 groups in each channel, 52 flops on clk leaves in 20 chains | the same layout | eco12-1 in signoff-3, `make spare-report`, 3ae3611 |
-| Spare ECO | function unchanged, hold at FF at least 10 ps in both modes, setup at SS within a few ps | 860 cells added (832 spares and ties, 28 hold buffers), 0 removed, resized or moved, 311 nets routed again; hold at FF +11.1 ps in both modes (+10.1 ps in 1.1), setup at SS -0.3 ps, proved equal to the 1.1 RTL | the same layout | eco12-1 in signoff-3, 3ae3611 |
-| Functional ECO | on the routed 1.0 database, a few hundred cells | 122 cells added in revision 1.1 (0.18% of 67,016), rebuilt equal to release 1.1 | the same | eco11-1 (6c5cc9e); rebuilt and compared in signoff-3, 3ae3611 |
-| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, rounds 1 and 2 not needed | eco-3 in signoff-3, 3ae3611 |
-| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-3, 3ae3611 |
-| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-3, 3ae3611 |
+| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +98.2 ps at SS (+188.5 ps on paths the change left), hold +11.1 ps at FF | setup +54.7 ps at SS, hold +11.1 ps at FF | sign-off slack check, signoff-4, e7bfae6 |
+| Revision 1.3 | read-only writes answered SLVERR, STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2 | bench and reference model pass, 7 of 7 planted faults caught | the same netlist | sign-off bench and faults checks, signoff-4, e7bfae6 |
+| Metal-only change | no cell added, removed, moved or resized; masks above M4 unchanged; hold at FF at least 10 ps; setup within a few ps on paths the change leaves | 19 spares taken, 0 cells changed, 37 nets routed again on M2 to M4; M2 to M4 and V1 to V3 changed, M1 and V4 to M9 equal; hold +11.1 ps (unchanged), setup -0.1 ps on paths the change left | the same layout; setup -0.1 ps on paths the change left | eco13-1 in signoff-4 (`make eco-1.3-accept`, `-850`, `make metal-layers`), e7bfae6 |
+| Spare cells | about 1% of the cells, every logic cell within 30 um of a group with free gates | 813 of 832 left (19 used), largest distance 23.6 um, every group with free gates | the same layout | `make spare-report-1.3`, signoff-4, e7bfae6 |
+| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, round 0 alone | eco-4 in signoff-4, e7bfae6 |
+| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-4, e7bfae6 |
+| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-4, e7bfae6 |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | the same RTL | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-3, 3ae3611 |
-| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-3, 3ae3611 |
-| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.2`, `make targets-eco`, signoff-3, 3ae3611 |
-| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells in 1.2 | the same | signoff-3, 3ae3611 |
-| SRAM macros | 10 | 10, in place (`make check-frozen-1.2`) | 10, in place (`make check-frozen`) | signoff-3, 3ae3611 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.2`), longest 950, spare flops included | the same (`make scan-shift-eco`) | signoff-3, 3ae3611 |
-| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-3, 3ae3611 |
-| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-3, 3ae3611 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-3, 3ae3611 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the draw of 1.0 and 1.1 | the same | sign-off mutants check, signoff-3, 3ae3611 |
-| Faults of MAX_DISTANCE | planted wrong designs fail the bench | 3 of 3 caught | the same bench | sign-off faults check, signoff-3, 3ae3611 |
-| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-3, 3ae3611 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.1 | equiv and rtl pass, round 0 proved | signoff-3, 3ae3611 |
-| Control outputs after reset | never unknown | known from all-X and three random starts, 1.1 RTL and 1.2 netlist (`make reset-x-1.2`) | the same netlist | signoff-3, 3ae3611 |
-| Rebuilt 1.0 and 1.1 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `make check-base-1.1`) | | signoff-3, 3ae3611 |
-| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS (30 checks in `make signoff`, 31 with the release bars) | SIGNOFF PASS (29 checks, 30 with the release bars) | signoff-3, release-3 (3ae3611) |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-4, e7bfae6 |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-4, e7bfae6 |
+| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.3`, `make targets-eco`, signoff-4, e7bfae6 |
+| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells | the same | signoff-4, e7bfae6 |
+| SRAM macros | 10 | 10, in place (`make check-frozen-1.3`) | 10, in place (`make check-frozen`) | signoff-4, e7bfae6 |
+| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.3`), longest 950, the used spare flop included | the same (`make scan-shift-eco`) | signoff-4, e7bfae6 |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-4, e7bfae6 |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-4, e7bfae6 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-4, e7bfae6 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the same three survivors as 1.1 | the same | sign-off mutants check, signoff-4, e7bfae6 |
+| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-4, e7bfae6 |
+| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.3 | equiv and rtl pass, round 0 proved | signoff-4, e7bfae6 |
+| Control outputs after reset | never unknown | known from all-X and three random starts, 1.3 RTL and netlist (`make reset-x-1.3`) | the same netlist | signoff-4, e7bfae6 |
+| Committed views | equal to the rebuilt ones | LEF and Liberty at SS, TT and FF equal (rebuilt check) | the same | signoff-4, e7bfae6 |
+| Rebuilt 1.0, 1.1 and 1.2 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `-1.1`, `-1.2`) | | signoff-4, e7bfae6 |
+| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS with the release bars (32 checks in release-4); in signoff-4 30 passed and frozen failed on M1 alone | SIGNOFF PASS with the release bars (31 checks in release-4); in signoff-4 29 passed and frozen failed on M1 alone | signoff-4 (e7bfae6), release-4 (7aa2bb4) |
 
 ## Status
 
-Release 1.2 is the design and scripts of commit 3ae3611, built and signed off
-in runs signoff-3 and release-3. Both bins are signed off: `make signoff`
-from a clean clone gave SIGNOFF PASS for `hjt_slice` (820 MHz) and
-`hjt_slice_850` (850 MHz) of release 1.2, every own check of that run
-passed, and the sign-off command with the release bars then passed both on
-the same build. The rebuilt 1.0 and 1.1 databases equal those of their
-releases. The commits after 3ae3611 change documents and records only.
+Release 1.3 is the design and scripts of commit 7aa2bb4. Its build is that
+of run signoff-4 (`make signoff` from a clean clone of e7bfae6), which
+7aa2bb4 does not change, and run release-4 signed both bins off on that
+build with the release bars: SIGNOFF PASS for `hjt_slice` (32 checks) and
+`hjt_slice_850` (31 checks), the record of signoff-4 included. In signoff-4 itself both full sign-offs
+failed the frozen check's layer M1, which the configurations of e7bfae6 still
+held; 7aa2bb4 holds V4 to M9 alone, and the release runs passed every check
+of both configurations. Every own check of signoff-4 passed, and the rebuilt
+1.0, 1.1 and 1.2 databases equal those of their releases. No `make signoff`
+from a clean clone of 7aa2bb4 was run. The commits after 7aa2bb4 change
+documents and records only.
 
-Release 1.1 is the design and scripts of commit 6c5cc9e (runs signoff-2 and
+Release 1.2 is the design and scripts of commit 3ae3611 (runs signoff-3 and
+release-3), release 1.1 those of commit 6c5cc9e (runs signoff-2 and
 release-2), and release 1.0 those of commit dfe03ab (runs signoff-1 and
-release-1). This checkout rebuilds both databases on the way to 1.2 and
-compares them with their releases by `make check-base` and `make
-check-base-1.1`. To build and sign off an earlier release again as it was
-released, check out its records commit (a43d6b9 for 1.1, c5722ac for 1.0)
-into a folder of its own beside this one, make its `build` a link to an
-empty folder, and run `make signoff` and then `make release` there.
+release-1). This checkout rebuilds the three databases on the way to 1.3 and
+compares them with their releases by `make check-base`, `make
+check-base-1.1` and `make check-base-1.2`. To build and sign off an earlier
+release again as it was released, check out its records commit (96e0064 for
+1.2, a43d6b9 for 1.1, c5722ac for 1.0) into a folder of its own beside this
+one, make its `build` a link to an empty folder, and run `make signoff` and
+then `make release` there.
 
-Closed in release 1.2: the spare cells (52 groups by ECO on the routed 1.1
-database, with their acceptance on the sign-off's hold and setup, their own
-report and its selftest), the 850 MHz bin on the result, the views of both
-bins, and the two findings of the 1.1 review. Same-edge takes in several
-banks are now counted in the bench's RTL runs (`make bench-takes`), and the
-850 MHz touched share counts the timing ECO alone. The 850 MHz frozen check
-could not start from the 820 MHz bin as planned, because the sign-off stops
-a frozen check whose start equals the final layout, which it does when round
-0 changes nothing. It starts from the 1.0 database, and its goal takes off
-the 982 cells of the two earlier ECOs (`doc/specification.rst`, Frozen
-layout).
+Closed in release 1.3: revision 1.3 (write errors) as a metal-only change of
+both bins on the spares of release 1.2, with its bench, faults, proof,
+acceptance, layer comparison and spare report; the committed LEF and Liberty
+of both bins, compared with rebuilt ones on every `make signoff`; and the
+findings of the 1.2 review. The 850 MHz frozen check now starts from the
+820 MHz bin of release 1.2 and its touched-share goal takes off no constant,
+the integration notes give one distance figure (23.6 um, with what it
+measures), and they state that every spare flip-flop is on clk.
 
 Open: three mutants survive, as in 1.0, each argued in
-`doc/verification.rst`. No metal-only change is made or rehearsed, as the
-plan asks; the integration notes say how one takes the spares. No committed
-view is compared with a rebuilt one. The known weaknesses are listed at the
-end of `runs/signoff-3.rst`.
+`doc/verification.rst`. The known weaknesses are listed at the end of
+`runs/signoff-4.rst`.
 
 The RTL is frozen at commit 9780353. Revision 1.1 changes it only through
-`eco/rev1.1/rtl.patch`, for the reason of specification revision 1.1, and
-release 1.2 keeps that RTL. After the freeze an RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit
-message.
+`eco/rev1.1/rtl.patch`, for the reason of specification revision 1.1,
+release 1.2 keeps that RTL, and revision 1.3 changes it only through
+`eco/rev1.3/rtl.patch`, for the reason of specification revision 1.3. After
+the freeze an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit message.
 
 ## Using the repository
 
@@ -118,8 +122,8 @@ that netlist equal to the 1.0 RTL, runs the sign-off command's early checks,
 and runs the project's own floorplan, scan shift, target, reset and
 flow-check selftests, in five lanes side by side. A miss
 listed in `signoff/pending` is named but does not fail the run. A run from a
-clean clone with an empty HOME passed all 20 steps in 673 s (commit
-db2efcb, on 6 cores, with run release-3 beside it).
+clean clone with an empty HOME passed all 21 steps in 889 s (commit
+e7bfae6, on 4 cores, with run signoff-4 beside it).
 
 The RTL and benches of release 1.0 stay in `rtl/` and `tb/`, described by
 `design.json`. Revision 1.1 is the patch `eco/rev1.1/rtl.patch` with its bench
@@ -140,7 +144,7 @@ full sign-off of each configuration (`signoff/hjt_slice.toml` and
 `signoff/hjt_slice_850.toml`, both of release 1.3) and the project's own
 checks of both bins. With `SIGNOFF_ARGS=--record`
 both sign-offs write their figures to `runs/signoff.csv`. `make release` then
-runs both sign-offs with the release bars. From a clean clone `make signoff` took 112 minutes (run signoff-3), 38 of them in the 820 MHz sign-off, 29 in the 850 MHz one and 31 in the three ECOs and the acceptance of the spares. Run one sign-off at a time, because each takes much
+runs both sign-offs with the release bars. From a clean clone `make signoff` took 131 minutes (run signoff-4), 40 of them in the 820 MHz sign-off and 35 in the 850 MHz one. Run one sign-off at a time, because each takes much
 of the machine's memory. Only the sign-off command's SIGNOFF PASS signs the
 block off.
 
