@@ -18,8 +18,9 @@ both bins on the spares of 1.2.
 ![Metal-only change of release 1.3 near the registers unit, run signoff-4 at commit e7bfae6](doc/images/hjt_slice_routed_1.3.png)
 
 The picture is the west edge of the routed 820 MHz bin of release 1.3 near
-hjt_csr, from run signoff-4 (`make signoff` from a clean clone of commit
-e7bfae6), drawn by `eco/metal_image.tcl`. The 37 nets that the metal-only
+hjt_csr, drawn by `eco/metal_image.tcl` on the development build of run
+eco13-1 and reduced by `make images`. Run signoff-4 (`make signoff` from a
+clean clone of commit e7bfae6) drew the same picture byte for byte. The 37 nets that the metal-only
 change routed again, on M2 to M4, are drawn in yellow over the cells, and the
 19 spares that it took from groups g22 and g32 in magenta. The whole die of
 release 1.2 with its 52 spare groups numbered is
@@ -100,9 +101,12 @@ findings of the 1.2 review. The 850 MHz frozen check now starts from the
 the integration notes give one distance figure (23.6 um, with what it
 measures), and they state that every spare flip-flop is on clk.
 
-Open: three mutants survive, as in 1.0, each argued in
-`doc/verification.rst`. The known weaknesses are listed at the end of
-`runs/signoff-4.rst`.
+Open: no `make signoff` from a clean clone of the release commit 7aa2bb4
+has been run, so the release rests on signoff-4 and release-4 together.
+Three mutants survive, as in 1.0, each argued in `doc/verification.rst`.
+`make signoff` no longer reruns the acceptance and spare report of release
+1.2, whose bin it compares with release 1.2 by digest instead. The known
+weaknesses are listed at the end of `runs/signoff-4.rst`.
 
 The RTL is frozen at commit 9780353. Revision 1.1 changes it only through
 `eco/rev1.1/rtl.patch`, for the reason of specification revision 1.1,
