@@ -376,7 +376,7 @@ known before the change was made, E6 and E7 came up on its first runs.
      - The plants are rebased onto the 1.3 sources (tests/faults/rev1.3)
        and applied to build/rev1.3, beside the four plants of revision 1.3.
      - The sign-off's faults check, 7 of 7 caught (a run on the 1.3
-       sources, run signoff-4 and run release-4)
+       sources, runs signoff-4, release-4 and signoff-5)
    * - E5
      - The view writer puts its own name and version on the first line of
        each LEF and Liberty file, which committed views must not carry.

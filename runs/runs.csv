@@ -24,3 +24,5 @@ eco13-1,2026-12-24,524a1e3,metal-only change of release 1.3 on the 1.2 bin (820 
 eco-4,2026-12-24,e7bfae6,timing ECO round 0 on the 1.3 bin in make signoff (850 MHz),1.176,SS and FF extracted (sign-off),+0.0547,0,+0.0111 FF (sign-off),0 edges short,0 router violations 0 DRC,67998,5228,13675,253.638 x 181.170,every slack electrical and clock check passes at 850 MHz; round 0 alone; 0 of 3399 cells touched; proved equal to the 1.3 RTL
 signoff-4,2026-12-24,e7bfae6,make signoff from a clean clone (release 1.3 both bins),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 1.1 and 1.2 databases equal to their releases; SIGNOFF FAIL for hjt_slice (30 passed) and hjt_slice_850 (29 passed) on the frozen layer M1 item alone (fixed in 7aa2bb4); 36 of 38 steps pass; 131 min
 release-4,2026-12-24,7aa2bb4,sign-off with the release bars (both bins of release 1.3),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,build of signoff-4 with the configurations of 7aa2bb4; SIGNOFF PASS for hjt_slice (32 passed; record 16 of 16; frozen 16 of 16) and hjt_slice_850 (31 passed; record 17 of 17; goals 5 of 5); release 1.3
+signoff-5,2026-12-24,65fb02d,make signoff from a clean clone (release 1.3 both bins; design scripts and configurations of 7aa2bb4),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 1.1 and 1.2 databases equal to their releases; SIGNOFF PASS for hjt_slice (31 passed) and hjt_slice_850 (30 passed); 38 of 38 steps pass; 141 min; eco-1.3 and eco DEF database netlist and picture equal to signoff-4's by digest; runs/signoff.csv written equal to the committed file
+release-5,2026-12-25,65fb02d,sign-off with the release bars (both bins of release 1.3),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,make release on the build of signoff-5; SIGNOFF PASS for hjt_slice (32 passed; record 16 of 16; frozen 16 of 16; faults 7 of 7) and hjt_slice_850 (31 passed; record 17 of 17; goals 5 of 5); release 1.3

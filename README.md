@@ -15,12 +15,13 @@ by an ECO on the routed 1.1 database, with the function of 1.1, and release
 STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2) as a metal-only change of
 both bins on the spares of 1.2.
 
-![Metal-only change of release 1.3 near the registers unit, run signoff-4 at commit e7bfae6](doc/images/hjt_slice_routed_1.3.png)
+![Metal-only change of release 1.3 near the registers unit, run signoff-5 at commit 65fb02d](doc/images/hjt_slice_routed_1.3.png)
 
 The picture is the west edge of the routed 820 MHz bin of release 1.3 near
 hjt_csr, drawn by `eco/metal_image.tcl` on the development build of run
-eco13-1 and reduced by `make images`. Run signoff-4 (`make signoff` from a
-clean clone of commit e7bfae6) drew the same picture byte for byte. The 37 nets that the metal-only
+eco13-1 and reduced by `make images`. Runs signoff-4 and signoff-5 (`make
+signoff` from clean clones of commits e7bfae6 and 65fb02d) drew the same
+picture byte for byte. The 37 nets that the metal-only
 change routed again, on M2 to M4, are drawn in yellow over the cells, and the
 19 spares that it took from groups g22 and g32 in magenta. The whole die of
 release 1.2 with its 52 spare groups numbered is
@@ -34,52 +35,53 @@ signoff-1).
 Both bins of release 1.3 share one layout: the metal-only change of revision
 1.3 on the 820 MHz bin of release 1.2, which round 0 of the timing ECO found
 met at 850 MHz, so that no cell was touched for 850 MHz. Figures are from the
-runs named in the last column, recorded in `runs/`. Run signoff-4 is `make
-signoff SIGNOFF_ARGS=--record` in a clean clone of commit e7bfae6 with an
-empty HOME, and run release-4 the sign-off command with `--release` on the
-same build with the configurations of commit 7aa2bb4 (`runs/signoff-4.rst`).
+runs named in the last column, recorded in `runs/`. Run signoff-5 is `make
+signoff SIGNOFF_ARGS=--record` in a clean clone of commit 65fb02d (the
+design, scripts and configurations of the release commit 7aa2bb4) with an
+empty HOME, and run release-5 `make release` on the same build
+(`runs/signoff-5.rst`). Its figures equal those of the earlier run signoff-4
+at e7bfae6 (`runs/signoff-4.rst`).
 
 | Target | Required | 820 MHz bin, 1.3 | 850 MHz bin, 1.3 | Run |
 |---|---|---|---|---|
-| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +98.2 ps at SS (+188.5 ps on paths the change left), hold +11.1 ps at FF | setup +54.7 ps at SS, hold +11.1 ps at FF | sign-off slack check, signoff-4, e7bfae6 |
-| Revision 1.3 | read-only writes answered SLVERR, STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2 | bench and reference model pass, 7 of 7 planted faults caught | the same netlist | sign-off bench and faults checks, signoff-4, e7bfae6 |
-| Metal-only change | no cell added, removed, moved or resized; masks above M4 unchanged; hold at FF at least 10 ps; setup within a few ps on paths the change leaves | 19 spares taken, 0 cells changed, 37 nets routed again on M2 to M4; M2 to M4 and V1 to V3 changed, M1 and V4 to M9 equal; hold +11.1 ps (unchanged), setup -0.1 ps on paths the change left | the same layout; setup -0.1 ps on paths the change left | eco13-1 in signoff-4 (`make eco-1.3-accept`, `-850`, `make metal-layers`), e7bfae6 |
-| Spare cells | about 1% of the cells, every logic cell within 30 um of a group with free gates | 813 of 832 left (19 used), largest distance 23.6 um, every group with free gates | the same layout | `make spare-report-1.3`, signoff-4, e7bfae6 |
-| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, round 0 alone | eco-4 in signoff-4, e7bfae6 |
-| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-4, e7bfae6 |
-| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-4, e7bfae6 |
+| Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) by ECO, at SS and FF | setup +98.2 ps at SS (+188.5 ps on paths the change left), hold +11.1 ps at FF | setup +54.7 ps at SS, hold +11.1 ps at FF | sign-off slack check, signoff-5, 65fb02d |
+| Revision 1.3 | read-only writes answered SLVERR, STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2 | bench and reference model pass, 7 of 7 planted faults caught | the same netlist | sign-off bench and faults checks, signoff-5, 65fb02d |
+| Metal-only change | no cell added, removed, moved or resized; masks above M4 unchanged; hold at FF at least 10 ps; setup within a few ps on paths the change leaves | 19 spares taken, 0 cells changed, 37 nets routed again on M2 to M4; M2 to M4 and V1 to V3 changed, M1 and V4 to M9 equal; hold +11.1 ps (unchanged), setup -0.1 ps on paths the change left | the same layout; setup -0.1 ps on paths the change left | eco13-1 in signoff-5 (`make eco-1.3-accept`, `-850`, `make metal-layers`), 65fb02d |
+| Spare cells | about 1% of the cells, every logic cell within 30 um of a group with free gates | 813 of 832 left (19 used), largest distance 23.6 um, every group with free gates | the same layout | `make spare-report-1.3`, signoff-5, 65fb02d |
+| Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, round 0 alone | round 0 in signoff-5, 65fb02d |
+| Build throughput | 500 keys per 1,000 cycles to 85% full | 500 | 500 | sign-off bench, signoff-5, 65fb02d |
+| Probe throughput | 1,000 keys per 1,000 cycles | 1000 | 1000 | sign-off bench, signoff-5, 65fb02d |
 | Home-bucket probe latency | output-buffer write by edge 9 | first word on the port at edge 10, second at 11 | the same RTL | bench latency, 980ce7f |
 | Displacement step | at most 3 cycles | 2 cycles | the same RTL | pipeline model, dcbcce7 |
-| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-4, e7bfae6 |
-| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-4, e7bfae6 |
-| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.3`, `make targets-eco`, signoff-4, e7bfae6 |
-| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells | the same | signoff-4, e7bfae6 |
-| SRAM macros | 10 | 10, in place (`make check-frozen-1.3`) | 10, in place (`make check-frozen`) | signoff-4, e7bfae6 |
-| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.3`), longest 950, the used spare flop included | the same (`make scan-shift-eco`) | signoff-4, e7bfae6 |
-| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-4, e7bfae6 |
-| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-4, e7bfae6 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-4, e7bfae6 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the same three survivors as 1.1 | the same | sign-off mutants check, signoff-4, e7bfae6 |
-| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-4, e7bfae6 |
-| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.3 | equiv and rtl pass, round 0 proved | signoff-4, e7bfae6 |
-| Control outputs after reset | never unknown | known from all-X and three random starts, 1.3 RTL and netlist (`make reset-x-1.3`) | the same netlist | signoff-4, e7bfae6 |
-| Committed views | equal to the rebuilt ones | LEF and Liberty at SS, TT and FF equal (rebuilt check) | the same | signoff-4, e7bfae6 |
-| Rebuilt 1.0, 1.1 and 1.2 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `-1.1`, `-1.2`) | | signoff-4, e7bfae6 |
-| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS with the release bars (32 checks in release-4); in signoff-4 30 passed and frozen failed on M1 alone | SIGNOFF PASS with the release bars (31 checks in release-4); in signoff-4 29 passed and frozen failed on M1 alone | signoff-4 (e7bfae6), release-4 (7aa2bb4) |
+| Utilization at the floorplan | 52% | 52.1% of the fixed core | the same outline | `make targets`, signoff-5, 65fb02d |
+| Aspect ratio and outline | 1.4:1, die at most 48,300 um2 | core 253.638 x 181.170 um, die 259.686 x 185.490 um, both 1.400, die 48,169 um2 | unchanged (frozen and own checks) | signoff-5, 65fb02d |
+| SLVT share | at most 32% of cells | 0.61% (415 of 67,998 cells) | the same | `make targets-1.3`, `make targets-eco`, signoff-5, 65fb02d |
+| Placed cells | about 50,000 | 55,901 and 5,228 taps in the 1.0 placement, against a plan of about 56,000 (53,200 to 58,800, `make placed_cells`); 67,998 final cells | the same | signoff-5, 65fb02d |
+| SRAM macros | 10 | 10, in place (`make check-frozen-1.3`) | 10, in place (`make check-frozen`) | signoff-5, 65fb02d |
+| Scan chains | at most 1,000 flip-flops each | 27 chains carry a pattern through the netlist (`make scan-shift-1.3`), longest 950, the used spare flop included | the same (`make scan-shift-eco`) | signoff-5, 65fb02d |
+| Static IR drop | at most 2.5% per rail | 1.15% worst rail, 75.9 mW | 1.19% worst rail, 77.4 mW | sign-off ir check, signoff-5, 65fb02d |
+| DRC and LVS | clean | 0 violations, LVS passes | 0 violations, LVS passes | sign-off drc and lvs checks, signoff-5, 65fb02d |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off coverage check, signoff-5, 65fb02d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), control 95% (19 of 20), the same three survivors as 1.1 | the same | sign-off mutants check, signoff-5, 65fb02d |
+| Same-edge takes | observed in the bench | 242 edges in traffic, 1,237 in workload (`make bench-takes`) | the same RTL | signoff-5, 65fb02d |
+| Equivalence, final netlist | proved | equiv and rtl checks pass against revision 1.3 | equiv and rtl pass, round 0 proved | signoff-5, 65fb02d |
+| Control outputs after reset | never unknown | known from all-X and three random starts, 1.3 RTL and netlist (`make reset-x-1.3`) | the same netlist | signoff-5, 65fb02d |
+| Committed views | equal to the rebuilt ones | LEF and Liberty at SS, TT and FF equal (rebuilt check) | the same | signoff-5, 65fb02d |
+| Rebuilt 1.0, 1.1 and 1.2 databases | equal to their releases | DEF, database and netlist equal (`make check-base`, `-1.1`, `-1.2`) | | signoff-5, 65fb02d |
+| Sign-off | SIGNOFF PASS for both bins | SIGNOFF PASS in make signoff (31 checks) and with the release bars (32 checks in release-5) | SIGNOFF PASS in make signoff (30 checks) and with the release bars (31 checks in release-5) | signoff-5 and release-5, 65fb02d |
 
 ## Status
 
-Release 1.3 is the design and scripts of commit 7aa2bb4. Its build is that
-of run signoff-4 (`make signoff` from a clean clone of e7bfae6), which
-7aa2bb4 does not change, and run release-4 signed both bins off on that
-build with the release bars: SIGNOFF PASS for `hjt_slice` (32 checks) and
-`hjt_slice_850` (31 checks), the record of signoff-4 included. In signoff-4 itself both full sign-offs
-failed the frozen check's layer M1, which the configurations of e7bfae6 still
-held; 7aa2bb4 holds V4 to M9 alone, and the release runs passed every check
-of both configurations. Every own check of signoff-4 passed, and the rebuilt
-1.0, 1.1 and 1.2 databases equal those of their releases. No `make signoff`
-from a clean clone of 7aa2bb4 was run. The commits after 7aa2bb4 change
-documents and records only.
+Release 1.3 is the design and scripts of commit 7aa2bb4. Run signoff-5,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 65fb02d,
+which changes only documents and records after 7aa2bb4, passed all 38 steps
+in 141 minutes with SIGNOFF PASS for `hjt_slice` (31 checks) and
+`hjt_slice_850` (30 checks), every own check passing and the rebuilt 1.0,
+1.1 and 1.2 databases equal to their releases. Run release-5, `make release`
+on that build, gave SIGNOFF PASS with the release bars for `hjt_slice` (32 checks)
+and `hjt_slice_850` (31 checks), the record of signoff-5 included. The earlier run signoff-4 (at e7bfae6,
+whose configurations still held M1 under the frozen layers) and release-4
+are kept in `runs/signoff-4.rst`.
 
 Release 1.2 is the design and scripts of commit 3ae3611 (runs signoff-3 and
 release-3), release 1.1 those of commit 6c5cc9e (runs signoff-2 and
@@ -101,12 +103,11 @@ findings of the 1.2 review. The 850 MHz frozen check now starts from the
 the integration notes give one distance figure (23.6 um, with what it
 measures), and they state that every spare flip-flop is on clk.
 
-Open: no `make signoff` from a clean clone of the release commit 7aa2bb4
-has been run, so the release rests on signoff-4 and release-4 together.
-Three mutants survive, as in 1.0, each argued in `doc/verification.rst`.
+Open: three mutants survive, as in 1.0, each argued in `doc/verification.rst`.
 `make signoff` no longer reruns the acceptance and spare report of release
 1.2, whose bin it compares with release 1.2 by digest instead. The known
-weaknesses are listed at the end of `runs/signoff-4.rst`.
+weaknesses are listed at the end of `runs/signoff-4.rst` (its first item
+is closed by run signoff-5).
 
 The RTL is frozen at commit 9780353. Revision 1.1 changes it only through
 `eco/rev1.1/rtl.patch`, for the reason of specification revision 1.1,
@@ -127,7 +128,8 @@ and runs the project's own floorplan, scan shift, target, reset and
 flow-check selftests, in five lanes side by side. A miss
 listed in `signoff/pending` is named but does not fail the run. A run from a
 clean clone with an empty HOME passed all 21 steps in 889 s (commit
-e7bfae6, on 4 cores, with run signoff-4 beside it).
+e7bfae6, on 4 cores, with run signoff-4 beside it), and CI passed in 404 s
+on the landing of commit 65fb02d.
 
 The RTL and benches of release 1.0 stay in `rtl/` and `tb/`, described by
 `design.json`. Revision 1.1 is the patch `eco/rev1.1/rtl.patch` with its bench
@@ -148,7 +150,7 @@ full sign-off of each configuration (`signoff/hjt_slice.toml` and
 `signoff/hjt_slice_850.toml`, both of release 1.3) and the project's own
 checks of both bins. With `SIGNOFF_ARGS=--record`
 both sign-offs write their figures to `runs/signoff.csv`. `make release` then
-runs both sign-offs with the release bars. From a clean clone `make signoff` took 131 minutes (run signoff-4), 40 of them in the 820 MHz sign-off and 35 in the 850 MHz one. Run one sign-off at a time, because each takes much
+runs both sign-offs with the release bars. From a clean clone `make signoff` took 141 minutes (run signoff-5), 41 of them in the 820 MHz sign-off and 39 in the 850 MHz one. Run one sign-off at a time, because each takes much
 of the machine's memory. Only the sign-off command's SIGNOFF PASS signs the
 block off.
 
