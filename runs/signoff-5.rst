@@ -1,5 +1,5 @@
 Both bins of release 1.3 from a clean clone of the release configurations (signoff-5)
-====================================================================================
+=====================================================================================
 
 Run signoff-5 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of
 commit 65fb02d, with an empty HOME and an empty build folder (a link to a
@@ -61,7 +61,7 @@ check-frozen                             the power grid of 1.0
 metal-layers             pass    3 s     V4 to M9 and M1 equal to release 1.2
 eco-1.3-accept-850       pass    451 s   hold +11.1 ps unchanged, setup -0.1 ps
                                          on ends that the change left
-selftests                pass    265 s   base, scan shift, targets, reset,
+selftests                pass    267 s   base, scan shift, targets, reset,
                                          frozen, spare report, route, layers,
                                          acceptance
 bench-takes              pass    76 s    242 and 1,237 edges with takes in
@@ -93,11 +93,55 @@ Coverage, lines and branches            100%, 100%   100%, 100%
 Mutants, all and control                90%, 95%     90%, 95%
 ======================================= ============ ============
 
+The sign-off command's own lines (from each report), 820 MHz bin::
+
+    setup/func/SS         pass 0.098192 ns (at least 0), u_axil_regs.req_write$_DFFE_PP_/QN to spare_g22_sdfh_0/D
+    setup/func/FF         pass 0.37665 ns (at least 0), match_ready to u_out_buffer.u_rf_hi.u_macro/raddr_in[1]
+    hold/func/FF          pass 0.011073 ns (at least 0), u_bank[3].u_core.wb_data[0][126]$_DFFE_PP_/QN to u_bank[3].u_core.u_sram_lo.u_macro/wd_in[126]
+    hold/shift/FF         pass 0.011073 ns (at least 0), the same path
+    setup/shift/SS        pass 2.4044 ns (at least 0), match_ready to u_out_buffer.u_rf_hi.u_macro/raddr_in[1]
+    drop/VDD              pass 1.1484 % (at most 2.5), 8.04 mV at clkbuf_macro_1 (245.538, 34.29)
+    power total           pass 75.91 mW on the run test=workload, mode func, corner TT
+    equiv registers       pass 24605 of 24605 registers' next states proved equal to the synthesised netlist
+    rtl registers         pass 24605 of 24605 registers' next states proved equal to the RTL
+    lvs shorts, opens     pass 0 shorts; 0 of 68973 nets open
+    frozen                16 of 16 items passed (base_layers, pins, pin_order, outline, placement, clock_tree: 0 changes)
+    SIGNOFF PASS hjt_slice: 31 passed; not applicable: antenna, levels, record
+
+and 850 MHz bin::
+
+    setup/func/SS         pass 0.054692 ns (at least 0), u_axil_regs.req_write$_DFFE_PP_/QN to spare_g22_sdfh_0/D
+    setup/func/FF         pass 0.35273 ns (at least 0), match_ready to u_out_buffer.u_rf_hi.u_macro/raddr_in[1]
+    hold/func/FF          pass 0.011073 ns (at least 0), the same path as at 820 MHz
+    drop/VDD              pass 1.1879 % (at most 2.5), 8.31 mV at clkbuf_macro_1 (245.538, 34.29)
+    power total           pass 77.35 mW on the run test=workload +period_ns=1.176, mode func, corner TT
+    goals                 period_ns 1.176 (at most 1.176), eco_touched_share 0 (at most 0.05)
+    frozen                16 of 16 items passed
+    SIGNOFF PASS hjt_slice_850: 30 passed; not applicable: antenna, levels, faults, record
+
+Before and after the change, from the sign-off's slack check on the 1.2
+bin and on the 1.3 bin in this run (``make eco-1.3-accept`` and ``make
+eco-1.3-accept-850``, worst slack of each mode, check and corner, in ps):
+
+====== ====== ====== ========= ========= ========= ========= ========= =========
+Mode   Check  Corner 1.2, 820  1.3, 820  Change    1.2, 850  1.3, 850  Change
+====== ====== ====== ========= ========= ========= ========= ========= =========
+func   setup  SS     188.614   98.192    -90.422   164.689   54.692    -109.997
+func   hold   FF     11.073    11.073    +0.000    11.073    11.073    +0.000
+func   setup  FF     376.358   376.650   +0.292    352.433   352.725   +0.292
+func   hold   SS     28.206    28.206    +0.000    28.206    28.206    +0.000
+shift  setup  SS     2404.489  2404.398  -0.091    2404.489  2404.398  -0.091
+shift  hold   FF     11.073    11.073    +0.000    11.073    11.073    +0.000
+shift  setup  FF     2592.234  2592.526  +0.292    2592.234  2592.526  +0.292
+shift  hold   SS     28.206    28.206    +0.000    28.206    28.206    +0.000
+====== ====== ====== ========= ========= ========= ========= ========= =========
+
 The frozen check passed 16 of 16 items in both configurations (V4 to M9
 held under layers). The worst setup end at SS in func is the path from
 req_write on axil_clk into the WRITE_ERROR flip-flop, which the change
-added; on ends that the change left, setup at SS moved -0.1 ps (188.6 to
-188.5 ps at 820 MHz) and hold at FF did not move (``make eco-1.3-accept``
+added (the large setup change in func at SS above); on ends that the change
+left, setup at SS moved -0.1 ps (to 188.5 ps at 820 MHz and 164.6 ps at
+850 MHz) and hold at FF did not move (``make eco-1.3-accept``
 and ``-850``).
 
 Release runs (release-5)
@@ -118,6 +162,12 @@ to 00:22 (77 minutes, one configuration after the other, 6 cores each)::
     goals                 5 of 5 items passed
     record                17 of 17 items passed
     SIGNOFF PASS hjt_slice_850: 31 passed; not applicable: antenna, levels, faults
+
+CI
+--
+
+``.ci/run`` on a clean clone of the records commit of this run, with an
+empty HOME, passed 21 of 21 steps in 408 s.
 
 Known weaknesses
 ----------------
