@@ -137,3 +137,8 @@ start = "build/eco-1.2/hjt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the 820 MHz bin of release 1.3 is the metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3, and the equiv and rtl checks prove the new netlist against revision 1.3"
+
+# The project's hold bar of 10 ps at every corner and mode
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010

@@ -121,3 +121,8 @@ max = 1.176
 figure = "eco_touched_share"
 value = "(cells_added + cells_resized + cells_moved) / 67998"
 max = 0.05
+
+# The project's hold bar of 10 ps at every corner and mode
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
