@@ -103,7 +103,9 @@ grid of ten columns and four rows, less the points on the output buffer's
 macros. Every logic cell lies within 30 um, Manhattan, of a group's gates.
 The largest such distance is 23.6 um, from the spare report of runs eco12-1
 and signoff-3, measured from each logic cell's center to the nearest edge
-of a group's footprint. ``make spare-report`` writes
+of a group's footprint. The footprint is the box around the group's free
+gates and ties. The flip-flop and any used gate are left out, because a used
+gate is logic that a later timing round may move. ``make spare-report`` writes
 ``build/eco-1.2/spare_report.txt`` with every group's cells and place, and
 ``build/eco-1.2/scan_links.txt`` gives each spare flip-flop's clock net and
 the chain that it sits in.
@@ -163,6 +165,19 @@ NOR2x1, 50 AND2x2, 51 OR2x2, 50 AO22x1, 50 AO21x1, 50 OA21x2 and 52 XOR2x1,
 with every group's ties. Every group still has free gates, so the largest
 distance from a logic cell to a group with free gates stays 23.6 um (spare
 report of the 1.3 database). g22 has 2 gates left and g32 has 6.
+
+Spares in the 1 GHz bin of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1 GHz bin is made by timing rounds on a copy of the 1.3 database. These
+may size, Vt-swap or move the 18 used spare gates, but never the used
+flip-flop spare_g22_sdfh_0, a free spare or a tie. The ECO writes
+``build/eco-1000/used_spares.txt`` from its own database, in the same three
+columns, with the cell that each spare has now. ``make spare-report-1000``
+checks it against ``build/eco-1000/hjt_slice.odb``. A listed spare matches
+the database by kind, so NAND2x1p5_ASAP7_75t_SL is still a nand2 for
+spare_g22_nand2_0. A line fails only where the list, the spare's name and
+the database give different kinds.
 
 Views
 -----

@@ -739,7 +739,9 @@ and in shift and its setup at SS loses no more than 3 ps, which
 ``make spare-report`` checks the spares in the database: the count by kind,
 every gate input tied, every gate output unloaded, every flip-flop clocked
 from clk and in a chain, dont_touch, the groups in each channel and the
-largest distance from a logic cell to a group.
+largest distance from a logic cell to the box of a group's free gates and
+ties. A used spare is checked against the change's list by kind, whatever
+its drive and Vt.
 
 Revision 1.3
 ------------

@@ -93,11 +93,16 @@ proc master_name {iterm} {
     [[$iterm getInst] getMaster] getName
 }
 
-proc kind_of {master} {
-    if {[regexp {^(SDFH|INV|BUF|NAND2|NOR2|AND2|OR2|AO22|AO21|OA21|XOR2|TIELO|TIEHI)x} [$master getName] -> kind]} {
+# Tell the kind of a cell from its family, whatever its drive and Vt
+proc family {cell} {
+    if {[regexp {^(SDFH|INV|BUF|NAND2|NOR2|AND2|OR2|AO22|AO21|OA21|XOR2|TIELO|TIEHI)x} $cell -> kind]} {
         return [string tolower $kind]
     }
     return ""
+}
+
+proc kind_of {master} {
+    family [$master getName]
 }
 
 proc is_tie {master} {
@@ -178,16 +183,18 @@ proc data_loads {net {depth 0}} {
     return $count
 }
 
-# Box of each group, from the boxes of its gates and ties
+# Box of each group, from the boxes of its free gates and ties
 # The flip-flop stands beside its clock leaf, away from the gates, so it is
-# left out. With free_only set, only the groups that keep a free gate count.
+# left out. A used gate is logic, and a timing round may size or move it, so
+# it never widens the box. With free_only set, only the groups that keep a
+# free gate count.
 proc group_boxes {{free_only 0}} {
     set boxes [dict create]
     set free [dict create]
     foreach inst [spare_insts] {
         if {![regexp {^spare_g(\d+)_} [$inst getName] -> group]} continue
-        if {[string match SDFH* [[$inst getMaster] getName]]} continue
-        if {![is_tie [$inst getMaster]] && ![is_used $inst]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] || [is_used $inst]} continue
+        if {![is_tie [$inst getMaster]]} {
             dict set free $group 1
         }
         set box [$inst getBBox]
@@ -610,6 +617,108 @@ switch $plant {
         plant_list $gate [[$other getMaster] getName]
         plant_note [$gate getName]
     }
+    moved_used {
+        set gates {inv buf nand2 nor2 and2 or2 ao22 ao21 oa21 xor2}
+        set used_gates [lmap inst [spare_insts] {
+            if {![is_used $inst] || [kind_of [$inst getMaster]] ni $gates} continue
+            set inst
+        }]
+
+        # Pick a used gate of a group that keeps a free gate and lies in no channel
+        # Where nothing is used, a free gate is listed in its place.
+        set boxes [group_boxes 1]
+        set gate ""
+        foreach inst [concat $used_gates [spares_of_kind $gates]] {
+            regexp {^spare_g(\d+)_} [$inst getName] -> home
+            if {![dict exists $boxes $home]} continue
+            if {[dict size [dict filter $channels script {bank channel} {centre_in [dict get $boxes $home] $channel}]]} continue
+            set gate $inst
+            break
+        }
+        if {$gate ne "" && ![is_used $gate]} {
+            plant_list $gate
+            $gate setDoNotTouch 0
+            set boxes [group_boxes 1]
+        }
+        if {$gate eq "" || ![dict exists $boxes $home]} {
+            error "spare-report: plant moved_used finds no gate to move"
+        }
+        set taken [lsort -unique [lmap name [dict keys $listed] {
+            if {![regexp {^spare_g(\d+)_} $name -> group]} continue
+            set group
+        }]]
+
+        # Find the centre of every logic cell
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {![is_logic $inst]} continue
+            set box [$inst getBBox]
+            lappend cells [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+
+        # Open a hole around the logic cell nearest a far group
+        # The groups within reach of that cell lose their free gates, so none
+        # of them may hold a used spare or stand in a channel. The groups
+        # farthest from the gate's own group are tried first.
+        lassign [dict get $boxes $home] x0 y0 x1 y1
+        set home_x [expr {($x0 + $x1) / 2}]
+        set home_y [expr {($y0 + $y1) / 2}]
+        set order [lsort -integer -decreasing -index 1 [lmap {group box} $boxes {
+            lassign $box x0 y0 x1 y1
+            list $group [expr {abs(($x0 + $x1) / 2 - $home_x) + abs(($y0 + $y1) / 2 - $home_y)}]
+        }]]
+        set target ""
+        foreach item $order {
+            lassign [dict get $boxes [lindex $item 0]] x0 y0 x1 y1
+            set hole_x [expr {($x0 + $x1) / 2}]
+            set hole_y [expr {($y0 + $y1) / 2}]
+            set best ""
+            foreach cell $cells {
+                lassign $cell inst x y
+                set distance [expr {abs($x - $hole_x) + abs($y - $hole_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $inst $x $y]
+                }
+            }
+            lassign $best distance inst x y
+            set emptied [dict keys [dict filter $boxes script {group box} {
+                expr {[lindex [nearest_group $x $y [dict create $group $box]] 0] <= $distance_limit * $dbu}
+            }]]
+            set blocked [lmap group $emptied {
+                set box [dict get $boxes $group]
+                if {$group ni $taken && ![dict size [dict filter $channels script {bank channel} {centre_in $box $channel}]]} continue
+                set group
+            }]
+            if {[llength $emptied] && ![llength $blocked]} {
+                set target [list $inst $x $y $emptied]
+                break
+            }
+        }
+        if {$target eq ""} {
+            error "spare-report: plant moved_used finds no hole to open"
+        }
+        lassign $target inst x y emptied
+
+        # Remove the free gates of the hole and move the used gate into it
+        # Only a box that counted the used gate would then reach the hole.
+        foreach spare [spares_of_kind $gates] {
+            regexp {^spare_g(\d+)_} [$spare getName] -> group
+            if {$group ni $emptied} continue
+            set nets [lmap iterm [$spare getITerms] {
+                if {[$iterm getNet] eq "NULL"} continue
+                list [$iterm getNet] [[$iterm getNet] isDoNotTouch]
+            }]
+            plant_destroy $spare
+            foreach pair $nets {
+                [lindex $pair 0] setDoNotTouch [lindex $pair 1]
+            }
+        }
+        set box [$gate getBBox]
+        lassign [$gate getLocation] from_x from_y
+        $gate setLocation [expr {$x - [$box dx] / 2}] [expr {$y - [$box dy] / 2}]
+        puts "spare-report: moved_used moves [$gate getName] from [um $from_x] [um $from_y] to [um $x] [um $y], removes the free gates of g[join $emptied {, g}]"
+        plant_note [$inst getName]
+    }
     none {
         foreach inst [spare_insts] {
             plant_destroy $inst
@@ -705,6 +814,8 @@ set common [lindex [lsort -decreasing -integer -index 1 [lmap {mix members} $mix
 verdict groups "[dict size $group_kinds] groups, g00 to g[format %02d $last], [llength [dict get $mixes $common]] of them with the common mix"
 
 # Check each line of the list against the spares
+# A timing round may size or Vt-swap a used gate, so a line matches the
+# database by kind and not by cell.
 dict for {name entry} $listed {
     set inst [$block findInst $name]
     set line [dict get $entry line]
@@ -713,8 +824,14 @@ dict for {name entry} $listed {
         continue
     }
     set master [[$inst getMaster] getName]
-    if {$master ne [dict get $entry master]} {
-        violation used_list "$name (line $line) is listed as a [dict get $entry master] but is a $master"
+    set kind [kind_of [$inst getMaster]]
+    set listed_kind [family [dict get $entry master]]
+    set is [expr {$kind eq "" ? "no spare kind" : "a $kind"}]
+    set as [expr {$listed_kind eq "" ? "no spare kind" : "a $listed_kind"}]
+    if {$kind eq "" || $listed_kind ne $kind} {
+        violation used_list "$name (line $line) is listed as a [dict get $entry master], $as, but is a $master, $is"
+    } elseif {![regexp {^spare_g\d+_([a-z0-9]+)_\d+$} $name -> name_kind] || $name_kind ne $kind} {
+        violation used_list "$name (line $line) is a $master, $is, which its name does not give"
     }
     if {[is_tie [$inst getMaster]]} {
         violation used_list "$name (line $line) is a tie cell, which must stay to tie its group"
@@ -1035,26 +1152,33 @@ if {$plant ne ""} {
 }
 puts $out ""
 puts $out "Count by kind"
-puts $out [format "%-8s %-22s %6s %6s %6s" kind master cells used free]
-set free_summary {}
+set masters_of [dict create]
 foreach kind $kinds {
-    set masters [lsort -unique [lmap inst $spares {
+    dict set masters_of $kind [join [lsort -unique [lmap inst $spares {
         if {[kind_of [$inst getMaster]] ne $kind} continue
         [$inst getMaster] getName
-    }]]
+    }]] ,]
+}
+
+# Widen the master column where a timing round left several cells of a kind
+set width [tcl::mathfunc::max 22 {*}[lmap masters [dict values $masters_of] {string length $masters}]]
+set row "%-8s %-${width}s %6s %6s %6s"
+puts $out [format $row kind master cells used free]
+set free_summary {}
+foreach kind $kinds {
     set used [expr {[dict exists $used_count $kind] ? [dict get $used_count $kind] : 0}]
     set free [expr {[dict get $kind_count $kind] - $used}]
-    puts $out [format "%-8s %-22s %6d %6d %6d" $kind [join $masters ,] [dict get $kind_count $kind] $used $free]
+    puts $out [format $row $kind [dict get $masters_of $kind] [dict get $kind_count $kind] $used $free]
     if {$kind ni {tielo tiehi}} {
         lappend free_summary "$kind $free"
     }
 }
-puts $out [format "%-8s %-22s %6d %6d %6d" total "" [llength $spares] [llength $used_spares] [expr {[llength $spares] - [llength $used_spares]}]]
+puts $out [format $row total "" [llength $spares] [llength $used_spares] [expr {[llength $spares] - [llength $used_spares]}]]
 puts $out "[dict size $group_kinds] groups, [llength $kinds] kinds"
 puts $out ""
 puts "spare-report: free by kind: [join $free_summary {, }]"
 
-puts $out "Count by group (box in um)"
+puts $out "Count by group (box of the free gates and ties, in um)"
 puts $out "[format %-6s group][join [lmap kind $kinds {format %6s $kind}] {}] [format %6s cells] [format %6s free]  box"
 foreach group [lsort [dict keys $group_kinds]] {
     set counts [dict get $group_kinds $group]
