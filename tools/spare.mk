@@ -1,4 +1,4 @@
-# Spare cell report of releases 1.2 and 1.3
+# Spare cell report of releases 1.2, 1.3 and 1.4
 
 SPARE_DB ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
 SPARE_REPORT ?= $(abspath $(or $(BUILD),build)/eco-1.2/spare_report.txt)
@@ -11,11 +11,14 @@ SPARE_USED ?=
 SPARE_DB_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/hjt_slice.odb)
 SPARE_USED_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/used_spares.txt)
 SPARE_REPORT_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/spare_report.txt)
+SPARE_DB_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.odb)
+SPARE_USED_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/used_spares.txt)
+SPARE_REPORT_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/spare_report.txt)
 
 # Faults of the selftest, each with the check that must name its target
 SPARE_PLANTS := untie_input:tied output_loaded:unloaded remove_group:groups dont_touch:dont_touch \
     d_high:flop_d clock_tie:flop_clock clock_gated:flop_clock clock_axil:flop_clock se_tie:flop_scan_enable \
-    chain_drop:chain chain_join:chain_limit distance:distance channel:channel \
+    chain_drop:chain chain_join:chain_limit distance:distance moved_used:distance channel:channel \
     unlisted:unlisted tie_net:tie_nets used_tied:used used_flop:used list_kind:used_list none:none
 
 # Run the report: report file, plant
@@ -26,7 +29,8 @@ spare_run = SPARE_DB=$(abspath $(SPARE_DB)) SPARE_USED=$(if $(SPARE_USED),$(absp
 
 spare_need_db = if [ ! -f $(SPARE_DB) ]; then echo "$(1): FAIL, no database $(SPARE_DB)"; exit 1; fi
 
-.PHONY: spare-report spare-report-selftest spare-report-1.3 spare-report-1.3-selftest
+.PHONY: spare-report spare-report-selftest spare-report-1.3 spare-report-1.3-selftest \
+    spare-report-1000 spare-report-1000-selftest
 
 spare-report:
 	@$(call spare_need_db,spare-report)
@@ -78,3 +82,8 @@ spare-report-selftest:
 spare-report-1.3 spare-report-1.3-selftest:
 	@$(MAKE) --no-print-directory $(subst -1.3,,$@) SPARE_DB=$(SPARE_DB_13) SPARE_USED=$(SPARE_USED_13) \
 	    SPARE_REPORT=$(SPARE_REPORT_13)
+
+# Run the report and its selftest on the 1 GHz database of release 1.4 with its list
+spare-report-1000 spare-report-1000-selftest:
+	@$(MAKE) --no-print-directory $(subst -1000,,$@) SPARE_DB=$(SPARE_DB_1000) SPARE_USED=$(SPARE_USED_1000) \
+	    SPARE_REPORT=$(SPARE_REPORT_1000)
