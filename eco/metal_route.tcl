@@ -1,7 +1,8 @@
 # Metal-only routing of the changed nets
 
-set top_layer M4
-set bottom_layer M2
+# The 1.3 change routes on M2 to M4, and a change may name other layers
+set top_layer [expr {[info exists ::env(METAL_TOP_LAYER)] ? $::env(METAL_TOP_LAYER) : "M4"}]
+set bottom_layer [expr {[info exists ::env(METAL_BOTTOM_LAYER)] ? $::env(METAL_BOTTOM_LAYER) : "M2"}]
 set work $::env(METAL_WORK)
 file mkdir $work
 
