@@ -1,10 +1,10 @@
-# Hand-off views of both revisions
+# Hand-off views of the three bins
 
 VIEWS_OUT := $(abspath $(or $(BUILD),build)/views)
 VIEWS_SCRATCH ?= $(abspath $(or $(BUILD),build)/views-work)
 VIEWS_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
-VIEW_REVISIONS := 820 850
+VIEW_REVISIONS := 820 850 1000
 
 VIEW_LEFS := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 VIEW_STA := sta -no_splash -threads 1 -exit
@@ -38,10 +38,22 @@ VIEW_VERILOG_850 := $(ECO_VERILOG)
 VIEW_INPUTS_850 := $(ECO_ODB) $(ECO_DEF) $(ECO_VERILOG) $(ECO_GDS)
 VIEW_PERIODS_850 := clk=1176 axil_clk=2352
 
+# 1 GHz bin, from the timing ECO rounds on a copy of the 820 MHz bin
+SPEED_ODB ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.odb)
+SPEED_DEF ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.def)
+SPEED_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.v)
+SPEED_GDS ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.gds)
+VIEW_DEF_1000 := $(SPEED_DEF)
+VIEW_GDS_1000 := $(SPEED_GDS)
+VIEW_VERILOG_1000 := $(SPEED_VERILOG)
+VIEW_INPUTS_1000 := $(SPEED_ODB) $(SPEED_DEF) $(SPEED_VERILOG) $(SPEED_GDS)
+VIEW_PERIODS_1000 := clk=1000 axil_clk=2000
+
 # Run the ECO before its views
 # A database named on the command line or in the environment is taken as it
 # stands, so the views can be made from a copy without rerunning either ECO.
 VIEW_ECO := $(if $(filter-out file,$(foreach name,ECO_ODB ECO_DEF ECO_VERILOG ECO_GDS,$(origin $(name)))),,eco)
+VIEW_SPEED := $(if $(filter-out file,$(foreach name,SPEED_ODB SPEED_DEF SPEED_VERILOG SPEED_GDS,$(origin $(name)))),,eco-1000)
 VIEW_ECO13 := $(if $(filter-out file,$(foreach name,ECO13_OUT ECO13_ODB ECO13_DEF ECO13_VERILOG ECO13_GDS,$(origin $(name)))),,eco-1.3)
 
 # First lines of the abstract and the timing models: bin, corner
@@ -65,11 +77,13 @@ view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; 
 .PHONY: views $(addprefix views-,$(VIEW_REVISIONS))
 
 views: $(addprefix views-,$(VIEW_REVISIONS))
-	$(VIEWS_CHECK) revisions $(addprefix $(VIEWS_OUT)/,$(VIEW_REVISIONS))
+	$(foreach revision,$(filter-out 820,$(VIEW_REVISIONS)),$(VIEWS_CHECK) revisions $(VIEWS_OUT)/820 $(VIEWS_OUT)/$(revision) && ) true
 
 views-820: $(VIEW_ECO13) .WAIT $(VIEWS_OUT)/820/summary.txt
 
 views-850: $(VIEW_ECO) .WAIT $(VIEWS_OUT)/850/summary.txt
+
+views-1000: $(VIEW_SPEED) .WAIT $(VIEWS_OUT)/1000/summary.txt
 
 # Stop where the flow has left no routed layout
 # The views never start a flow run. The final DEF stands for all the results
@@ -234,7 +248,7 @@ views-commit: views
 # that has its period written out already, and the writer check an abstract
 # with the writer's own first line and a model that names a tool inside.
 VIEWS_SELFTEST := $(VIEWS_SCRATCH)/selftest
-view_other = $(filter-out $(1),$(VIEW_REVISIONS))
+view_other = $(firstword $(filter-out $(1),$(VIEW_REVISIONS)))
 view_comma := ,
 
 # Check a timing model at SS: views, revision, clocks, case
