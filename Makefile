@@ -29,11 +29,13 @@ DESIGN_JSON ?= design-1.3.json
 -include tools/spare_eco.mk
 -include tools/spare.mk
 -include tools/metal_eco.mk
+-include tools/speed_eco.mk
 -include scripts/frozen.mk
 -include scripts/revision.mk
+-include scripts/accept.mk
 
-.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 release scan-shift-eco scan-shift-1.2 scan-shift-1.3 \
-    reset-x-1.2 reset-x-1.3 images
+.PHONY: help test lint signoff-quick early signoff signoff-full signoff-850 signoff-1000 release scan-shift-eco scan-shift-1.2 \
+    scan-shift-1.3 scan-shift-1000 reset-x-1.2 reset-x-1.3 reset-x-1000 images
 
 # Run what CI runs, in lanes side by side
 test:
@@ -46,10 +48,11 @@ help:
 	@echo "make place       flow through detailed placement, with its report and picture"
 	@echo "make flow-checks-selftest  plant faults in copies of the project and expect the flow's design checks to stop each"
 	@echo "make scan-shift  shift a pattern through every scan chain of the placed netlist (NETLIST=... for another)"
-	@echo "make signoff     both revisions from the sources, the full sign-off of each and the project's own checks"
-	@echo "                 (SIGNOFF_ARGS=--record writes the figures of both sign-offs to runs/signoff.csv)"
-	@echo "make release     the sign-off of both revisions with the release bars, after make signoff"
-	@echo "make views       hand-off views of both revisions (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
+	@echo "make signoff     the three bins from the sources, the full sign-off of each and the project's own checks"
+	@echo "                 (SIGNOFF_ARGS=--record writes the figures of the sign-offs to runs/signoff.csv)"
+	@echo "make release     the sign-off of the three bins with the release bars, after make signoff"
+	@echo "make views       hand-off views of the three bins (GDS, LEF, netlist, SDC, SPEF and Liberty per corner), checked"
+	@echo "make views-1000  the views of the 1 GHz bin alone, from make eco-1000"
 	@echo "make views-820   the views of the 820 MHz bin alone, from make eco-1.3 (or ECO13_OUT=... of your own)"
 	@echo "make views-850   the views of the 850 MHz layout alone, from make eco (or ECO_DEF, ECO_GDS, ... of your own)"
 	@echo "make views-selftest  faults that the view checks must catch, on the views already made"
@@ -66,6 +69,11 @@ help:
 	@echo "make metal-layers    the GDS of the 1.2 and 1.3 bins compared layer by layer"
 	@echo "make eco         850 MHz bin: timing ECO rounds on a copy of the 820 MHz bin, each proved equal to the RTL"
 	@echo "make eco-signoff slack, electrical, clock, frozen and goal checks of the 850 MHz revision"
+	@echo "make eco-1000    1 GHz bin of release 1.4: timing ECO rounds on a copy of the 820 MHz bin of 1.3, each proved"
+	@echo "make eco-1000-signoff  slack, electrical, clock and frozen checks of the 1 GHz bin"
+	@echo "make eco-accept-1000   the sign-off's hold and setup on every end, before and after the 1 GHz rounds"
+	@echo "make spare-report-1000 the spare cells of the 1 GHz database, with the used list that its ECO writes"
+	@echo "make metal-layers-1000 the GDS of the 820 MHz and 1 GHz bins of release 1.3 and 1.4 compared layer by layer"
 
 # Lint the RTL
 # Unused bits of wide words (hash bits, zero match fields) are normal here.
@@ -99,12 +107,14 @@ early: $(LAYOUT_DEF)
 # and each bin has its own frozen-layout, SLVT, scan shift, reset and slack
 # acceptance checks. The equivalence step writes the placed 1.0 netlist that
 # the base checks read.
-SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 check-base-1.2 eco-1.3 eco-1.3-accept \
-    spare-report-1.3 eco views signoff-full signoff-850 \
-    equivalence scan-shift-final scan-shift-1.3 scan-shift-eco targets targets-1.3 targets-eco placed_cells \
-    reset-x reset-x-1.3 check-floorplan check-frozen-1.3 check-frozen metal-layers eco-1.3-accept-850 \
+SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 check-base-1.2 eco-1.3 check-base-1.3 eco-1.3-accept \
+    spare-report-1.3 eco eco-1000 views signoff-full signoff-850 signoff-1000 eco-accept-1000 \
+    equivalence scan-shift-final scan-shift-1.3 scan-shift-eco scan-shift-1000 targets targets-1.3 targets-eco \
+    targets-1000 placed_cells reset-x reset-x-1.3 reset-x-1000 check-floorplan check-frozen-1.3 check-frozen \
+    check-frozen-1000 metal-layers metal-layers-1000 eco-1.3-accept-850 spare-report-1000 \
     check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest \
-    spare-report-1.3-selftest metal-route-selftest metal-layers-selftest metal-accept-selftest bench-takes
+    spare-report-1.3-selftest spare-report-1000-selftest metal-route-selftest metal-layers-selftest \
+    metal-accept-selftest eco-accept-selftest bench-takes
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 
@@ -119,6 +129,9 @@ signoff-850: rev-1.3 synth-1.3 eco
 	signoff run signoff/hjt_slice_850.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS)
 
+signoff-1000: rev-1.3 synth-1.3 eco-1000
+	signoff run signoff/hjt_slice_1000.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) -D eco=$(SPEED_OUT)
+
 # Apply the release bars to both revisions
 # Each run writes into a folder of its own, so the reports of make signoff stay.
 release:
@@ -126,6 +139,8 @@ release:
 	signoff run signoff/hjt_slice.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice || status=1; \
 	signoff run signoff/hjt_slice_850.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice_850 \
 	    -D eco=$(ECO_OUT) -D base=$(FLOW_RESULTS) || status=1; \
+	signoff run signoff/hjt_slice_1000.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-release/hjt_slice_1000 \
+	    -D eco=$(SPEED_OUT) || status=1; \
 	exit $$status
 
 # Shift a pattern through every chain of the netlists of both bins
@@ -140,6 +155,10 @@ scan-shift-1.3:
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1.3/hjt_slice.v \
 	    SCAN_RUN=$(BUILD)/scan/eco-1.3
 
+scan-shift-1000:
+	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(BUILD))/eco-1000/hjt_slice.v \
+	    SCAN_RUN=$(BUILD)/scan/eco-1000
+
 # Bring every control output of the 820 MHz netlist of release 1.2 to a known value
 # Release 1.2 keeps the RTL of revision 1.1, so ID reads MINOR 1.
 reset-x-1.2:
@@ -150,6 +169,11 @@ reset-x-1.2:
 reset-x-1.3:
 	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1.3/hjt_slice.v \
 	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1.3/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1.3 RESETX_NETLIST_MINOR=2
+
+# Bring every control output of the 1 GHz netlist of release 1.4 to a known value
+reset-x-1000:
+	@$(MAKE) --no-print-directory reset-x RESETX_NETLIST=$(abspath $(BUILD))/eco-1000/hjt_slice.v \
+	    RESETX_PLACED_DEF=$(abspath $(BUILD))/eco-1000/hjt_slice.def RESETX_DIR=$(BUILD)/resetx-1000 RESETX_NETLIST_MINOR=2
 
 # Shrink the layout pictures for the documents
 # The committed pictures are made here from the flow's pictures.

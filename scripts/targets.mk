@@ -12,7 +12,7 @@ TARGETS_LEFS := $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(TARGETS_PLATFORM)/lef/fakeram_256x128.lef $(TARGETS_PLATFORM)/lef/fakeregfile_128x64.lef
 TARGETS_OPENROAD = LEF_FILES="$(TARGETS_LEFS)" openroad -no_splash -threads $(TARGETS_THREADS) -exit
 
-.PHONY: targets targets-placed targets-eco targets-1.2 targets-1.3 placed_cells targets-selftest
+.PHONY: targets targets-placed targets-eco targets-1.2 targets-1.3 targets-1000 placed_cells targets-selftest
 
 # Check one stage and add its results to the totals: stage, DEF, checks
 # A run that stops before printing a result, or prints fewer results than
@@ -79,6 +79,15 @@ targets-1.2:
 TARGETS_ECO13_DEF ?= $(or $(BUILD),build)/eco-1.3/hjt_slice.def
 targets-1.3:
 	$(call targets_eco,eco13,$(TARGETS_ECO13_DEF))
+
+# SLVT share of the 1 GHz bin of release 1.4
+# Its cells touched are held to 5% by the ECO itself (touched.txt).
+TARGETS_SPEED_DEF ?= $(or $(BUILD),build)/eco-1000/hjt_slice.def
+targets-1000:
+	$(call targets_eco,eco1000,$(TARGETS_SPEED_DEF))
+	@tail -1 $(or $(BUILD),build)/eco-1000/touched.txt 2>/dev/null | grep -q "of at most" \
+	    || { echo "targets: eco1000 has no count of touched cells in $(or $(BUILD),build)/eco-1000/touched.txt"; exit 1; }
+	@echo "targets: eco1000 cells touched: $$(grep '^total' $(or $(BUILD),build)/eco-1000/touched.txt)"
 
 placed_cells:
 	@mkdir -p $(TARGETS_OUT)
