@@ -385,6 +385,17 @@ proc speed_check {nets} {
 # Write the edited layout, the nets to route and the changes by kind
 proc speed_write {nets} {
     set dir $::env(ECO_OUTPUT)
+
+    # Name each net as the database and its DEF do
+    # The timer drops the escapes of bracketed names.
+    set block [ord::get_db_block]
+    set nets [lsort -unique [lmap name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "speed: no net $name in the database"
+        }
+        $net getName
+    }]]
     speed_check $nets
     write_def $dir/edited.def
     write_list $dir/changed_nets.txt $nets

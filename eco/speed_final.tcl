@@ -13,6 +13,25 @@ read_def $::env(METAL_ROUTED_DEF)
 set block [ord::get_db_block]
 puts "speed: read $::env(METAL_ROUTED_DEF)"
 
+# Join every cell's supply pins to VDD and VSS
+# The fill and decap that a round puts back come without these joins, and a
+# DEF then lists each joined cell in place of every cell.
+set joined 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} continue
+        set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        if {$net eq "NULL"} {
+            error "speed: no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        $iterm connect $net
+        $iterm setSpecial
+        incr joined
+    }
+}
+puts "speed: $joined supply pins joined"
+
 # Keep the free spares and their tie nets out of later repair
 # A DEF carries no dont_touch, so it is set again by name after each splice.
 set used [dict create]

@@ -23,7 +23,8 @@ foreach line [split [read $in] \n] {
 close $in
 
 # Mark the touched cells over the whole die
-# Signal wires are hidden, so that the cells show through.
+# Wires and the untouched standard cells are hidden, so that the touched
+# cells show against the macros.
 proc draw_touched {} {
     global cells groups
     set block [ord::get_db_block]
@@ -31,6 +32,8 @@ proc draw_touched {} {
         gui::set_display_controls "Nets/$control" visible false
     }
     gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Instances/StdCells/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
     set counts [dict create]
     dict for {name kind} $cells {
         if {[$block findInst $name] eq "NULL"} {
