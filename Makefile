@@ -114,7 +114,7 @@ SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 check-base-1.2 
     check-frozen-1000 metal-layers metal-layers-1000 eco-1.3-accept-850 spare-report-1000 \
     check-base-selftest scan-shift-selftest targets-selftest reset-x-selftest check-frozen-selftest \
     spare-report-1.3-selftest spare-report-1000-selftest metal-route-selftest metal-layers-selftest \
-    metal-accept-selftest eco-accept-selftest bench-takes
+    metal-accept-selftest eco-accept-selftest eco-1000-selftest bench-takes
 signoff:
 	scripts/ci_checks.sh $(SIGNOFF_STEPS)
 

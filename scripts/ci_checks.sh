@@ -74,10 +74,30 @@ not_run() {
     done
 }
 
-steps=("$@")
-if ((${#steps[@]})); then
-    for step in "${steps[@]}"; do
-        run_step "$step"
+# Run the steps of a group side by side, each into its log: steps
+group() {
+    local step
+    quiet=1
+    for step in "$@"; do
+        run_step "$step" &
+    done
+    wait
+    quiet=0
+}
+
+steps=()
+if (($#)); then
+    # Steps joined by + run side by side, the rest one after another
+    for item in "$@"; do
+        if [[ "$item" == *+* ]]; then
+            IFS=+ read -r -a members <<< "$item"
+            echo "ci: ${members[*]} side by side"
+            group "${members[@]}"
+            steps+=("${members[@]}")
+        else
+            run_step "$item"
+            steps+=("$item")
+        fi
     done
 else
     # Lanes of CI

@@ -85,7 +85,7 @@ targets-1.3:
 TARGETS_SPEED_DEF ?= $(or $(BUILD),build)/eco-1000/hjt_slice.def
 targets-1000:
 	$(call targets_eco,eco1000,$(TARGETS_SPEED_DEF))
-	@tail -1 $(or $(BUILD),build)/eco-1000/touched.txt 2>/dev/null | grep -q "of at most" \
+	@grep -q "^total .* of at most" $(or $(BUILD),build)/eco-1000/touched.txt 2>/dev/null \
 	    || { echo "targets: eco1000 has no count of touched cells in $(or $(BUILD),build)/eco-1000/touched.txt"; exit 1; }
 	@echo "targets: eco1000 cells touched: $$(grep '^total' $(or $(BUILD),build)/eco-1000/touched.txt)"
 
