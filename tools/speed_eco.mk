@@ -239,6 +239,7 @@ $(SPEED_OUT)/changes.tsv: $(SPEED_OUT)/$(SPEED_LAST)/failing.txt
 
 $(SPEED_OUT)/hjt_slice.png: $(SPEED_OUT)/hjt_slice.def $(SPEED_OUT)/changes.tsv $(FLOW_ROOT)/eco/speed_image.tcl
 	cd $(SPEED_OUT) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< IMAGE_FILE=$@.new.png CHANGES=$(SPEED_OUT)/changes.tsv \
+	    DETAIL_FILE=$(SPEED_OUT)/hjt_slice_detail.png \
 	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/eco/speed_image.tcl \
 	    > $(SPEED_OUT)/image.log 2>&1 || { tail -20 $(SPEED_OUT)/image.log; exit 1; }
 	grep "^image: " $(SPEED_OUT)/image.log
