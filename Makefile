@@ -102,13 +102,15 @@ early: $(LAYOUT_DEF)
 # flow rebuilds the 1.0 database, the functional ECO on it the 820 MHz
 # database of revision 1.1 and the spare ECO on that the 820 MHz bin of
 # release 1.2, and each must equal that of its release. The 820 MHz bin of
-# release 1.3 is the metal-only change on the 1.2 bin, and the 850 MHz bin
-# round 0 of the timing ECO on a copy of it; each step proves its netlist,
-# and each bin has its own frozen-layout, SLVT, scan shift, reset and slack
-# acceptance checks. The equivalence step writes the placed 1.0 netlist that
-# the base checks read.
+# release 1.3 is the metal-only change on the 1.2 bin, and must equal that
+# of its release too. The 850 MHz bin is round 0 of the timing ECO on a copy
+# of it, and the 1 GHz bin the timing ECO rounds on another copy, side by
+# side. Each step proves its netlist, and each bin has its own frozen-layout,
+# SLVT, scan shift, reset and slack acceptance checks. The sign-offs run one
+# after another, because each takes much of the memory. The equivalence step
+# writes the placed 1.0 netlist that the base checks read.
 SIGNOFF_STEPS ?= final check-base eco-1.1 check-base-1.1 eco-1.2 check-base-1.2 eco-1.3 check-base-1.3 eco-1.3-accept \
-    spare-report-1.3 eco eco-1000 views signoff-full signoff-850 signoff-1000 eco-accept-1000 \
+    spare-report-1.3 eco+eco-1000 views signoff-full signoff-850 signoff-1000 eco-accept-1000 \
     equivalence scan-shift-final scan-shift-1.3 scan-shift-eco scan-shift-1000 targets targets-1.3 targets-eco \
     targets-1000 placed_cells reset-x reset-x-1.3 reset-x-1000 check-floorplan check-frozen-1.3 check-frozen \
     check-frozen-1000 metal-layers metal-layers-1000 eco-1.3-accept-850 spare-report-1000 \
@@ -183,3 +185,5 @@ images:
 	convert $(BUILD)/eco-1.1/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.1.png
 	convert $(BUILD)/eco-1.2/hjt_slice.png -resize 1100x -colors 256 doc/images/hjt_slice_routed_1.2.png
 	convert $(BUILD)/eco-1.3/hjt_slice.png -resize 640x -colors 128 doc/images/hjt_slice_routed_1.3.png
+	convert $(BUILD)/eco-1000/hjt_slice.png -resize 1000x -colors 64 doc/images/hjt_slice_routed_1000.png
+	convert $(BUILD)/eco-1000/hjt_slice_detail.png -resize 600x -colors 128 doc/images/hjt_slice_routed_1000_csr.png

@@ -46,6 +46,28 @@ proc draw_touched {} {
     set die [$block getDieArea]
     save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
         -resolution 0.2 $::env(IMAGE_FILE)
+
+    # Draw the used spares of revision 1.3 and their neighbours closer
+    # Most of the logic round's cells lie there, and at the die's scale a cell
+    # is a few pixels wide.
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    dict for {name kind} $cells {
+        if {![string match spare_* $name]} continue
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set margin [ord::microns_to_dbu 8]
+    set area [list [ord::dbu_to_microns [expr {max(0, $x0 - $margin)}]] [ord::dbu_to_microns [expr {max(0, $y0 - $margin)}]] \
+        [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]]]
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    save_image -area $area -resolution 0.03 $::env(DETAIL_FILE)
+    puts "image: detail of [join $area { }] um"
 }
 gui::show draw_touched false
 puts "image: $::env(IMAGE_FILE)"
