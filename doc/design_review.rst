@@ -405,3 +405,78 @@ known before the change was made, E6 and E7 came up on its first runs.
        buffers and inverters whose wiring stays on M1 to M4, through a spare
        inverter where only the other sense qualifies.
      - make metal-layers on the second trial and on make signoff
+
+Review of release 1.4
+---------------------
+
+The review of the 1 GHz grade found the cases below before its rounds were
+written. Each has its test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The project's hold bar of 10 ps is checked by nothing at sign-off,
+       since the slack check passes at 0, and a setup round that swaps a
+       cell to a faster Vt takes hold margin from every short path through
+       it.
+     - high
+     - Each of the three configurations has a goal of at least 10 ps on
+       hold_slack_ns. The hold round runs after every setup round, in func
+       and shift at FF, and aims at 12 ps in the sign-off's terms, with each
+       end's reading corrected by its gap to the sign-off. The acceptance
+       fails any end under 10 ps of hold at FF or SS in either mode.
+     - The sign-off's goals check of all three bins; make eco-accept-1000
+       on every end (plants hold and output in make eco-accept-selftest)
+   * - F2
+     - Moving the used spare flip-flop of WRITE_ERROR, or a gate on its
+       output, reroutes a clock leaf or a scan link, which the frozen clock
+       tree and the chains' hold padding do not allow.
+     - high
+     - No round may change a register, a clock tree cell, a hold buffer, a
+       free spare or a tie. A gate that drives or reads a scan link, through
+       hold buffers too, is not moved, and the edit check stops a round that
+       would route a clock net or a scan link.
+     - make eco-1000-selftest (plants register, scan_link, clock_net,
+       free_spare and hold_buffer); the sign-off's frozen check keeps
+       clock_tree and logic; the clock check after the last round; make
+       scan-shift-1000
+   * - F3
+     - The spare report checks a used spare against its exact cell and
+       draws a group's box over its used gates, so on the 1 GHz bin it
+       fails on every sized or swapped used gate, or passes falsely where a
+       moved used gate stretches a group's reach.
+     - medium
+     - The 1 GHz ECO writes the used list from its own database with the
+       present cells, the report matches a used spare by kind, and each
+       group's box is drawn from its free gates and ties alone.
+     - make spare-report-1000; make spare-report-1000-selftest (plant
+       moved_used, which the earlier box rule passed)
+   * - F4
+     - The 850 MHz ECO targets fix build/eco and the 850 MHz configuration,
+       so a 1 GHz run through them would time round 0 at 1.176 ns, pass,
+       skip every round and overwrite the 850 MHz bin unseen.
+     - high
+     - The 1 GHz grade has a make include, a folder (build/eco-1000) and a
+       configuration of its own. The rounds read their period from the
+       configuration's functional mode, and each timing run stops where the
+       sign-off's period_ns differs from it.
+     - make eco-1000-selftest (a 1 GHz timing read at 1176 ps is refused);
+       make eco and make eco-1000 in make signoff, each bin with its own
+       sign-off
+   * - F5
+     - The logic of revision 1.3 reaches five registers, not one path: the
+       WRITE_ERROR flip-flop, ack_error and ack_rdata bits 3, 12 and 13. A
+       round aimed at the worst path alone leaves the others short.
+     - medium
+     - The logic round takes every end that the used spares reach, with
+       the five registers of the change listed whatever their slack, and
+       records each before and after.
+     - make eco-1000 (round1_logic lists the five ends); make
+       eco-accept-1000 on every end

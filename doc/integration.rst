@@ -1,27 +1,29 @@
 Integration of hjt_slice
 ========================
 
-``hjt_slice`` is handed to chip integration as a routed block in two
-revisions, one for each speed bin. Each revision comes with its abstract,
-timing models, netlist, parasitics and constraints. ``make views`` builds both
-sets into ``build/views/820/`` and ``build/views/850/`` and checks each view
-as it is written. The interface description gives the ports, the registers and
+``hjt_slice`` is handed to chip integration as a routed block in three
+speed grades. Each grade comes with its abstract, timing models, netlist,
+parasitics and constraints. ``make views`` builds the three sets into
+``build/views/820/``, ``build/views/850/`` and ``build/views/1000/`` and
+checks each view as it is written. The interface description gives the ports, the registers and
 what you see at them.
 
 Revisions
 ---------
 
-======== ========= ========= ============================================ ==================
-Bin      clk       axil_clk  Layout (release 1.3)                         Views
-======== ========= ========= ============================================ ==================
+======== ========= ========= ============================================ ===================
+Bin      clk       axil_clk  Layout (release 1.4)                         Views
+======== ========= ========= ============================================ ===================
 820 MHz  1219.5 ps 2439 ps   metal-only change of the 820 MHz bin of 1.2  ``build/views/820``
 850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz bin      ``build/views/850``
-======== ========= ========= ============================================ ==================
+1 GHz    1000 ps   2000 ps   timing ECO rounds on a copy of the 820 MHz   ``build/views/1000``
+                             bin, with cells swapped, moved and added
+======== ========= ========= ============================================ ===================
 
-Both revisions ship. The ECO changes standard cells only, so the two
-revisions have the same outline, pins, macros, power grid and clock trees, and
-a chip can take either one in the same place. ``make views`` checks that the
-two abstracts have the same size and the same pin shapes, that the two
+Every grade ships. The ECOs change standard cells only, so the grades have
+the same outline, pins, macros, power grid and clock trees, and a chip can
+take any one in the same place. ``make views`` checks that the abstract of
+each faster grade has the size and pin shapes of the 820 MHz one, that the
 netlists have the same ports, and that the functional constraints differ in
 their period alone.
 
@@ -61,16 +63,31 @@ Every cell, fill and decap cell of release 1.2 stays in place, so a chip
 that placed a 1.2 view takes the 1.3 view in the same place, and only the
 masks M2 to M4 and the vias V1 to V3 differ from release 1.2.
 
+Release 1.4 adds the 1 GHz grade with the function of revision 1.3 (ID
+still reads 0x484A2104), and leaves the 820 and 850 MHz bins of release 1.3
+as they were. The 1 GHz bin is the 820 MHz bin of release 1.3 after timing
+ECO rounds (run eco1000-1): 63 logic cells swapped from RVT to LVT, 15 of
+them, all used spares of revision 1.3, moved to the middle of the pins that
+they join, and 3 hold buffers added before write-data pins of bank 3's low
+SRAM. That is 81 of the 3,399 cells that the rounds may touch. No register,
+clock tree cell, hold buffer, tie or free spare changed, so the ports,
+outline, pins, macros, power grid and clock trees are those of the other
+bins and a chip takes the 1 GHz view in the same place. Its base layers and
+M1 to M7 differ from the 820 and 850 MHz bins (V7 to M9 are equal), so a
+later metal-only change must be made once on the masks of those two bins and
+once on the masks of the 1 GHz bin.
+
 Against release 1.0 (run signoff-1), no port margin of release 1.1 moved by
 more than 1.3 ps (axil_clk outputs, setup at SS), the clk insertion delays
 still round to 368 ps at SS and 210 ps at FF, and the clk minimum period of
 the models rose by 3.1 ps, which the summaries do not trace to a path. The ECO's paths into the read data run inside the
 block, between clk registers, and reach no port.
 
-Take all the views of a chip from one folder. The timing models of the two
-revisions have the same cell name (``hjt_slice``), but their libraries are
-named after the revision and the corner (``hjt_slice_820_SS``,
-``hjt_slice_850_FF`` and so on), so you can see which set a session has read.
+Take all the views of a chip from one folder. The timing models of the
+grades have the same cell name (``hjt_slice``), but their libraries are
+named after the grade and the corner (``hjt_slice_820_SS``,
+``hjt_slice_850_FF``, ``hjt_slice_1000_TT`` and so on), so you can see which
+set a session has read.
 
 Spare cells
 -----------
@@ -179,6 +196,12 @@ the database by kind, so NAND2x1p5_ASAP7_75t_SL is still a nand2 for
 spare_g22_nand2_0. A line fails only where the list, the spare's name and
 the database give different kinds.
 
+The rounds of run eco1000-1 moved 15 of the 18 used gates and swapped all
+18 to LVT. The flip-flop of WRITE_ERROR and the three gates on scan links
+stayed in place. The 813 free spares and 104 tie nets are those of release
+1.3, and ``make spare-report-1000`` passes with the largest distance from a
+logic cell to a group with free gates still 23.6 um.
+
 Views
 -----
 
@@ -231,7 +254,7 @@ clk and axil_clk must come from one source with aligned rising edges, axil_clk
 at half the rate. The skew between the two clock ports, as the chip's clock
 tree delivers them, must stay within 10 ps in either direction. The block's
 constraints already add these 10 ps to every path between the two clocks, in
-both revisions, so you must check the skew at the two ports in the chip's own
+every grade, so you must check the skew at the two ports in the chip's own
 timing and must not add it again inside the block.
 
 The port budgets below count from the mean clock arrival at the block's
@@ -314,6 +337,33 @@ Flat timing at the chip can read a few ps worse than the block alone, and the
 chip's tree must take that into account. Hold does not depend on the period,
 so both revisions have the same hold figures until an ECO round changes a
 cell on those paths.
+
+At 1 GHz, with axil_clk at 500 MHz, the figures of ``build/views/1000/summary.txt``
+from the development build of run eco1000-1, whose views are committed under
+``views/1000/``, are:
+
+========================= ========= ========= ========= =========
+Worst slack (ps)          func SS   func TT   func FF   shift FF
+========================= ========= ========= ========= =========
+clk inputs, setup         +68.2*    +189.8*   +256.2*   +2592.8*
+clk inputs, hold          +48.7     +30.2     +17.6     +17.6
+clk outputs, setup        +269.6    +352.5    +397.4    +2723.5
+clk outputs, hold         +126.6    +81.6     +55.8     +55.8
+axil_clk inputs, setup    +474.5    +591.7    +652.4    +2675.6
+axil_clk inputs, hold     +33.7     +20.3     +12.3     +12.3
+axil_clk outputs, setup   +618.8    +685.4    +723.2    +2746.4
+axil_clk outputs, hold    +90.3     +60.8     +42.8     +42.8
+all paths, setup          +9.4      +189.8*   +256.2*   +2592.8*
+all paths, hold           +28.2     +20.0     +12.0     +12.0
+========================= ========= ========= ========= =========
+
+The port budgets scale with the period: 400 ps for the build and probe
+inputs and their readys, 450 ps for the match port, 1,100 ps for the
+AXI4-Lite port. The tightest port margin at SS is match_ready into the
+output buffer's register file, +68.2 ps. Hold at the ports is that of the
+other bins, because no round touched a port path. The clk minimum period of
+the SS model is 991.3 ps, down from 1009.6 ps in the 820 MHz model, since
+the rounds shortened the path into WRITE_ERROR.
 
 ``summary.txt`` of each folder prints this table for SS, TT, FF and shift in
 reStructuredText, with the start and end of each worst path, so that you can

@@ -959,3 +959,118 @@ the touched cells of each round and in all to ``build/eco/touched.txt``. The
 goal on the touched share in the 850 MHz sign-off configuration counts from
 the 820 MHz bin of release 1.2 and divides by the count above. When that
 start changes, you must renew the count in the goal and in this table.
+
+Speed grades
+------------
+
+Release 1.4 ships the slice in three speed grades with the function of
+revision 1.3. Every grade has the same ports, outline, pins, macros, power
+grid, clock trees and registers, so a chip takes any of them in the same
+place.
+
+========= ========= ========= ======================================= ============================
+Grade     clk       axil_clk  How it is made                          Masks
+========= ========= ========= ======================================= ============================
+820 MHz   1.2195 ns 2.439 ns  metal-only change of release 1.3 on the base layers of release 1.2
+                              820 MHz bin of release 1.2
+850 MHz   1.176 ns  2.352 ns  round 0 of the timing ECO on a copy of  those of the 820 MHz bin
+                              the 820 MHz bin, which met every check
+1 GHz     1.000 ns  2.000 ns  timing ECO rounds on a copy of the      base layers and M1 to M7 of
+                              820 MHz bin of release 1.3              its own
+========= ========= ========= ======================================= ============================
+
+The scan shift mode runs both clocks at 5 ns in every grade. A later
+metal-only change must be made once on the masks of the 820 and 850 MHz
+bins and once on those of the 1 GHz bin, since their base layers differ.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (hjt_slice_1000) is the 820 MHz bin of release 1.3 with
+timing fixes made by ECO rounds on its routed database. ``make eco-1000``
+works in ``build/eco-1000`` with the sign-off configuration
+``signoff/hjt_slice_1000.toml``. The rounds read their period from the
+functional mode of that configuration (CLK_PERIOD_PS), and each timing run
+stops where the sign-off's period_ns differs from it, so that no round can
+be timed at another grade's period. The 820 and 850 MHz bins and their
+make targets are left as they are.
+
+Clocks
+~~~~~~
+
+Only the functional mode changes. The functional constraints take 1000 ps
+from CLK_PERIOD_PS and scale axil_clk and every port budget with it. The
+uncertainties keep their 820 MHz values: 36.6 ps of setup on clk, which is
+the least that the specification's limits allow, 8 ps of hold, and 46.6 ps
+and 18 ps between the clocks (83.2 ps of setup from clk to axil_clk). The
+build and probe inputs and their readys get 400 ps, the match port 450 ps,
+the AXI4-Lite port 1,100 ps, and the resets 500 ps and 1,000 ps.
+
+Rounds
+~~~~~~
+
+Round 0 writes the 1.3 bin through unchanged, proves it and times it at
+1 GHz with the sign-off's slack, electrical and clock checks. Each later
+round edits the database of the round before in a session timed on the
+parasitics that the sign-off extracted after that round, and stops on any
+change that the rules below forbid:
+
+============== ==================================================================
+Round          Class and fix
+============== ==================================================================
+round1_logic   the ends that the used spares of revision 1.3 reach, and the five
+               registers that it rewired whatever their slack: used gates are
+               moved to the middle of the pins that they join and swapped to
+               LVT, then the cells of their paths are swapped and sized
+round2_setup   every other setup end under the aim: Vt swaps (RVT to LVT on the
+               first pass, LVT to SLVT after), then sizes that are kept only
+               where the summed shortfall of the ends falls
+round3_hold    hold at FF in func and shift, run every time: a buffer at the
+               end pin where its setup slack allows one and its wire, otherwise
+               at the first pin back along the short path that has the room
+============== ==================================================================
+
+A setup round aims at 8 ps of setup slack and the hold round at 12 ps of
+hold slack, in the sign-off's terms. The session's own reading of each end
+is set against the sign-off's slack of the same end, so that the gap
+between the two timers is allowed for end by end. The logic and setup
+rounds run only while setup fails.
+
+Rules of the rounds
+~~~~~~~~~~~~~~~~~~~
+
+- Registers, clock tree cells, macros, ties, hold buffers and the free
+  spares never change. The 18 gates that revision 1.3 took are logic and
+  may be swapped, sized and moved. The used flip-flop of WRITE_ERROR stays.
+- A gate that drives or reads a scan link, directly or through hold
+  buffers, is not moved, so no clock net or scan link is routed again.
+- Sized, moved and added cells are legalized with every other cell locked,
+  after the fill and decap around them are taken out, and the gaps are
+  filled again.
+- Only the nets whose pins changed are routed, on M2 to M7, with every
+  other net's wiring held. Every line of the DEF outside those nets must
+  equal the edit, and the route's own check must find no open and no rule
+  violation. A Vt swap keeps footprint and pins and needs no routing.
+- Dont_touch is set again by name on the free spares, their ties and the
+  tie nets after each route, since a DEF carries none.
+- Each round's netlist is proved equal to the revision 1.3 RTL, and the
+  last round runs the sign-off's clock check too.
+- At most 5% of the 67,998 standard cells of the 1.3 bin (3,399) may be
+  touched, and the SLVT share stays within 32%.
+
+``make eco-1000-selftest`` plants a moved register, a scan link and a clock
+net to route, a changed free spare and a swapped hold buffer, and expects
+the edit check to name each. It also expects a 1 GHz timing run to be
+refused when read at 1176 ps.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The sign-off's frozen check of the 1 GHz bin starts from the 820 MHz bin of
+release 1.3. It keeps the logic (sizes, buffers and Vt swaps may differ,
+registers keep their names), the pins, the pin order, the outline and the
+clock trees, and holds V7, M8, V8 and M9 under its layers item, since no
+round routes above M7. The count of touched cells comes from the same
+check (cells_added, cells_resized, cells_moved), and the goal
+eco_touched_share divides it by 67,998. ``make metal-layers-1000`` compares
+the GDS with that of the 820 MHz bin of release 1.3 layer by layer.

@@ -26,3 +26,7 @@ signoff-4,2026-12-24,e7bfae6,make signoff from a clean clone (release 1.3 both b
 release-4,2026-12-24,7aa2bb4,sign-off with the release bars (both bins of release 1.3),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,build of signoff-4 with the configurations of 7aa2bb4; SIGNOFF PASS for hjt_slice (32 passed; record 16 of 16; frozen 16 of 16) and hjt_slice_850 (31 passed; record 17 of 17; goals 5 of 5); release 1.3
 signoff-5,2026-12-24,65fb02d,make signoff from a clean clone (release 1.3 both bins; design scripts and configurations of 7aa2bb4),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,1.0 1.1 and 1.2 databases equal to their releases; SIGNOFF PASS for hjt_slice (31 passed) and hjt_slice_850 (30 passed); 38 of 38 steps pass; 141 min; eco-1.3 and eco DEF database netlist and picture equal to signoff-4's by digest; runs/signoff.csv written equal to the committed file
 release-5,2026-12-25,65fb02d,sign-off with the release bars (both bins of release 1.3),1.2195 and 1.176,SS and FF extracted (sign-off),+0.0982 and +0.0547,0,+0.0111 FF (sign-off),0 edges short,0 DRC,67998,5228,13675,253.638 x 181.170,make release on the build of signoff-5; SIGNOFF PASS for hjt_slice (32 passed; record 16 of 16; frozen 16 of 16; faults 7 of 7) and hjt_slice_850 (31 passed; record 17 of 17; goals 5 of 5); release 1.3
+eco1000-1:round0,2026-12-25,c59a9c9,timing ECO round 0 on the 1.3 bin (1 GHz),1.000,SS and FF extracted (sign-off),-0.1213,-0.1921,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,the 820 MHz bin of release 1.3 timed at 1 GHz; 5 setup ends fail (WRITE_ERROR -121.3 ps and ack_rdata[3] -53.3 ps through the 1.3 spares); electrical and clock checks pass; 0 cells touched
+eco1000-1:round1_logic,2026-12-25,c59a9c9,timing ECO round for the 1.3 logic (1 GHz),1.000,SS and FF extracted (sign-off),-0.0074,-0.0128,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,40 cells swapped RVT to LVT (18 used spares and 22 on their paths) and 15 used gates moved; 28 nets routed again on M2 to M7; the five rewired registers from -121.3/-53.3/-2.5/+27.1/+75.4 to +91.1/+95.2/+143.6/+53.0/+102.4 ps; proved
+eco1000-1:round2_setup,2026-12-25,c59a9c9,timing ECO round of Vt swaps and sizes (1 GHz),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,23 cells swapped RVT to LVT and none sized; no net routed; SLVT share 0.61% (415 of 67998); proved
+eco1000-1:round3_hold,2026-12-25,c59a9c9,timing ECO hold round (1 GHz),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 router violations,68001,5228,13675,253.638 x 181.170,3 BUFx2 before write-data pins of bank 3's low SRAM (+11.1 to +22.5 ps); 6 nets routed again; slack electrical and clock checks pass; 81 of 3399 cells touched in all (63 swapped of which 15 moved and 3 added); proved
