@@ -340,7 +340,7 @@ cell on those paths.
 
 At 1 GHz, with axil_clk at 500 MHz, the figures of ``build/views/1000/summary.txt``
 from the development build of run eco1000-1, whose views are committed under
-``views/1000/``, are:
+``views/1000/`` and equal those that run signoff-6 rebuilt, are:
 
 ========================= ========= ========= ========= =========
 Worst slack (ps)          func SS   func TT   func FF   shift FF

@@ -13,6 +13,21 @@ hjt_slice,setup_slack_ns,0.098192
 hjt_slice,synth_cells,49739
 hjt_slice,timed_endpoints,104432
 hjt_slice,wire_length_um,551591
+hjt_slice_1000,bench_build_keys_per_kcycle,500
+hjt_slice_1000,bench_probe_keys_per_kcycle,1000
+hjt_slice_1000,cell_area_um2,13675
+hjt_slice_1000,core_area_um2,45951.6
+hjt_slice_1000,die_area_um2,48169.2
+hjt_slice_1000,eco_touched_share,0.00119121
+hjt_slice_1000,excepted_endpoints,0
+hjt_slice_1000,exceptions,2
+hjt_slice_1000,hold_slack_ns,0.012012
+hjt_slice_1000,period_ns,1
+hjt_slice_1000,power_mw,84.401
+hjt_slice_1000,setup_slack_ns,0.009413
+hjt_slice_1000,synth_cells,49739
+hjt_slice_1000,timed_endpoints,104432
+hjt_slice_1000,wire_length_um,551274
 hjt_slice_850,bench_build_keys_per_kcycle,500
 hjt_slice_850,bench_probe_keys_per_kcycle,1000
 hjt_slice_850,cell_area_um2,13674.8
