@@ -432,8 +432,9 @@ written. Each has its test or run.
        and shift at FF, and aims at 12 ps in the sign-off's terms, with each
        end's reading corrected by its gap to the sign-off. The acceptance
        fails any end under 10 ps of hold at FF or SS in either mode.
-     - The sign-off's goals check of all three bins; make eco-accept-1000
-       on every end (plants hold and output in make eco-accept-selftest)
+     - The sign-off's goals check of all three bins (run signoff-6); make
+       eco-accept-1000 on every end (plants hold and output in make
+       eco-accept-selftest)
    * - F2
      - Moving the used spare flip-flop of WRITE_ERROR, or a gate on its
        output, reroutes a clock leaf or a scan link, which the frozen clock
