@@ -31,3 +31,4 @@ eco1000-1:round1_logic,2026-12-25,c59a9c9,timing ECO round for the 1.3 logic (1 
 eco1000-1:round2_setup,2026-12-25,c59a9c9,timing ECO round of Vt swaps and sizes (1 GHz),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,23 cells swapped RVT to LVT and none sized; no net routed; SLVT share 0.61% (415 of 67998); proved
 eco1000-1:round3_hold,2026-12-25,c59a9c9,timing ECO hold round (1 GHz),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 router violations,68001,5228,13675,253.638 x 181.170,3 BUFx2 before write-data pins of bank 3's low SRAM (+11.1 to +22.5 ps); 6 nets routed again; slack electrical and clock checks pass; 81 of 3399 cells touched in all (63 swapped of which 15 moved and 3 added); proved
 signoff-6,2026-12-25,62ddc8e,make signoff from a clean clone (release 1.4 three bins),1.2195 and 1.176 and 1.000,SS and FF extracted (sign-off),+0.0982 and +0.0547 and +0.0094,0,+0.0111 FF and +0.0120 FF at 1 GHz (sign-off),0 edges short,0 DRC,67998 and 68001 at 1 GHz,5228,13675,253.638 x 181.170,1.0 1.1 1.2 and 1.3 databases equal to their releases; SIGNOFF PASS for hjt_slice (31 passed) hjt_slice_850 (30) and hjt_slice_1000 (30); 51 of 51 steps pass; 197 min; the 1 GHz rounds equal eco1000-1 by digest; 81 of 3399 cells touched; 1 GHz 84.4 mW and 1.38% drop
+release-6,2026-12-25,62ddc8e,sign-off with the release bars (1 GHz bin of release 1.4),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 DRC,68001,5228,13675,253.638 x 181.170,build of signoff-6; SIGNOFF PASS for hjt_slice_1000 (31 passed; record 17 of 17; goals 6 of 6; frozen 9 of 9); the 820 and 850 MHz configurations not run with the release bars at this commit
