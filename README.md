@@ -17,13 +17,15 @@ both bins on the spares of 1.2. Release 1.4 adds a 1 GHz grade with the
 function of 1.3, made by timing ECO rounds on a copy of the routed 820 MHz
 bin of 1.3.
 
-![1 GHz bin of release 1.4 with the cells that its timing ECO touched, run eco1000-1 at commit c59a9c9](doc/images/hjt_slice_routed_1000.png)
+![1 GHz bin of release 1.4 with the cells that its timing ECO touched, run eco1000-1 at commit 4576441, drawn again by run signoff-6 at 62ddc8e](doc/images/hjt_slice_routed_1000.png)
 
 The picture is the routed 1 GHz bin with only the cells that its rounds
 touched drawn: 48 swapped from RVT to LVT in cyan, 15 used spares of 1.3
 moved and swapped in yellow, and 3 hold buffers added in green. It was drawn
 by `eco/speed_image.tcl` on the development build of run eco1000-1
-(`runs/eco1000-1.rst`) and reduced by `make images`.
+(`runs/eco1000-1.rst`) at commit 4576441 and reduced by `make images`. Run
+signoff-6 (`make signoff` from a clean clone of 62ddc8e) drew both pictures
+byte for byte.
 `doc/images/hjt_slice_routed_1000_csr.png` shows the west edge near hjt_csr,
 where the logic round worked, at a larger scale with the other cells.
 
@@ -127,6 +129,12 @@ findings of the 1.2 review. The 850 MHz frozen check now starts from the
 820 MHz bin of release 1.2 and its touched-share goal takes off no constant,
 the integration notes give one distance figure (23.6 um, with what it
 measures), and they state that every spare flip-flop is on clk.
+
+Closed in release 1.4: the 1 GHz grade by four timing ECO rounds on a copy
+of the 820 MHz bin of 1.3 (81 cells touched), with its own configuration,
+make include and folder, its acceptance on every end, its spare report by
+kind, its views, and a 10 ps hold goal in all three configurations;
+`make signoff` now compares the rebuilt 1.3 bin with release 1.3.
 
 Open in release 1.4: the 820 and 850 MHz configurations gained the hold
 goal after release-5, and make release with the release bars was not run on
