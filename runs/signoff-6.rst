@@ -84,9 +84,20 @@ Cells added, resized, moved             0, 0, 0      0, 0, 0      3, 63, 15
 eco_touched_share                                    0            0.0012
 ======================================= ============ ============ ============
 
-The sign-off's own lines for the 1 GHz bin::
+The sign-off's own lines of the three bins, and the figures line of the
+1 GHz bin::
 
+    SIGNOFF PASS hjt_slice: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS hjt_slice_850: 30 passed; not applicable: antenna, levels, faults, record
     SIGNOFF PASS hjt_slice_1000: 30 passed; not applicable: antenna, levels, faults, record
+    figures: ... power_mw=84.401 period_ns=1 setup_slack_ns=0.009413 hold_slack_ns=0.012012
+      timed_endpoints=1.0443e+05 exceptions=2 excepted_endpoints=0 eco_touched_share=0.0011912
+
+The 820 and 850 MHz figures equal those of run signoff-5, and at 1 GHz the
+figures before the rounds are those of round 0 in ``runs/eco1000-1.rst``
+(setup -121.3 ps at SS, hold +11.1 ps at FF). The pictures
+``build/eco-1000/hjt_slice.png`` and ``hjt_slice_detail.png`` of this run
+equal those of eco1000-1 that are committed, reduced, under ``doc/images/``.
 
 Acceptance of the 1 GHz bin
 ---------------------------
