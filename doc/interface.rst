@@ -138,13 +138,15 @@ Every accepted build key is stored as one entry. Every accepted probe key
 returns one match for each stored entry with an equal key, including
 duplicates, that was accepted on the build port before the probe was accepted
 on the probe port. A build and a probe accepted on the same edge count as the
-build first. Entries are never removed, except by a core reset or CTRL.CLEAR.
+build first. An entry is removed only by a drop, a core reset or CTRL.CLEAR.
 
 The table holds 1,024 x NUM_BANKS entries. An entry is dropped when the
 Robin Hood chain would carry it 16 buckets or more from its home bucket. Each
 drop increments DROPPED and sets STATUS.OVERFLOW. The dropped entry is the
 one that the chain was carrying at that point, which need not be the key that
-started the chain. A probe never returns a dropped entry.
+started the chain. A probe never returns a dropped entry. One insert chain
+visits at most 15 x 1,024 x NUM_BANKS + 16 buckets, two cycles each, and later
+probes wait for it.
 
 The bucket of a key follows from SEED as given in the specification. The
 specification also gives the insert and probe rules exactly, so that a model of
@@ -168,12 +170,12 @@ Registers
 
 Addresses are byte addresses. Every register is 32 bits wide.
 
-======= ============= ====== ============ ================================================================
+======= ============= ====== ============ ===================================================================================
 Address Name          Access Reset        Content
-======= ============= ====== ============ ================================================================
+======= ============= ====== ============ ===================================================================================
 0x000   ID            RO     0x484A21nn   bits 7:0 NUM_BANKS, bits 11:8 MAJOR, bits 15:12 MINOR
-0x004   CTRL          RW     0x00000001   bit 0 ENABLE, bit 1 CLEAR and bit 2 CLEAR_ERROR (both read 0)
-0x008   STATUS        RO     0x00000000   bit 0 BUSY, bit 1 CLEARING, bit 2 OVERFLOW, bit 3 WRITE_ERROR
+0x004   CTRL          RW     0x00000001   bit 0 ENABLE, bit 1 CLEAR and bit 2 CLEAR_ERROR (both read 0), bits 31:3 read 0
+0x008   STATUS        RO     0x00000000   bit 0 BUSY, bit 1 CLEARING, bit 2 OVERFLOW, bit 3 WRITE_ERROR, bits 31:4 read 0
 0x00C   SEED          RW     0x9E3779B9   hash seed, written only while the table is empty and idle
 0x010   BUILDS        RO     0            build keys accepted
 0x014   PROBES        RO     0            probe keys accepted
@@ -183,7 +185,7 @@ Address Name          Access Reset        Content
 0x024   OCCUPANCY     RO     0            entries stored in the table
 0x028   STALLS        RO     0            cycles with build_valid or probe_valid high and its ready low
 0x02C   MAX_DISTANCE  RO     0            bits 3:0 largest distance at which an entry took a slot
-======= ============= ====== ============ ================================================================
+======= ============= ====== ============ ===================================================================================
 
 The reset values are those after a core reset. An AXI4-Lite reset alone
 changes no register.
@@ -233,9 +235,11 @@ stages, bank queues, insert chains and probes). Matches of the probes that
 finish during this drain are written into the output buffer as usual. It then
 zeroes the seven counters and STATUS.OVERFLOW on the first edge of the sweep,
 and writes every bucket of every bank empty, which takes 256 cycles of clk.
+Matches that drained probes write into the output buffer after that edge are
+counted in MATCHES.
 STALLS counts again from the second edge of the sweep. STATUS.CLEARING is 1 from the
-write until the last bucket has been written, and the streams accept keys again
-in the cycle after it falls, if ENABLE is 1. A write of 1 to CLEAR while
+write until the last bucket has been written. build_ready and probe_ready rise
+on the edge after CLEARING falls, if ENABLE is 1. A write of 1 to CLEAR while
 CLEARING is 1 has no further effect. Words already in the output buffer are
 kept and delivered.
 
@@ -429,8 +433,9 @@ are measured with random keys:
 * the probe figure over at least 4,096 random probes against the table at that
   fill, in the same way.
 
-A build key is accepted at most every second cycle, because the hash front end
-passes one build every second cycle. While probes and builds alternate, each
+With build_valid held high, build keys are accepted at edges 0, 1, 2, 4, 6 and
+so on, because the hash front end passes one build every second cycle behind
+the two-entry skid buffer. While probes and builds alternate, each
 kind waits for the other to finish, as the specification's ordering rule says.
 
 Scan

@@ -43,6 +43,8 @@ N + 1     Last edge that resets the core. core_reset falls.
 N + 2     hjt_csr takes requests again. The idle slice lets the clear
           control start the sweep.
 N + 258   The last bucket is written and STATUS.CLEARING falls.
+N + 259   build_ready and probe_ready rise if ENABLE is 1, and the first key
+          can be taken at edge N + 260.
 ========= ==================================================================
 
 The request toggle must be back at zero before hjt_csr takes requests again,
