@@ -52,3 +52,29 @@ $(REV13_STAMP): $(REV13_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv)
 	mv $(REV13).new $(REV13)
 
 $(REV13_FILES) $(abspath $(REV13_FILES)): $(REV13_STAMP)
+
+# Revision 1.5 sources
+# The revision 1.5 patches go on top of those of 1.3, in a folder of their own.
+REV15 := build/rev1.5
+REV15_PATCHES := $(REV13_PATCHES) eco/rev1.5/rtl.patch $(wildcard eco/rev1.5/tb.patch)
+REV15_STAMP := $(REV15)/patched
+REV15_FILES := $(addprefix $(REV15)/,rtl/hjt_bank.sv rtl/hjt_csr.sv rtl/hjt_slice.sv rtl/hjt_stream_in.sv \
+    rtl/hjt_out_buffer.sv tb/hjt_ref_model.sv tb/hjt_slice_tb.sv tb/unit/hjt_axil_csr_tb.sv)
+
+.PHONY: rev-1.5
+
+rev-1.5: $(REV15_STAMP)
+
+$(REV15_STAMP): $(REV15_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/unit/*.sv)
+	@echo "rev-1.5: applying $(REV15_PATCHES)"
+	rm -rf $(REV15).new
+	mkdir -p $(REV15).new
+	cp -r rtl tb $(REV15).new/
+	for patch in $(REV15_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(REV15).new < $$patch || exit 1; \
+	done
+	touch $(REV15).new/patched
+	rm -rf $(REV15)
+	mv $(REV15).new $(REV15)
+
+$(REV15_FILES) $(abspath $(REV15_FILES)): $(REV15_STAMP)
