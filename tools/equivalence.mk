@@ -70,6 +70,15 @@ $(EQCHECK_OUT)/hjt_slice-1.3.ref.v: $(SYNTH13_SOURCES) $(REV13_DESIGN)
 	    || { tail -20 $(EQCHECK_OUT)/reference-1.3.log; exit 1; }
 	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference-1.3.log || true
 
+# Write the reference of revision 1.5 in the same way
+$(EQCHECK_OUT)/hjt_slice-1.5.ref.v: $(SYNTH15_SOURCES) $(REV15_DESIGN)
+	@echo "eqcheck: reference from the RTL of revision 1.5"
+	@mkdir -p $(EQCHECK_OUT)
+	gatesyn ref --top hjt_slice $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_OUT)/reference-1.5_findings.txt -o $@ $(SYNTH15_SOURCES) > $(EQCHECK_OUT)/reference-1.5.log 2>&1 \
+	    || { tail -20 $(EQCHECK_OUT)/reference-1.5.log; exit 1; }
+	@grep -E '^(Warning|Error)' $(EQCHECK_OUT)/reference-1.5.log || true
+
 # Prove one netlist copy against the reference
 # The second argument names the revision: empty for 1.0, -1.1 for 1.1, whose
 # reference and synthesis hints sit beside those of 1.0.

@@ -130,6 +130,32 @@ $(SYNTH13_NETLIST): $(SYNTH13_OUT)/synth.sha
 	    || { tail -20 $(SYNTH13_OUT)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH13_OUT)/synth.log || true
 
+# Synthesis of revision 1.5
+# The sign-off of revision 1.5 compares the netlists of the three bins with
+# this one.
+REV15_DESIGN := $(FLOW_ROOT)/design-1.5.json
+SYNTH15_OUT := $(FLOW_OUT)/synth-1.5
+SYNTH15_NETLIST := $(SYNTH15_OUT)/hjt_slice.v
+SYNTH15_SOURCES := $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(REV15_DESIGN)"))["files"]))'))
+SYNTH15_INPUTS := $(SYNTH15_SOURCES) $(FLOW_ROOT)/tools/synth.tcl $(FLOW_ROOT)/constraints/hjt_slice_func.sdc
+
+.PHONY: synth-1.5
+synth-1.5: $(SYNTH15_NETLIST)
+
+$(SYNTH15_OUT)/synth.sha: $(SYNTH15_INPUTS) flow-digests
+	@mkdir -p $(dir $@)
+	@new=$@.$$$$.new; { sha256sum $(SYNTH15_INPUTS) | sed 's| .*/rev1.5/| rev1.5/|'; echo "$(SYNTH_LIBS) $(shell gatesyn --version 2>&1)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: revision 1.5 synthesis inputs changed"; fi
+
+$(SYNTH15_NETLIST): $(SYNTH15_OUT)/synth.sha
+	@echo "flow: synthesis of revision 1.5"
+	DESIGN_NAME=hjt_slice SYNTH_DIR=$(SYNTH15_OUT) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SYNTH_SOURCES="$(SYNTH15_SOURCES)" SYNTH_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc \
+	gatesyn $(FLOW_ROOT)/tools/synth.tcl > $(SYNTH15_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH15_OUT)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH15_OUT)/synth.log || true
+
 # Floorplan, macros, taps and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan.sha
