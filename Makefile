@@ -30,6 +30,7 @@ DESIGN_JSON ?= design-1.3.json
 -include tools/spare.mk
 -include tools/metal_eco.mk
 -include tools/speed_eco.mk
+-include tools/reset_eco.mk
 -include scripts/frozen.mk
 -include scripts/revision.mk
 -include scripts/accept.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Proof copy of a netlist with spare flip-flops named as synthesis names their registers"""
+"""Proof copy of a netlist with spare and renamed flip-flops named as synthesis names their registers"""
 
 import argparse
 import re
@@ -23,7 +23,7 @@ for spare, register in pairs:
     found = re.findall(r"\\(" + re.escape(register) + r"\$\S*)\s", synth)
     if len(set(found)) != 1:
         sys.exit(f"proof-names: FAIL, {len(set(found))} registers named {register} in {args.synth}")
-    pattern = re.compile(r"^( \w+) " + re.escape(spare) + r" \(", re.M)
+    pattern = re.compile(r"^( \w+) \\?" + re.escape(spare) + r"\s+\(", re.M)
     text, count = pattern.subn(lambda match: f"{match.group(1)} \\{found[0]}  (", text)
     if count != 1:
         sys.exit(f"proof-names: FAIL, {count} cells named {spare} in {args.netlist}")
