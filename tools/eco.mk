@@ -2,7 +2,7 @@
 
 ECO_OUT := $(abspath $(or $(BUILD),build)/eco)
 ECO_DIGESTS := $(ECO_OUT)/digests
-ECO_START ?= $(abspath $(or $(BUILD),build)/eco-1.3/hjt_slice.odb)
+ECO_START ?= $(abspath $(or $(BUILD),build)/eco-1.5/hjt_slice.odb)
 ECO_THREADS ?= $(NUM_CORES)
 ECO_SIGNOFF := signoff/hjt_slice_850.toml
 
@@ -17,7 +17,7 @@ ECO_SLVT_SHARE := 0.32
 # Rounds in order
 # Each round after round 0 is named roundN_CLASS after the class of failing
 # sign-off items that it mends (setup, hold or electrical).
-# Release 1.3 shares the base layers of release 1.2 with the 820 MHz bin, so
+# Release 1.5 shares the base layers of release 1.2 with the 820 MHz bin, so
 # a miss at 850 MHz is mended inside the metal-only change and no sizing or
 # buffering round runs. ECO_LATER=all brings the rounds back, for trials.
 ECO_LATER ?=
@@ -37,15 +37,15 @@ eco: $(ECO_RESULTS)
 	    echo "eco: still failing after $(ECO_LAST): $$(cat $(ECO_OUT)/$(ECO_LAST)/failing.txt)"; exit 1; fi
 	@echo "eco: the sign-off's slack and electrical checks pass at 850 MHz on $(ECO_OUT)/hjt_slice.def"
 
-# Start from the 820 MHz bin of release 1.3
+# Start from the 820 MHz bin of release 1.5
 # Its rule comes from the metal-only ECO's include. Until that exists, a
 # missing start stops here with its name. The 1.0 database can still be
 # given as ECO_START, for trials.
 ifeq ($(ECO_START),$(FLOW_RESULTS)/6_final.odb)
 $(ECO_START): | $(FLOW_RESULTS)/6_final.gds
-else ifeq ($(wildcard $(FLOW_ROOT)/tools/metal_eco.mk),)
+else ifeq ($(wildcard $(FLOW_ROOT)/tools/reset_eco.mk),)
 $(ECO_START):
-	@echo "eco: the start $@ is missing, and no rule makes it without tools/metal_eco.mk"; exit 1
+	@echo "eco: the start $@ is missing, and no rule makes it without tools/reset_eco.mk"; exit 1
 endif
 
 # Rewrite a digest only when the content of its inputs or settings changes
@@ -79,16 +79,17 @@ define eco_run
 	    grep -E "^eco: |DRT-9903|worst slack " $(ECO_OUT)/$(1)/round.log; echo "eco: $(1) took $$((SECONDS - start)) s"
 endef
 
-# Prove one round's netlist against the RTL of revision 1.3
+# Prove one round's netlist against the RTL of revision 1.5
 # The proof takes the hints of the revision's synthesis, so its netlist comes
 # first.
-# The spare flip-flop that holds WRITE_ERROR gets the name of synthesis in
-# the proof's copy, as in the metal-only change.
-eco-prove: $(EQCHECK_OUT)/hjt_slice-1.3.ref.v $(SYNTH13_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in \
-    $(ECO13_OUT)/register_names.txt
-	python3 scripts/proof_names.py --names $(ECO13_OUT)/register_names.txt --synth $(SYNTH13_NETLIST) \
+# The spare flip-flop that holds WRITE_ERROR and the registers that revision
+# 1.5 renames get the names of synthesis in the proof's copy, as in the
+# metal-only change.
+eco-prove: $(EQCHECK_OUT)/hjt_slice-1.5.ref.v $(SYNTH15_NETLIST) $(FLOW_ROOT)/tools/eqcheck.yaml.in \
+    $(dir $(ECO_START))register_names.txt
+	python3 scripts/proof_names.py --names $(dir $(ECO_START))register_names.txt --synth $(SYNTH15_NETLIST) \
 	    --netlist $(ECO_OUT)/$(ECO_ROUND)/hjt_slice.v --out $(ECO_OUT)/$(ECO_ROUND)/proof_copy.v
-	$(call eqcheck_eco_job,eco_$(ECO_ROUND),$(ECO_OUT)/$(ECO_ROUND)/proof_copy.v,-1.3)
+	$(call eqcheck_eco_job,eco_$(ECO_ROUND),$(ECO_OUT)/$(ECO_ROUND)/proof_copy.v,-1.5)
 	sha256sum < $(ECO_OUT)/$(ECO_ROUND)/hjt_slice.v | cut -d' ' -f1 > $(ECO_OUT)/$(ECO_ROUND)/proof.txt
 
 # Time one round's layout at 850 MHz with the sign-off's checks
@@ -111,7 +112,7 @@ eco-time:
 	@echo "eco: failing after $(ECO_ROUND): $$(cat $(ECO_OUT)/$(ECO_ROUND)/failing.txt)"
 ECO_COMMA := ,
 
-# Round 0: the routed 820 MHz database of release 1.3, written through,
+# Round 0: the routed 820 MHz database of release 1.5, written through,
 # proved and timed
 # The clock check runs here alone, because no round may change the trees.
 $(ECO_DIGESTS)/round0.sha: $(ECO_START) $(FLOW_ROOT)/eco/round0.tcl $(ECO_SCRIPTS) $(ECO_TIMING_INPUTS)

@@ -1,19 +1,16 @@
 # Metal-only change of revision 1.5 on the 820 MHz and 1 GHz bins
 
 RESET_THREADS ?= 4
-RESET_ROUTE_TOP ?= M4
-RESET_PIN_LAYER ?= M5
-RESET_SETTINGS = $(shell laypnr -version 2>&1) $(SYNTH_LIBS) $(RESET_ROUTE_TOP) $(RESET_PIN_LAYER) $(METAL_ROUTE_ARGS) \
-    $(METAL_WIRING_CHECK)
+RESET_SETTINGS = $(shell laypnr -version 2>&1) $(SYNTH_LIBS) $(METAL_ROUTE_ARGS) $(METAL_WIRING_CHECK)
 RESET_SCRIPTS := $(addprefix $(FLOW_ROOT)/eco/,common.tcl functional_query.tcl)
 RESET_ENV = ECO_SLOW_LIBS="$(SYNTH_LIBS)" ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
     ECO_SDC=$(FLOW_ROOT)/constraints/hjt_slice_func.sdc TECH_LEF=$(TECH_LEF) SC_LEFS="$(SC_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"
 
-# Masks that the change must leave as they are
-RESET_FROZEN ?= M5,M6,M7,M8,M9,V4,V5,V6,V7,V8
-
-# One change: make target, start folder, output folder, work folder, proof name
+# One change: make target, start folder, output folder, work folder, proof
+# name, top layer of the route, top layer of the check, masks held
 # The start's used spares and the proof names of revision 1.3 carry over.
+# The route's top layer also bounds the nets that a new load may join. Port
+# nets whose pins lie above it are routed to the landing of their via.
 define reset_eco
 $(1)_RESULTS := $(addprefix $(3)/,hjt_slice.odb hjt_slice.def hjt_slice.v touched.txt used_spares.txt changed_nets.txt \
     register_names.txt endpoints.txt)
@@ -34,37 +31,37 @@ $(1)-digests: ;
 # Gates on the spares, written as DEF with the list of changed nets
 $(4)/digests/edit.sha: $(2)/hjt_slice.odb $(2)/used_spares.txt $(ECO13_OUT)/register_names.txt \
     $(FLOW_ROOT)/eco/metal_reset.tcl $(RESET_SCRIPTS)
-$(4)/digests/edit.sha: DIGEST_SETTINGS = $$(RESET_SETTINGS)
+$(4)/digests/edit.sha: DIGEST_SETTINGS = $$(RESET_SETTINGS) $(6)
 
 $(4)/edit/hjt_slice.def $(4)/edit/changed_nets.txt $(4)/edit/used_spares.txt &: $(4)/digests/edit.sha
 	@echo "$(1): revision 1.5 on the spares of $(2)"
 	rm -rf $(4)/edit
 	@mkdir -p $(4)/edit
-	start=$$$$SECONDS; $$(RESET_ENV) ECO_INPUT=$(2)/hjt_slice.odb ECO_OUTPUT=$(4)/edit \
+	start=$$$$SECONDS; $$(RESET_ENV) ECO_INPUT=$(2)/hjt_slice.odb ECO_OUTPUT=$(4)/edit ECO_LOW_TOP=$(6) \
 	    ECO_USED_BEFORE=$(2)/used_spares.txt ECO_NAMES_BEFORE=$(ECO13_OUT)/register_names.txt \
 	    laypnr -threads $$(RESET_THREADS) -exit $(FLOW_ROOT)/eco/metal_reset.tcl > $(4)/edit/metal.log 2>&1 \
 	    || { tail -20 $(4)/edit/metal.log; exit 1; }; \
 	    grep -E "^metal: " $(4)/edit/metal.log; echo "$(1): step took $$$$((SECONDS - start)) s"
 
-# Route the changed nets on M2 to M4 with every other wire held
-# The ports' pins are on M5. Each port net keeps its wiring above M4 and is
-# routed to the M4 landing of its via down from M5, which stands in for the
-# pin during the route. The routed layout is moved into place once it has
-# passed its own check and the comparison with the edited layout outside the
-# changed nets.
+# Route the changed nets with every other wire held
+# The ports' pins are on M5. Where the route stays below, each port net keeps
+# its wiring above the route's top layer and is routed to the landing of its
+# via down from the pin, which stands in for the pin during the route. The
+# routed layout is moved into place once it has passed its own check and the
+# comparison with the edited layout outside the changed nets.
 $(4)/digests/route.sha: $(4)/edit/hjt_slice.def $(4)/edit/changed_nets.txt $(FLOW_ROOT)/eco/metal_route.tcl \
     $(FLOW_ROOT)/scripts/port_landing.py
-$(4)/digests/route.sha: DIGEST_SETTINGS = $$(RESET_SETTINGS)
+$(4)/digests/route.sha: DIGEST_SETTINGS = $$(RESET_SETTINGS) $(6) $(7)
 
 $(4)/routed.def: $(4)/digests/route.sha
-	@echo "$(1): route the changed nets on M2 to $(RESET_ROUTE_TOP)"
+	@echo "$(1): route the changed nets on M2 to $(6)"
 	rm -f $$@ $$@.new $(4)/session.def $(4)/session_routed.def
 	python3 scripts/port_landing.py prepare --def $(4)/edit/hjt_slice.def --nets $(4)/edit/changed_nets.txt \
-	    --lef $(TECH_LEF) --top $(RESET_ROUTE_TOP) --out $(4)/session.def --kept $(4)/kept.json
+	    --lef $(TECH_LEF) --top $(6) --out $(4)/session.def --kept $(4)/kept.json
 	start=$$$$SECONDS; LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" METAL_WORK=$(4) \
 	    METAL_EDITED_DEF=$(4)/session.def METAL_CHANGED_NETS=$(4)/edit/changed_nets.txt \
 	    METAL_ROUTE_ARGS="$(METAL_ROUTE_ARGS)" METAL_WIRING_CHECK="$(METAL_WIRING_CHECK)" \
-	    METAL_TOP_LAYER=$(RESET_ROUTE_TOP) METAL_ROUTED_DEF=$(4)/session_routed.def \
+	    METAL_TOP_LAYER=$(6) METAL_ROUTED_DEF=$(4)/session_routed.def \
 	    laypnr -threads $$(RESET_THREADS) -exit $(FLOW_ROOT)/eco/metal_route.tcl > $(4)/route.log 2>&1 \
 	    || { grep -E "^metal: " $(4)/route.log; tail -5 $(4)/route.log; exit 1; }; \
 	    grep -E "^metal: |GRT-0014|DRT-0199" $(4)/route.log; echo "$(1): routing took $$$$((SECONDS - start)) s"
@@ -73,7 +70,7 @@ $(4)/routed.def: $(4)/digests/route.sha
 	LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" METAL_WORK=$(4) \
 	    METAL_EDITED_DEF=$(4)/edit/hjt_slice.def METAL_CHANGED_NETS=$(4)/edit/changed_nets.txt \
 	    METAL_ROUTE_ARGS="$(METAL_ROUTE_ARGS)" METAL_WIRING_CHECK="$(METAL_WIRING_CHECK)" \
-	    METAL_TOP_LAYER=$(RESET_PIN_LAYER) METAL_ROUTED_DEF=$$@.new METAL_CHECK_ONLY=1 \
+	    METAL_TOP_LAYER=$(7) METAL_ROUTED_DEF=$$@.new METAL_CHECK_ONLY=1 \
 	    laypnr -threads $$(RESET_THREADS) -exit $(FLOW_ROOT)/eco/metal_route.tcl > $(4)/check.log 2>&1 \
 	    || { grep -E "^metal: " $(4)/check.log; tail -5 $(4)/check.log; rm -f $$@.new; exit 1; }
 	@grep -E "^metal: " $(4)/check.log
@@ -137,12 +134,18 @@ $(3)/hjt_slice.png: $(3)/hjt_slice.def $(4)/edit/used_spares.txt $(FLOW_ROOT)/ec
 # Compare the GDS layer by layer with that of the start
 # The record is written only when no held layer changed.
 $(3)/masks.txt: $(3)/hjt_slice.gds $(2)/hjt_slice.gds $(FLOW_ROOT)/scripts/gds_layers.py
-	set -o pipefail; $$(PYTHON) $(FLOW_ROOT)/scripts/gds_layers.py --threads $$(RESET_THREADS) --frozen $(RESET_FROZEN) \
+	set -o pipefail; $$(PYTHON) $(FLOW_ROOT)/scripts/gds_layers.py --threads $$(RESET_THREADS) --frozen $(8) \
 	    $(2)/hjt_slice.gds $(3)/hjt_slice.gds | tee $(4)/layers.txt
 	mv $(4)/layers.txt $$@
 endef
 
+RESET_COMMA := ,
 RESET15_OUT := $(abspath $(or $(BUILD),build)/eco-1.5)
 RESET1000_OUT := $(abspath $(or $(BUILD),build)/eco-1.5-1000)
-$(eval $(call reset_eco,eco-1.5,$(ECO13_OUT),$(RESET15_OUT),$(abspath $(or $(BUILD),build)/eco-1.5-work),eco15))
-$(eval $(call reset_eco,eco-1.5-1000,$(SPEED_OUT),$(RESET1000_OUT),$(abspath $(or $(BUILD),build)/eco-1.5-1000-work),eco15_1000))
+
+# The 820 MHz bin shares its masks with the 850 MHz bin, and the change keeps
+# them from V4 up. The 1 GHz bin has base layers and M1 to M7 of its own, and
+# its match_valid path misses 1 GHz on M2 to M4 alone, so the change routes
+# up to M7 there and keeps V7 and up.
+$(eval $(call reset_eco,eco-1.5,$(ECO13_OUT),$(RESET15_OUT),$(abspath $(or $(BUILD),build)/eco-1.5-work),eco15,M4,M5,M5$(RESET_COMMA)M6$(RESET_COMMA)M7$(RESET_COMMA)M8$(RESET_COMMA)M9$(RESET_COMMA)V4$(RESET_COMMA)V5$(RESET_COMMA)V6$(RESET_COMMA)V7$(RESET_COMMA)V8))
+$(eval $(call reset_eco,eco-1.5-1000,$(SPEED_OUT),$(RESET1000_OUT),$(abspath $(or $(BUILD),build)/eco-1.5-1000-work),eco15_1000,M7,M7,M8$(RESET_COMMA)M9$(RESET_COMMA)V7$(RESET_COMMA)V8))

@@ -1,4 +1,4 @@
-# Spare cell report of releases 1.2, 1.3 and 1.4
+# Spare cell report of releases 1.2 to 1.5
 
 SPARE_DB ?= $(abspath $(or $(BUILD),build)/eco-1.2/hjt_slice.odb)
 SPARE_REPORT ?= $(abspath $(or $(BUILD),build)/eco-1.2/spare_report.txt)
@@ -14,6 +14,12 @@ SPARE_REPORT_13 ?= $(abspath $(or $(BUILD),build)/eco-1.3/spare_report.txt)
 SPARE_DB_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.odb)
 SPARE_USED_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/used_spares.txt)
 SPARE_REPORT_1000 ?= $(abspath $(or $(BUILD),build)/eco-1000/spare_report.txt)
+SPARE_DB_15 ?= $(abspath $(or $(BUILD),build)/eco-1.5/hjt_slice.odb)
+SPARE_USED_15 ?= $(abspath $(or $(BUILD),build)/eco-1.5/used_spares.txt)
+SPARE_REPORT_15 ?= $(abspath $(or $(BUILD),build)/eco-1.5/spare_report.txt)
+SPARE_DB_15_1000 ?= $(abspath $(or $(BUILD),build)/eco-1.5-1000/hjt_slice.odb)
+SPARE_USED_15_1000 ?= $(abspath $(or $(BUILD),build)/eco-1.5-1000/used_spares.txt)
+SPARE_REPORT_15_1000 ?= $(abspath $(or $(BUILD),build)/eco-1.5-1000/spare_report.txt)
 
 # Faults of the selftest, each with the check that must name its target
 SPARE_PLANTS := untie_input:tied output_loaded:unloaded remove_group:groups dont_touch:dont_touch \
@@ -30,7 +36,8 @@ spare_run = SPARE_DB=$(abspath $(SPARE_DB)) SPARE_USED=$(if $(SPARE_USED),$(absp
 spare_need_db = if [ ! -f $(SPARE_DB) ]; then echo "$(1): FAIL, no database $(SPARE_DB)"; exit 1; fi
 
 .PHONY: spare-report spare-report-selftest spare-report-1.3 spare-report-1.3-selftest \
-    spare-report-1000 spare-report-1000-selftest
+    spare-report-1000 spare-report-1000-selftest spare-report-1.5 spare-report-1.5-selftest \
+    spare-report-1.5-1000 spare-report-1.5-1000-selftest
 
 spare-report:
 	@$(call spare_need_db,spare-report)
@@ -87,3 +94,13 @@ spare-report-1.3 spare-report-1.3-selftest:
 spare-report-1000 spare-report-1000-selftest:
 	@$(MAKE) --no-print-directory $(subst -1000,,$@) SPARE_DB=$(SPARE_DB_1000) SPARE_USED=$(SPARE_USED_1000) \
 	    SPARE_REPORT=$(SPARE_REPORT_1000)
+
+# Run the report and its selftest on the 820 MHz database of release 1.5 with its list
+spare-report-1.5 spare-report-1.5-selftest:
+	@$(MAKE) --no-print-directory $(subst -1.5,,$@) SPARE_DB=$(SPARE_DB_15) SPARE_USED=$(SPARE_USED_15) \
+	    SPARE_REPORT=$(SPARE_REPORT_15)
+
+# Run the report and its selftest on the 1 GHz database of release 1.5 with its list
+spare-report-1.5-1000 spare-report-1.5-1000-selftest:
+	@$(MAKE) --no-print-directory $(subst -1.5-1000,,$@) SPARE_DB=$(SPARE_DB_15_1000) SPARE_USED=$(SPARE_USED_15_1000) \
+	    SPARE_REPORT=$(SPARE_REPORT_15_1000)

@@ -14,17 +14,17 @@ VIEWS_CHECK := $(PYTHON) $(FLOW_ROOT)/scripts/check_views.py
 # The macros have a typical view only, which every corner reads.
 view_libs = $(subst _SS_,_$(1)_,$(SYNTH_LIBS))
 
-# 820 MHz bin of release 1.3, from the metal-only ECO of revision 1.3 on the 820 MHz bin of 1.2
+# 820 MHz bin of release 1.5, from the metal-only ECOs of revisions 1.3 and 1.5 on the 820 MHz bin of 1.2
 FINAL_DEF := $(FLOW_RESULTS)/6_final.def
-ECO13_OUT ?= $(abspath $(or $(BUILD),build)/eco-1.3)
-ECO13_ODB ?= $(abspath $(ECO13_OUT))/hjt_slice.odb
-ECO13_DEF ?= $(abspath $(ECO13_OUT))/hjt_slice.def
-ECO13_VERILOG ?= $(abspath $(ECO13_OUT))/hjt_slice.v
-ECO13_GDS ?= $(abspath $(ECO13_OUT))/hjt_slice.gds
-VIEW_DEF_820 := $(ECO13_DEF)
-VIEW_GDS_820 := $(ECO13_GDS)
-VIEW_VERILOG_820 := $(ECO13_VERILOG)
-VIEW_INPUTS_820 := $(ECO13_ODB) $(ECO13_DEF) $(ECO13_VERILOG) $(ECO13_GDS)
+BIN820_OUT ?= $(abspath $(or $(BUILD),build)/eco-1.5)
+BIN820_ODB ?= $(abspath $(BIN820_OUT))/hjt_slice.odb
+BIN820_DEF ?= $(abspath $(BIN820_OUT))/hjt_slice.def
+BIN820_VERILOG ?= $(abspath $(BIN820_OUT))/hjt_slice.v
+BIN820_GDS ?= $(abspath $(BIN820_OUT))/hjt_slice.gds
+VIEW_DEF_820 := $(BIN820_DEF)
+VIEW_GDS_820 := $(BIN820_GDS)
+VIEW_VERILOG_820 := $(BIN820_VERILOG)
+VIEW_INPUTS_820 := $(BIN820_ODB) $(BIN820_DEF) $(BIN820_VERILOG) $(BIN820_GDS)
 VIEW_PERIODS_820 := clk=1219.5 axil_clk=2439
 
 # 850 MHz bin, from the timing ECO on a copy of the 820 MHz database
@@ -38,23 +38,24 @@ VIEW_VERILOG_850 := $(ECO_VERILOG)
 VIEW_INPUTS_850 := $(ECO_ODB) $(ECO_DEF) $(ECO_VERILOG) $(ECO_GDS)
 VIEW_PERIODS_850 := clk=1176 axil_clk=2352
 
-# 1 GHz bin, from the timing ECO rounds on a copy of the 820 MHz bin
-SPEED_ODB ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.odb)
-SPEED_DEF ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.def)
-SPEED_VERILOG ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.v)
-SPEED_GDS ?= $(abspath $(or $(BUILD),build)/eco-1000/hjt_slice.gds)
-VIEW_DEF_1000 := $(SPEED_DEF)
-VIEW_GDS_1000 := $(SPEED_GDS)
-VIEW_VERILOG_1000 := $(SPEED_VERILOG)
-VIEW_INPUTS_1000 := $(SPEED_ODB) $(SPEED_DEF) $(SPEED_VERILOG) $(SPEED_GDS)
+# 1 GHz bin, from the metal-only ECO of revision 1.5 on the 1 GHz bin of release 1.4
+BIN1000_OUT ?= $(abspath $(or $(BUILD),build)/eco-1.5-1000)
+BIN1000_ODB ?= $(abspath $(BIN1000_OUT))/hjt_slice.odb
+BIN1000_DEF ?= $(abspath $(BIN1000_OUT))/hjt_slice.def
+BIN1000_VERILOG ?= $(abspath $(BIN1000_OUT))/hjt_slice.v
+BIN1000_GDS ?= $(abspath $(BIN1000_OUT))/hjt_slice.gds
+VIEW_DEF_1000 := $(BIN1000_DEF)
+VIEW_GDS_1000 := $(BIN1000_GDS)
+VIEW_VERILOG_1000 := $(BIN1000_VERILOG)
+VIEW_INPUTS_1000 := $(BIN1000_ODB) $(BIN1000_DEF) $(BIN1000_VERILOG) $(BIN1000_GDS)
 VIEW_PERIODS_1000 := clk=1000 axil_clk=2000
 
 # Run the ECO before its views
 # A database named on the command line or in the environment is taken as it
 # stands, so the views can be made from a copy without rerunning either ECO.
 VIEW_ECO := $(if $(filter-out file,$(foreach name,ECO_ODB ECO_DEF ECO_VERILOG ECO_GDS,$(origin $(name)))),,eco)
-VIEW_SPEED := $(if $(filter-out file,$(foreach name,SPEED_ODB SPEED_DEF SPEED_VERILOG SPEED_GDS,$(origin $(name)))),,eco-1000)
-VIEW_ECO13 := $(if $(filter-out file,$(foreach name,ECO13_OUT ECO13_ODB ECO13_DEF ECO13_VERILOG ECO13_GDS,$(origin $(name)))),,eco-1.3)
+VIEW_BIN1000 := $(if $(filter-out file,$(foreach name,BIN1000_OUT BIN1000_ODB BIN1000_DEF BIN1000_VERILOG BIN1000_GDS,$(origin $(name)))),,eco-1.5-1000)
+VIEW_BIN820 := $(if $(filter-out file,$(foreach name,BIN820_OUT BIN820_ODB BIN820_DEF BIN820_VERILOG BIN820_GDS,$(origin $(name)))),,eco-1.5)
 
 # First lines of the abstract and the timing models: bin, corner
 # The writer puts its own name and version there, which the committed copies
@@ -79,11 +80,11 @@ view_step = start=$$(date +%s); $(3) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; 
 views: $(addprefix views-,$(VIEW_REVISIONS))
 	$(foreach revision,$(filter-out 820,$(VIEW_REVISIONS)),$(VIEWS_CHECK) revisions $(VIEWS_OUT)/820 $(VIEWS_OUT)/$(revision) && ) true
 
-views-820: $(VIEW_ECO13) .WAIT $(VIEWS_OUT)/820/summary.txt
+views-820: $(VIEW_BIN820) .WAIT $(VIEWS_OUT)/820/summary.txt
 
 views-850: $(VIEW_ECO) .WAIT $(VIEWS_OUT)/850/summary.txt
 
-views-1000: $(VIEW_SPEED) .WAIT $(VIEWS_OUT)/1000/summary.txt
+views-1000: $(VIEW_BIN1000) .WAIT $(VIEWS_OUT)/1000/summary.txt
 
 # Stop where the flow has left no routed layout
 # The views never start a flow run. The final DEF stands for all the results
