@@ -30,7 +30,8 @@ puts "metal: core reset inverted is [$core_reset_n getName]"
 # Tell a free spare that can be taken
 # A free spare is not on a used list, has no load on its output and has
 # every input on a tie net of its group. It is taken only where each tie net
-# stays on M1 to M4, since a tie net that loses a pin is routed again.
+# stays on the layers that the change may route, since a tie net that loses
+# a pin is routed again.
 proc is_free {inst} {
     if {[$inst getName] in $::used_before || [lsearch -exact -index 0 $::used [$inst getName]] >= 0} {
         return 0
@@ -93,10 +94,18 @@ proc feed {inst pin net} {
     lappend ::eco_touched_nets [$net getName]
 }
 
-# Tell whether a net's wiring stays on M1 to M4
-# A new load on a net that reaches M5 would have the router lay all of it
-# again, and so change masks above M4.
-set ::held_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 V9 Pad}
+# Tell whether a net's wiring stays on the layers that the change may route
+# A new load on a net that reaches above them would have the router lay all
+# of it again, and so change masks that the change must leave. The 820 MHz
+# bin keeps M5 and up, and the 1 GHz bin, whose layers up to M7 are its own,
+# keeps V7 and up.
+set ::low_top [expr {[info exists ::env(ECO_LOW_TOP)] ? $::env(ECO_LOW_TOP) : "M4"}]
+set stack {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad}
+if {[lsearch -exact $stack $::low_top] < 1} {
+    error "metal: $::low_top is no routing layer of the stack"
+}
+set ::held_layers [lrange $stack [expr {[lsearch -exact $stack $::low_top] + 1}] end]
+puts "metal: new loads only on nets that stay on M1 to $::low_top"
 proc stays_low {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -143,8 +152,9 @@ proc copies {net {inversions 0} {depth 0}} {
 }
 
 # Find the copy of the inverted core reset that a new gate reads
-# It is the copy of that polarity whose wiring stays on M1 to M4 and that
-# has a pin nearest to the gate, since a new pin joins the wire there.
+# It is the copy of that polarity whose wiring stays on the layers that the
+# change may route and that has a pin nearest to the gate, since a new pin
+# joins the wire there.
 proc reset_tap {place} {
     lassign $place x y
     set best ""
@@ -162,7 +172,7 @@ proc reset_tap {place} {
         }
     }
     if {$best eq ""} {
-        error "metal: no copy of the inverted core reset stays on M1 to M4"
+        error "metal: no copy of the inverted core reset stays on M1 to $::low_top"
     }
     puts [format "metal: core reset inverted read as %s, with a pin %.1f um away" [$best getName] \
         [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
@@ -170,10 +180,12 @@ proc reset_tap {place} {
 }
 
 # Hold each output low while the core is in reset
-# The output buffer that drives the port now drives one input of a spare
-# AND2, whose other input is the inverted core reset, and the AND2 drives
-# the port. The port's net keeps its pin and the buffer's input net keeps
-# its wiring, so no scan link and no other load of the register moves.
+# The output buffer that drove the port now drives one input of a spare
+# AND2, whose other input is the inverted core reset. A spare buffer beside
+# the AND2 drives the port, since the sign-off wants a buffer between logic
+# and every port. The port's net keeps its pin and the output buffer's input
+# net keeps its wiring, so no scan link and no other load of the register
+# moves.
 set outputs {build_ready probe_ready match_valid}
 foreach port $outputs {
     set net [[$block findBTerm $port] getNet]
@@ -183,14 +195,18 @@ foreach port $outputs {
     }
     set buffer [$driver getInst]
     set gate [take and2 $port [center $buffer]]
+    set repeater [take buf $port [center $gate]]
     set held [eco_net eco15_${port}_held]
+    set gated [eco_net eco15_${port}_gated]
     $driver disconnect
     $driver connect $held
     lappend ::eco_touched_nets [$net getName]
-    [$gate findITerm Y] connect $net
     feed $gate A $held
     feed $gate B [reset_tap [center $gate]]
-    puts "metal: $port driven by [$gate getName] from [$buffer getName]"
+    [$gate findITerm Y] connect $gated
+    feed $repeater A $gated
+    [$repeater findITerm Y] connect $net
+    puts "metal: $port driven by [$repeater getName] and [$gate getName] from [$buffer getName]"
 }
 
 # Name the renamed registers as the revision 1.5 RTL names them

@@ -162,7 +162,7 @@ if args.step == "prepare":
         print(f"port-landing: {name} keeps {len(upper)} lines above {args.top}, "
               f"landing at {', '.join(f'({x} {y})' for x, y, _ in landings)}")
     if not kept:
-        fail("no changed net reaches a pin above the top layer")
+        print(f"port-landing: no changed net reaches its pin above {args.top}, so the pins stay")
 
     # Move each pin to the landing of its kept via on the top layer
     # The router wires one pin shape of a port, so the landing replaces the
