@@ -18,6 +18,36 @@ eco-accept-1000:
 	    --labels 1.3,1.4 --hold $(ECO_ACCEPT_HOLD_NS) --setup $(ECO_ACCEPT_SETUP_NS) \
 	    --out $(ECO1000_OUT)/accept.tsv 2>&1 | tee $(ECO1000_OUT)/accept.txt
 
+# Compare every end of each bin of release 1.5 with its start
+# The 820 MHz bin of release 1.3 is timed for this by the sign-off's slack
+# check alone, and the 1 GHz bin of release 1.4 by the last round of its ECO.
+ECO15_BEFORE ?= $(abspath $(or $(BUILD),build)/eco-1.5-work/slack-1.3)
+ECO15_AFTER ?= $(abspath $(or $(BUILD),build)/signoff/hjt_slice)
+ECO15_1000_BEFORE = $(abspath $(or $(BUILD),build)/eco-1000/$(SPEED_LAST)/timing)
+ECO15_1000_AFTER ?= $(abspath $(or $(BUILD),build)/signoff/hjt_slice_1000)
+ECO15_SLACK_JOBS ?= 4
+
+.PHONY: slack-1.3 eco-accept-1.5 eco-accept-1.5-1000
+
+slack-1.3:
+	rm -rf $(ECO15_BEFORE)
+	@mkdir -p $(dir $(ECO15_BEFORE))
+	start=$$SECONDS; signoff run signoff/hjt_slice.toml --only slack -j $(ECO15_SLACK_JOBS) --out $(ECO15_BEFORE) \
+	    -D eco=$(abspath $(or $(BUILD),build)/eco-1.3) > $(ECO15_BEFORE).log 2>&1; status=$$?; tail -3 $(ECO15_BEFORE).log; \
+	    echo "slack-1.3: sign-off exit $$status after $$((SECONDS - start)) s"; [ $$status -le 1 ]
+
+eco-accept-1.5:
+	@rm -f $(or $(BUILD),build)/eco-1.5/accept.tsv $(or $(BUILD),build)/eco-1.5/accept.txt
+	@set -o pipefail; python3 -u $(ECO_ACCEPT_SCRIPT) --before $(ECO15_BEFORE) --after $(ECO15_AFTER) \
+	    --labels 1.3,1.5 --hold $(ECO_ACCEPT_HOLD_NS) --setup $(ECO_ACCEPT_SETUP_NS) \
+	    --out $(or $(BUILD),build)/eco-1.5/accept.tsv 2>&1 | tee $(or $(BUILD),build)/eco-1.5/accept.txt
+
+eco-accept-1.5-1000:
+	@rm -f $(or $(BUILD),build)/eco-1.5-1000/accept.tsv $(or $(BUILD),build)/eco-1.5-1000/accept.txt
+	@set -o pipefail; python3 -u $(ECO_ACCEPT_SCRIPT) --before $(ECO15_1000_BEFORE) --after $(ECO15_1000_AFTER) \
+	    --labels 1.4,1.5 --hold $(ECO_ACCEPT_HOLD_NS) --setup $(ECO_ACCEPT_SETUP_NS) \
+	    --out $(or $(BUILD),build)/eco-1.5-1000/accept.tsv 2>&1 | tee $(or $(BUILD),build)/eco-1.5-1000/accept.txt
+
 # Selftest on plants in copies of one sign-off run
 # The run is paired with itself, so every end keeps its slack and only the
 # plant can fail the acceptance. A plant links the timing tables of the run

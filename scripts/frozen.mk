@@ -5,7 +5,8 @@ FROZEN_LAYOUT ?= $(or $(BUILD),build)/eco/hjt_slice.def
 FROZEN_OUT ?= $(or $(BUILD),build)/checks
 FROZEN_JOBS ?= 4
 
-.PHONY: check-frozen check-frozen-1.2 check-frozen-1.3 check-frozen-1000 check-frozen-selftest
+.PHONY: check-frozen check-frozen-1.2 check-frozen-1.3 check-frozen-1000 check-frozen-1.5 check-frozen-1.5-1000 \
+    check-frozen-selftest
 
 # Hold the ECO layout to the outline, pins, macros, taps and power grid of its start
 check-frozen:
@@ -28,6 +29,16 @@ check-frozen-1000:
 	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1000/hjt_slice.def \
 	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1000
 
+# Hold the 820 MHz bin of release 1.5 to the same parts of the 1.0 database
+check-frozen-1.5:
+	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1.5/hjt_slice.def \
+	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1.5
+
+# Hold the 1 GHz bin of release 1.5 to the same parts of the 1.0 database
+check-frozen-1.5-1000:
+	@$(MAKE) --no-print-directory check-frozen FROZEN_LAYOUT=$(or $(BUILD),build)/eco-1.5-1000/hjt_slice.def \
+	    FROZEN_OUT=$(or $(BUILD),build)/checks/frozen-1.5-1000
+
 # Break copies of the start layout and expect the check to catch each fault
 check-frozen-selftest:
 	@mkdir -p $(FROZEN_OUT)/frozen_faults
@@ -41,7 +52,7 @@ BASE_RESULTS ?= $(or $(BUILD),build)/flow/results/asap7/hjt_slice/base
 BASE_SUMS ?= runs/base-1.0.sha256
 BASE_RELEASE ?= 1.0
 
-.PHONY: check-base check-base-1.1 check-base-1.2 check-base-1.3 check-base-selftest
+.PHONY: check-base check-base-1.1 check-base-1.2 check-base-1.3 check-base-1000 check-base-selftest
 
 check-base:
 	@echo "check-base: $(BASE_RESULTS) against $(BASE_SUMS)"
@@ -63,6 +74,11 @@ check-base-1.2:
 check-base-1.3:
 	@$(MAKE) --no-print-directory check-base BASE_RESULTS=$(or $(BUILD),build)/eco-1.3 \
 	    BASE_SUMS=runs/base-1.3.sha256 BASE_RELEASE=1.3
+
+# Compare the rebuilt 1 GHz bin of release 1.4 with that of release 1.4
+check-base-1000:
+	@$(MAKE) --no-print-directory check-base BASE_RESULTS=$(or $(BUILD),build)/eco-1000 \
+	    BASE_SUMS=runs/base-1000.sha256 BASE_RELEASE=1.4
 
 # Change one byte of a copy of the DEF and expect the comparison to fail
 check-base-selftest:

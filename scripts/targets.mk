@@ -89,6 +89,20 @@ targets-1000:
 	    || { echo "targets: eco1000 has no count of touched cells in $(or $(BUILD),build)/eco-1000/touched.txt"; exit 1; }
 	@echo "targets: eco1000 cells touched: $$(grep '^total' $(or $(BUILD),build)/eco-1000/touched.txt)"
 
+# SLVT share of the 820 MHz bin of release 1.5
+TARGETS_ECO15_DEF ?= $(or $(BUILD),build)/eco-1.5/hjt_slice.def
+targets-1.5:
+	$(call targets_eco,eco15,$(TARGETS_ECO15_DEF))
+
+# SLVT share of the 1 GHz bin of release 1.5
+# The metal-only change adds no cell, so the count of the rounds stands.
+TARGETS_ECO15_1000_DEF ?= $(or $(BUILD),build)/eco-1.5-1000/hjt_slice.def
+targets-1.5-1000:
+	$(call targets_eco,eco15_1000,$(TARGETS_ECO15_1000_DEF))
+	@grep -q "^metal: 0 cells added, 0 removed, 0 resized or moved" $(or $(BUILD),build)/eco-1.5-1000/touched.txt 2>/dev/null \
+	    || { echo "targets: eco15_1000 changed cells, see $(or $(BUILD),build)/eco-1.5-1000/touched.txt"; exit 1; }
+	@echo "targets: eco15_1000 cells touched by the rounds: $$(grep '^total' $(or $(BUILD),build)/eco-1000/touched.txt)"
+
 placed_cells:
 	@mkdir -p $(TARGETS_OUT)
 	@passed=0; failed=0; \

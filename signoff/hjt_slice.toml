@@ -1,18 +1,18 @@
-# hjt_slice sign-off configuration, release 1.3 at 820 MHz
+# hjt_slice sign-off configuration, release 1.5 at 820 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design-1.3.json"
+design = "design-1.5.json"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# The metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2, and
-# the synthesis of the revision 1.3 RTL that it is compared with
+# The metal-only ECO of revision 1.5 on the 820 MHz bin of release 1.3, and
+# the synthesis of the revision 1.5 RTL that it is compared with
 [vars]
-eco = "build/eco-1.3"
+eco = "build/eco-1.5"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/synth-1.3/hjt_slice.v"
+synth = "build/flow/synth-1.5/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -86,40 +86,50 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 mode = "func"
 workload = "test=workload"
 
-# Faults of MAX_DISTANCE, WRITE_ERROR and ID, planted in the revision 1.3 copy
+# Faults of MAX_DISTANCE, WRITE_ERROR, ID and the outputs in core reset, planted in the revision 1.5 copy
 [[fault]]
 name = "max_distance_or"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_or.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/max_distance_or.patch"
 fails = "bench"
 
 [[fault]]
 name = "max_distance_lowest_bank"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_lowest_bank.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/max_distance_lowest_bank.patch"
 fails = "bench"
 
 [[fault]]
 name = "max_distance_clear"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/max_distance_clear.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/max_distance_clear.patch"
 fails = "bench"
 
 [[fault]]
 name = "read_only_write_okay"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/read_only_write_okay.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/read_only_write_okay.patch"
 fails = "bench"
 
 [[fault]]
 name = "write_error_cleared_by_clear"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/write_error_cleared_by_clear.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/write_error_cleared_by_clear.patch"
 fails = "bench"
 
 [[fault]]
 name = "write_error_on_seed_write"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/write_error_on_seed_write.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/write_error_on_seed_write.patch"
 fails = "bench"
 
 [[fault]]
 name = "id_minor_one"
-build = "make --no-print-directory rev-1.3 && patch -p1 -d build/rev1.3 < tests/faults/rev1.3/id_minor_one.patch"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/id_minor_one.patch"
+fails = "bench"
+
+[[fault]]
+name = "stream_ready_not_held"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/stream_ready_not_held.patch"
+fails = "bench"
+
+[[fault]]
+name = "match_valid_not_held"
+build = "make --no-print-directory rev-1.5 && patch -p1 -d build/rev1.5 < tests/faults/rev1.5/match_valid_not_held.patch"
 fails = "bench"
 
 # Committed abstract and timing models, against those of make views
@@ -136,7 +146,7 @@ built = "build/views/820/*.lib"
 start = "build/eco-1.2/hjt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the 820 MHz bin of release 1.3 is the metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3, and the equiv and rtl checks prove the new netlist against revision 1.3"
+reason = "the 820 MHz bin of release 1.5 is the metal-only ECOs of revisions 1.3 and 1.5 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3 and 1.5, and the equiv and rtl checks prove the new netlist against revision 1.5"
 
 # The project's hold bar of 10 ps at every corner and mode
 [[goal]]

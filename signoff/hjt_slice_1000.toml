@@ -1,19 +1,20 @@
-# hjt_slice sign-off configuration, release 1.4 at 1 GHz
+# hjt_slice sign-off configuration, release 1.5 at 1 GHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design-1.3.json"
+design = "design-1.5.json"
 name = "hjt_slice_1000"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# Results of the timing ECO rounds on a copy of the 820 MHz bin of release 1.3
-# Each round of the ECO points eco at its own folder.
+# The metal-only ECO of revision 1.5 on the 1 GHz bin of release 1.4, which
+# timing ECO rounds made on a copy of the 820 MHz bin of release 1.3. Each
+# round of that ECO points eco at its own folder.
 [vars]
-eco = "build/eco-1000"
+eco = "build/eco-1.5-1000"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/synth-1.3/hjt_slice.v"
+synth = "build/flow/synth-1.5/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -102,15 +103,16 @@ built = "build/views/1000/*.lef"
 committed = "views/1000/*.lib"
 built = "build/views/1000/*.lib"
 
-# Start: the 820 MHz bin of release 1.3
-# The rounds size, swap, buffer, clone and move cells, so placement and base
-# layers are not kept; registers stay, and so does the clock tree. No round
-# routes above M7, so the layers above it are held.
+# Start: the 820 MHz bin of release 1.5
+# Both bins take the same metal-only change of revision 1.5, so they differ
+# by the rounds alone. The rounds size, swap, buffer, clone and move cells,
+# so placement and base layers are not kept; registers stay, and so does the
+# clock tree. Nothing routes above M7, so the layers above it are held.
 [frozen]
-start = "build/eco-1.3/hjt_slice.def"
+start = "build/eco-1.5/hjt_slice.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the 1 GHz bin of release 1.4 is made by timing ECO rounds on a copy of the 820 MHz bin of release 1.3: sizing, Vt swaps, buffers, clones and moves of logic cells, with every register, pin, the outline and the clock tree kept, and the layers above M7 unrouted by any round"
+reason = "the 1 GHz bin of release 1.5 is the metal-only ECO of revision 1.5 on the 1 GHz bin of release 1.4, which timing ECO rounds made on a copy of the 820 MHz bin of release 1.3. The 820 MHz bin of release 1.5 takes the same change, so the two differ by the rounds alone: sizing, Vt swaps, buffers, clones and moves of logic cells, with every register, pin, the outline and the clock tree kept, and the layers above M7 unrouted by any round or change"
 
 # 1 GHz on the functional clock
 [[goal]]
@@ -118,7 +120,7 @@ figure = "period_ns"
 max = 1.0
 
 # Changes within 5% of the 67,998 standard cells of the 820 MHz bin of
-# release 1.3, counted from that bin (taps, fill and decap left out)
+# release 1.5, counted from that bin (taps, fill and decap left out)
 [[goal]]
 figure = "eco_touched_share"
 value = "(cells_added + cells_resized + cells_moved) / 67998"

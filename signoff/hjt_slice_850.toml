@@ -1,19 +1,19 @@
-# hjt_slice sign-off configuration, release 1.3 at 850 MHz
+# hjt_slice sign-off configuration, release 1.5 at 850 MHz
 include = "signoff/hjt_slice.limits.toml"
-design = "design-1.3.json"
+design = "design-1.5.json"
 name = "hjt_slice_850"
 
 # clk and axil_clk come from one source with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
-# Results of the timing ECO on a copy of the 820 MHz bin of release 1.3
+# Results of the timing ECO on a copy of the 820 MHz bin of release 1.5
 # Round 0 of the ECO points eco at its own copy of that bin.
 [vars]
 eco = "build/eco"
 base = "build/flow/results/asap7/hjt_slice/base"
 
 [files]
-synth = "build/flow/synth-1.3/hjt_slice.v"
+synth = "build/flow/synth-1.5/hjt_slice.v"
 def = "$eco/hjt_slice.def"
 gds = "$eco/hjt_slice.gds"
 
@@ -108,7 +108,7 @@ built = "build/views/850/*.lib"
 start = "build/eco-1.2/hjt_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the 850 MHz bin of release 1.3 is round 0 of the timing ECO on a copy of the 820 MHz bin, itself the metal-only ECO of revision 1.3 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3, and the equiv and rtl checks prove the new netlist against revision 1.3"
+reason = "the 850 MHz bin of release 1.5 is round 0 of the timing ECO on a copy of the 820 MHz bin, itself the metal-only ECOs of revisions 1.3 and 1.5 on the 820 MHz bin of release 1.2: every cell, fill and decap of 1.2 stays where it is, with the outline, pins and clock tree. logic is not kept, since the function changed in 1.3 and 1.5, and the equiv and rtl checks prove the new netlist against revision 1.5"
 
 # 850 MHz on the functional clock
 [[goal]]
