@@ -109,7 +109,7 @@ else
     # flow and the early sign-off, which runs its six timing sessions at once.
     # The other steps have small thread counts of their own.
     # The revision 1.1 and 1.3 sources are patched once, before the lanes read them.
-    prepare=(rev-1.1 rev-1.3)
+    prepare=(rev-1.1 rev-1.3 rev-1.5)
     sources=(signoff-quick)
     benches=(lint unit unit-regs-banks-4 bench-takes flow-checks-selftest)
     early=(early)
