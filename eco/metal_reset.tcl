@@ -133,9 +133,10 @@ proc stays_low {net} {
     return 1
 }
 
-# List a net and its copies behind buffers and inverters, with the inversions
+# List a net and its copies behind buffers and inverters, with the
+# inversions and the buffer stages on the way
 proc copies {net {inversions 0} {depth 0}} {
-    set found [list [list $net $inversions]]
+    set found [list [list $net $inversions $depth]]
     if {$depth > 12} {
         return $found
     }
@@ -152,30 +153,40 @@ proc copies {net {inversions 0} {depth 0}} {
 }
 
 # Find the copy of the inverted core reset that a new gate reads
-# It is the copy of that polarity whose wiring stays on the layers that the
-# change may route and that has a pin nearest to the gate, since a new pin
-# joins the wire there.
+# Each stage of the reset tree adds 60 to 100 ps at SS, far more than
+# 100 um of new wire, so the copy is the one nearest the register, by its
+# stages, among those of that polarity that stay on the layers that the
+# change may route and have a pin within reach of the gate. The nearest pin
+# breaks a tie, since a new pin joins the wire there.
+set ::tap_reach [expr {[info exists ::env(ECO_TAP_REACH_UM)] ? $::env(ECO_TAP_REACH_UM) : 100}]
 proc reset_tap {place} {
     lassign $place x y
+    set reach [expr {$::tap_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
     set best ""
-    set best_distance 0
     foreach entry [copies $::core_reset_n] {
-        lassign $entry copy inversions
+        lassign $entry copy inversions depth
         if {$inversions % 2 || ![stays_low $copy]} continue
+        set nearest ""
         foreach iterm [$copy getITerms] {
             lassign [center [$iterm getInst]] px py
             set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $copy
-                set best_distance $distance
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
             }
+        }
+        set key [list [expr {$nearest <= $reach ? $depth : 1000 + $depth}] $nearest]
+        if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $copy
+            set best_key $key
         }
     }
     if {$best eq ""} {
         error "metal: no copy of the inverted core reset stays on M1 to $::low_top"
     }
-    puts [format "metal: core reset inverted read as %s, with a pin %.1f um away" [$best getName] \
-        [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    puts [format "metal: core reset inverted read as %s, %d stages from the register, with a pin %.1f um away" \
+        [$best getName] [expr {[lindex $best_key 0] % 1000}] \
+        [expr {[lindex $best_key 1] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
     return $best
 }
 
