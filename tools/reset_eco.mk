@@ -123,11 +123,11 @@ $(3)/scan_shift.txt: $(3)/hjt_slice.v
 	grep -q "^scan-shift: PASS" $$@.new && mv $$@.new $$@
 
 # Picture of the change, with the spares taken and the nets routed again
-$(3)/hjt_slice.png: $(3)/hjt_slice.def $(4)/edit/used_spares.txt $(FLOW_ROOT)/eco/metal_image.tcl
+$(3)/hjt_slice.png: $(3)/hjt_slice.def $(4)/edit/used_spares.txt $(FLOW_ROOT)/eco/reset_image.tcl
 	grep -v -x -F -f $(2)/used_spares.txt $(4)/edit/used_spares.txt > $(4)/new_spares.txt
 	cd $(4) && QT_QPA_PLATFORM=offscreen ROUTED_DEF=$$< IMAGE_FILE=$$@.new.png \
 	    USED_SPARES=$(4)/new_spares.txt CHANGED_NETS=$(3)/changed_nets.txt \
-	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/eco/metal_image.tcl \
+	    LEF_FILES="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" openroad -no_splash -exit $(FLOW_ROOT)/eco/reset_image.tcl \
 	    > $(4)/image.log 2>&1 || { tail -20 $(4)/image.log; exit 1; }
 	mv $$@.new.png $$@
 
