@@ -109,7 +109,7 @@ The three streams follow the valid/ready rule. A transfer happens on a rising
 edge of clk where valid and ready are both high. Data must be held stable
 while valid is high and ready is low, and valid must not fall before the
 transfer. No ready output depends combinationally on any input, because each is
-driven by a register.
+driven by registers alone.
 
 build_ready and probe_ready are low while the core is in reset, while
 CTRL.ENABLE is 0, and while STATUS.CLEARING is 1. match_valid is low during a
@@ -257,14 +257,15 @@ ID
 ID reads 0x484A21nn, where nn is NUM_BANKS (0x04). MAJOR (bits 11:8) is 1 and
 MINOR (bits 15:12) is the revision of this register map.
 
-======== ========== ===== ============================================================
-Release  ID         MINOR Register map
-======== ========== ===== ============================================================
-1.0      0x484A01nn 0     first map, 0x02C unmapped
-1.1, 1.2 0x484A11nn 1     adds MAX_DISTANCE at 0x02C (release 1.2 changes no register)
-1.3      0x484A21nn 2     adds SLVERR for writes to read-only registers,
-                          STATUS.WRITE_ERROR and CTRL.CLEAR_ERROR
-======== ========== ===== ============================================================
+========== ========== ===== ============================================================
+Release    ID         MINOR Register map
+========== ========== ===== ============================================================
+1.0        0x484A01nn 0     first map, 0x02C unmapped
+1.1, 1.2   0x484A11nn 1     adds MAX_DISTANCE at 0x02C (release 1.2 changes no register)
+1.3 to 1.5 0x484A21nn 2     adds SLVERR for writes to read-only registers,
+                            STATUS.WRITE_ERROR and CTRL.CLEAR_ERROR (releases 1.4
+                            and 1.5 change no register)
+========== ========== ===== ============================================================
 
 Software that finds MINOR at 0 must not read MAX_DISTANCE. Software that finds
 MINOR below 2 must not rely on the rules of revision 1.3 (the SLVERR of a

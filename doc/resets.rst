@@ -26,7 +26,7 @@ Edges are clk edges.
 Edge      Event
 ========= ==================================================================
 0         rst_n is sampled low into the first register.
-1         core_reset rises.
+1         core_reset rises. build_ready, probe_ready and match_valid fall.
 2         Every register of hjt_csr takes the reset. The acknowledge toggle
           is cleared and ack_error is set, CTRL, SEED, STATUS.OVERFLOW and
           (from revision 1.3) STATUS.WRITE_ERROR return to their reset

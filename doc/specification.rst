@@ -583,10 +583,13 @@ release 1.0 in ``runs/base-1.0.sha256``. ``design.json`` describes revision
 1.0 and ``design-1.1.json`` revision 1.1, which names the patched copies of
 the changed modules and the unchanged ones in ``rtl/``.
 
-Revision 1.3 is kept in the same way. ``eco/rev1.3/rtl.patch`` changes
-hjt_csr alone, and ``make rev-1.3`` applies it after the revision 1.1 patches
-to copies in ``build/rev1.3/``. ``design-1.3.json`` names those copies, and
-the benches and the sign-off configurations of both bins read it.
+Revisions 1.3 and 1.5 are kept in the same way. ``eco/rev1.3/rtl.patch``
+changes hjt_csr alone, and ``make rev-1.3`` applies it after the revision 1.1
+patches to copies in ``build/rev1.3/``, which ``design-1.3.json`` names.
+``eco/rev1.5/rtl.patch`` changes hjt_stream_in and hjt_out_buffer, and
+``make rev-1.5`` applies it after those of 1.1 and 1.3 to copies in
+``build/rev1.5/``. ``design-1.5.json`` names those copies, and the benches
+and the sign-off configurations of the three bins read it.
 
 Revision 1.1
 ------------
@@ -836,16 +839,69 @@ and must stay positive there, since those paths are new or longer by the
 new gates. A hold miss would be mended by a route detour or by spare buffers
 and inverter pairs, because no cell can be added.
 
+Revision 1.5
+------------
+
+Revision 1.5 holds build_ready, probe_ready and match_valid low from edge 1
+of a core reset, the edge at which core_reset rises (see the resets notes,
+Core reset), so that no stream transfer happens while the core is in reset.
+Each of the three outputs is its register ANDed with the inverted
+core_reset, which is a register too, so no output depends on an input. The
+registers are named ready_held in hjt_stream_in and output_valid in
+hjt_out_buffer, and bit 63 of match_data still carries output_valid. Nothing
+else changes. ID keeps 0x484A21nn, since the register map is that of
+revision 1.3. Release 1.5 carries the revision in all three bins as a
+metal-only change.
+
+Metal-only change of revision 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made twice, once on the 820 MHz bin of release 1.3, whose
+masks the 850 MHz bin shares, and once on the 1 GHz bin of release 1.4,
+whose base layers are its own. ``make eco-1.5`` and ``make eco-1.5-1000``
+run ``eco/metal_reset.tcl`` on a copy of each and write ``build/eco-1.5``
+and ``build/eco-1.5-1000``. Every cell, fill and decap cell stays where it
+is.
+
+For each of the three outputs the script finds the buffer that drives the
+port, takes the free spare AND2 nearest to it and the free spare buffer
+nearest to that AND2, each among the spares whose tie nets stay on M1 to M4,
+since a tie net that loses a pin is routed again. The output buffer now drives the
+AND2, whose other input reads the inverted core reset, and the spare buffer
+drives the port, since the sign-off wants a buffer between logic and every
+port. The output buffer's input net, and with it the register and every
+other load such as a scan link, is left as it is. Of the copies of the
+core reset behind the reset tree's buffers and inverters, only one keeps its
+wiring on M1 to M4, and the three AND2s read that one.
+
+The pins are on M5, and each port net reaches its pin through one via from
+M4. The route keeps each port net's wiring above M4 and routes the net on M2
+to M4 to the M4 landing of that via, which stands in for the pin during the
+route (``scripts/port_landing.py``). The wire is then ended at the via, so
+that the router's own wiring check finds no dead end. The other changed nets
+(the new nets, the tie nets that lose a pin and the core reset copy) are
+routed on M2 to M4 with every other net held, by the method of revision
+1.3. ``make metal-layers-1.5`` and ``make metal-layers-1.5-1000`` compare
+each GDS with that of its start and require M5 to M9 and V4 to V8 equal.
+
+The three registers that the revision renames keep their names in the
+netlists, so the equivalence step names them as synthesis does in the copy
+that it proves (``build/eco-1.5/register_names.txt``), beside the spare
+flip-flop of WRITE_ERROR. The change is accepted on the sign-off's slack of
+every end of each bin against its start (``make eco-accept-1.5`` and
+``make eco-accept-1.5-1000``): every end must keep 0 ps of setup and 10 ps of
+hold at SS and FF in both modes.
+
 850 MHz revision
 ----------------
 
 The 850 MHz revision is the routed 820 MHz database with timing fixes made
 by ECO. Both revisions ship. The RTL, the flow scripts and the constraints
-are those of the 820 MHz revision. In release 1.3, ``make eco`` works on a
-copy of the 820 MHz bin of release 1.3 (``build/eco-1.3``), and each round
-is proved against the revision 1.3 RTL. The outline, pins, macros, power
+are those of the 820 MHz revision. In release 1.5, ``make eco`` works on a
+copy of the 820 MHz bin of release 1.5 (``build/eco-1.5``), and each round
+is proved against the revision 1.5 RTL. The outline, pins, macros, power
 grid and clock trees stay as they are. Both bins share the base layers of
-release 1.2, so release 1.3 runs round 0 alone. A miss at 850 MHz would be
+release 1.2, so release 1.5 runs round 0 alone. A miss at 850 MHz would be
 mended inside the metal-only change, for both bins, and never by a sizing
 or buffering round.
 

@@ -215,9 +215,10 @@ Port group                   Check
 build, probe                 valid stays high and data stable until the transfer
 match                        match_valid stays high and match_data stable until match_ready
 match                        half 0 valid in every word, bits 62:54 zero, half 1 valid or zero
-streams, core reset          build_ready, probe_ready and match_valid low from the fourth
-                             edge of a core reset, readys low until 256 edges after rst_n
-                             rises and high again by edge 272
+streams, core reset          build_ready, probe_ready and match_valid low, and no transfer,
+                             from edge 2 of a core reset until core_reset falls (from the
+                             fourth edge in the benches of revisions 1.0 to 1.3), readys
+                             low until 256 edges after rst_n rises and high again by edge 272
 AXI4-Lite                    bvalid and rvalid held, with their response, until taken
 AXI4-Lite                    bvalid and rvalid low from the second edge of an AXI4-Lite
                              reset, and never high without an access outstanding
@@ -752,6 +753,66 @@ the register unit bench at 4 banks, which fails on each.
 read_only_write_okay fails reset_core, reset_axil, reset_both and errors,
 write_error_cleared_by_clear fails clear and errors, write_error_on_seed_write
 fails errors and probes, and id_minor_one fails every run.
+
+Revision 1.5
+------------
+
+The bench of revision 1.5 adds ``eco/rev1.5/tb.patch`` to the patches of 1.1
+and 1.3, written from the interface description by an engineer other than the
+RTL's author. The bench follows core_reset from the rst_n that it sampled two
+edges before, and on every edge of every run fails where build_ready,
+probe_ready or match_valid is high, or a key or a match word is transferred,
+from edge 2 of a core reset until core_reset falls. Keys taken at edges 0
+and 1 are lost with the reset and stay out of the reference model, and the
+bench's count of stall cycles leaves out the edges before the second edge of
+the sweep, as STALLS does.
+
+The reset_core run ends with two new parts. In the first, 19 core resets come
+in mid-traffic, 1 to 131 edges after the readys rise, with build_valid and
+probe_valid high and a new key after every transfer. In the second, 6 core
+resets come with a match word waiting at the port and match_ready low, and in
+every second one match_ready rises during the reset. The run fails if no build
+and no probe was taken at edge 1, or if a word was not waiting, since the
+check at edge 2 would then test nothing. Builds and probes of fresh keys
+follow, and the counters and matches are compared with the model.
+
+These runs were made on the revision 1.5 sources in ``build/rev1.5``:
+
+=============================================== ==========================================================
+Run                                             Result
+=============================================== ==========================================================
+``make bench`` on the revision 1.5 RTL          12 of 12 runs pass
+``make bench`` on the revision 1.3 outputs      reset_core and reset_both fail: both readys high before
+(same bench)                                    edge 2, build and probe keys and a match word transferred
+                                                at edge 2
+sign-off bench, coverage and mutants            12 of 12 runs pass; 505 of 505 lines and 259 of 259
+(``make signoff-quick``, ``-j 4``)              branches; 27 of 30 mutants caught (2 more proved
+                                                equivalent), control 19 of 20 (1 more proved
+                                                equivalent); bench 217 s, coverage 218 s, mutants 522 s
+=============================================== ==========================================================
+
+The mutant draw of revision 1.5 holds one mutant in the new logic, the
+inverted core reset in the probe stream's ready (caught by latency). The
+survivors are those of 1.3.
+
+The sign-off configuration of the 820 MHz bin lists nine faults, each a patch
+in ``tests/faults/rev1.5`` applied to ``build/rev1.5``: the seven of 1.3,
+which apply unchanged, and two that bring back the revision 1.3 outputs. Each
+was run by hand on all twelve runs:
+
+============================= ==================================================================
+Fault                         Runs that fail
+============================= ==================================================================
+stream_ready_not_held         reset_core and reset_both: readys high and keys transferred at
+                              edge 2
+match_valid_not_held          reset_core: match_valid high and a word transferred at edge 2
+============================= ==================================================================
+
+Only 3 builds and 2 probes of the 19 resets are taken at edge 1, because the
+held streams take turns and a ready is low on most edges. About 6 of the 19
+resets show the revision 1.3 fault at edge 2 on the fixed seeds. The bench
+does not check match_data while match_valid is low, so bit 63, which still
+follows output_valid during a core reset, is not looked at.
 
 Not checked
 -----------
