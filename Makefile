@@ -222,3 +222,5 @@ images:
 	convert $(BUILD)/eco-1.3/hjt_slice.png -resize 640x -colors 128 doc/images/hjt_slice_routed_1.3.png
 	convert $(BUILD)/eco-1000/hjt_slice.png -resize 1000x -colors 64 doc/images/hjt_slice_routed_1000.png
 	convert $(BUILD)/eco-1000/hjt_slice_detail.png -resize 600x -colors 128 doc/images/hjt_slice_routed_1000_csr.png
+	convert $(BUILD)/eco-1.5/hjt_slice.png -resize 900x -colors 32 doc/images/hjt_slice_routed_1.5.png
+	convert $(BUILD)/eco-1.5-1000/hjt_slice.png -resize 900x -colors 32 doc/images/hjt_slice_routed_1.5_1000.png

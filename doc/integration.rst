@@ -12,12 +12,14 @@ Revisions
 ---------
 
 ======== ========= ========= ============================================ ===================
-Bin      clk       axil_clk  Layout (release 1.4)                         Views
+Bin      clk       axil_clk  Layout (release 1.5)                         Views
 ======== ========= ========= ============================================ ===================
-820 MHz  1219.5 ps 2439 ps   metal-only change of the 820 MHz bin of 1.2  ``build/views/820``
+820 MHz  1219.5 ps 2439 ps   metal-only changes of revisions 1.3 and 1.5  ``build/views/820``
+                             on the 820 MHz bin of 1.2
 850 MHz  1176 ps   2352 ps   timing ECO on a copy of the 820 MHz bin      ``build/views/850``
 1 GHz    1000 ps   2000 ps   timing ECO rounds on a copy of the 820 MHz   ``build/views/1000``
-                             bin, with cells swapped, moved and added
+                             bin of 1.3, with cells swapped, moved and
+                             added, and the metal-only change of 1.5
 ======== ========= ========= ============================================ ===================
 
 Every grade ships. The ECOs change standard cells only, so the grades have
@@ -76,6 +78,21 @@ bins and a chip takes the 1 GHz view in the same place. Its base layers and
 M1 to M7 differ from the 820 and 850 MHz bins (V7 to M9 are equal), so a
 later metal-only change must be made once on the masks of those two bins and
 once on the masks of the 1 GHz bin.
+
+Release 1.5 holds build_ready, probe_ready and match_valid low from the
+edge at which the core reset rises (edge 1 of the Core reset table in the
+resets notes), one edge earlier than before, so that no key and no match
+word is transferred on the edge that resets the core. The register map and
+ID (0x484A2104) stay those of revision 1.3. The change is metal-only on both
+mask sets. In the 820 and 850 MHz bins, masks M2 to M4 and V1 to V3 differ
+from release 1.3. In the 1 GHz bin, masks M2 to M7 and V1 to V6 differ from
+release 1.4, since its route may use the layers up to M7 that are the
+bin's own. In each bin a spare AND2 with the inverted core reset and a spare
+BUFx4 now stand between the output buffer and each of the three ports, so
+the port is driven by a BUFx4 instead of a BUFx2, and the clock-to-output
+paths of these ports are longer (see the acceptance in the record of run
+signoff-7). The base layers, M1, the pins and the macros are unchanged, so a
+chip takes the 1.5 views in the same place.
 
 Against release 1.0 (run signoff-1), no port margin of release 1.1 moved by
 more than 1.3 ps (axil_clk outputs, setup at SS), the clk insertion delays
@@ -138,13 +155,16 @@ holds 0, is clocked from the clk leaf net of a nearby register and shifts
 with its chain, so the chains are one flip-flop longer for each spare that
 they hold.
 
-A later change takes spares by rewiring metal alone, as release 1.3 did
-(``eco/metal.tcl``). Such a script clears dont_touch on each spare that it
-takes and on a tie net around each disconnect, moves the inputs from the
-ties to the logic, keeps a flip-flop on its clock net and in its chain,
-adds, removes and moves no cell, and routes only the nets that it touched,
-on M2 to M4. A DEF carries no dont_touch, so it is set again by name in the
-final database.
+A later change takes spares by rewiring metal alone, as releases 1.3 and
+1.5 did (``eco/metal.tcl``, ``eco/metal_reset.tcl``). Such a script clears
+dont_touch on each spare that it takes and on a tie net around each
+disconnect, moves the inputs from the ties to the logic, keeps a flip-flop
+on its clock net and in its chain, adds, removes and moves no cell, and
+routes only the nets that it touched, on M2 to M4 where the masks from V4
+up must stay. A port net keeps its wiring above the route and is routed to
+the landing of its via down from the pin (``scripts/port_landing.py``). A
+DEF carries no dont_touch, so it is set again by name in the final
+database.
 
 Spares used in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,6 +202,36 @@ NOR2x1, 50 AND2x2, 51 OR2x2, 50 AO22x1, 50 AO21x1, 50 OA21x2 and 52 XOR2x1,
 with every group's ties. Every group still has free gates, so the largest
 distance from a logic cell to a group with free gates stays 23.6 um (spare
 report of the 1.3 database). g22 has 2 gates left and g32 has 6.
+
+Spares used in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 took 6 spares in each bin, an AND2x2 and a BUFx4 for each of
+the three outputs. Each change takes the free AND2 nearest the output
+buffer and the free BUFx4 nearest that AND2, among the spares whose tie
+nets stay on the layers that the change may route. ``build/eco-1.5/used_spares.txt``
+and ``build/eco-1.5-1000/used_spares.txt`` list them with those of 1.3, and
+``make spare-report-1.5`` and ``make spare-report-1.5-1000`` check them.
+
+============ ====================== ====================== ============================
+Output       820 and 850 MHz bins   1 GHz bin              Function
+============ ====================== ====================== ============================
+build_ready  spare_g23_and2_0,      spare_g12_and2_0,      the output ANDed with the
+             spare_g23_buf_0        spare_g12_buf_0        inverted core reset, and the
+probe_ready  spare_g24_and2_0,      spare_g14_and2_0,      buffer that drives the port
+             spare_g24_buf_0        spare_g14_buf_0
+match_valid  spare_g37_and2_0,      spare_g17_and2_0,
+             spare_g37_buf_0        spare_g17_buf_0
+============ ====================== ====================== ============================
+
+What is left in each bin, by kind: 51 SDFHx1, 102 INVx2, 49 BUFx4, 100
+NAND2x1, 101 NOR2x1, 47 AND2x2, 51 OR2x2, 50 AO22x1, 50 AO21x1, 50 OA21x2
+and 52 XOR2x1, with every group's ties. Every group still has free gates,
+so the largest distance from a logic cell to a group with free gates stays
+23.6 um. A tie net that loses a pin is routed again, and 35 of the 104 tie
+nets reach M5 or above, so a later metal-only change that must keep the
+masks from V4 up can take spares only where the tie nets stay low (the
+spare report does not list which).
 
 Spares in the 1 GHz bin of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -32,3 +32,6 @@ eco1000-1:round2_setup,2026-12-25,c59a9c9,timing ECO round of Vt swaps and sizes
 eco1000-1:round3_hold,2026-12-25,c59a9c9,timing ECO hold round (1 GHz),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 router violations,68001,5228,13675,253.638 x 181.170,3 BUFx2 before write-data pins of bank 3's low SRAM (+11.1 to +22.5 ps); 6 nets routed again; slack electrical and clock checks pass; 81 of 3399 cells touched in all (63 swapped of which 15 moved and 3 added); proved
 signoff-6,2026-12-25,62ddc8e,make signoff from a clean clone (release 1.4 three bins),1.2195 and 1.176 and 1.000,SS and FF extracted (sign-off),+0.0982 and +0.0547 and +0.0094,0,+0.0111 FF and +0.0120 FF at 1 GHz (sign-off),0 edges short,0 DRC,67998 and 68001 at 1 GHz,5228,13675,253.638 x 181.170,1.0 1.1 1.2 and 1.3 databases equal to their releases; SIGNOFF PASS for hjt_slice (31 passed) hjt_slice_850 (30) and hjt_slice_1000 (30); 51 of 51 steps pass; 197 min; the 1 GHz rounds equal eco1000-1 by digest; 81 of 3399 cells touched; 1 GHz 84.4 mW and 1.38% drop
 release-6,2026-12-25,62ddc8e,sign-off with the release bars (1 GHz bin of release 1.4),1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 DRC,68001,5228,13675,253.638 x 181.170,build of signoff-6; SIGNOFF PASS for hjt_slice_1000 (31 passed; record 17 of 17; goals 6 of 6; frozen 9 of 9); the 820 and 850 MHz configurations not run with the release bars at this commit
+eco15-1:820,2026-12-25,db82a46,metal-only change of revision 1.5 on the 820 MHz bin of 1.3,1.2195,SS and FF extracted (sign-off),+0.0796,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,6 spares (AND2 and BUFx4 of g23 g24 g37) between the output buffers and build_ready probe_ready match_valid; 13 nets routed on M2 to M4; masks M2 to M4 and V1 to V3 changed; proved against revision 1.5; worst setup is the match_valid output from the core reset; register ends +98.3 ps
+eco15-1:850,2026-12-25,db82a46,timing ECO round 0 on the 820 MHz bin of 1.5 (850 MHz),1.176,SS and FF extracted (sign-off),+0.0548,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,slack electrical and clock checks pass; match_valid output +55.6 ps; no later round; 0 cells touched; proved against revision 1.5
+eco15-1:1000,2026-12-25,db82a46,metal-only change of revision 1.5 on the 1 GHz bin of 1.4,1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 router violations,68001,5228,13675,253.638 x 181.170,6 spares (AND2 and BUFx4 of g12 g14 g17) reading the core reset register's own net; 13 nets routed on M2 to M7; masks M2 to M7 and V1 to V6 changed; proved; an earlier trial reading the nearest reset copy missed match_valid by -32.9 ps
