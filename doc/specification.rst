@@ -965,17 +965,18 @@ swap keeps the footprint, so it needs no placement or routing.
 Frozen layout
 ~~~~~~~~~~~~~
 
-In release 1.3 the sign-off's frozen check of both bins starts from the
-820 MHz bin of release 1.2, which differs from either 1.3 layout. It keeps
+In releases 1.3 to 1.5 the sign-off's frozen check of the 820 and 850 MHz
+bins starts from the 820 MHz bin of release 1.2, which differs from either
+layout. It keeps
 the base layers (the same cells in the same places, fill and decap too), the
 pins, the pin order, the outline, the placement and the clock trees, and
 holds the layers from V4 to M9 under its layers item. The logic is not
-kept, because the function changed in revision 1.3, and the equiv and rtl
-checks prove it instead. Release 1.2 started both checks from the routed
+kept, because the function changed in revisions 1.3 and 1.5, and the equiv
+and rtl checks prove it instead. Release 1.2 started both checks from the routed
 1.0 database, and its 850 MHz goal took off a typed count of the cells of
 the earlier ECOs, because the sign-off stops a frozen check whose start is
 the final layout itself. The 1.2 start removes both.
-``make check-frozen-1.3`` (820 MHz bin) and ``make check-frozen``
+``make check-frozen-1.5`` (820 MHz bin) and ``make check-frozen``
 (850 MHz bin) compare the routed DEF files with the 1.0 DEF for the rest of
 what must stay: the die, rows and tracks, every pin shape, the places,
 orientations and placement status of the ten macros and of every tap cell,
@@ -995,20 +996,20 @@ includes clock tree, hold and tie cells, and leaves out the macros, the tap
 cells, and the fill and decap cells of the final stage, which carry no
 logic.
 
-=================================== ========= ============ ============ ============
-Cells of the 820 MHz database       1.0       1.1          1.2          1.3
-=================================== ========= ============ ============ ============
-Standard cells, counted             67,016    67,138       67,998       67,998
-Tap cells, left out                 5,228     5,228        5,228        5,228
-Fill and decap cells, left out      106,404   106,402      106,383      106,383
-Macros, left out                    10        10           10           10
-Touched cells allowed (5%)          3,350     3,356        3,399        3,399
-=================================== ========= ============ ============ ============
+=================================== ========= ============ ============ ============ ============
+Cells of the 820 MHz database       1.0       1.1          1.2          1.3          1.5
+=================================== ========= ============ ============ ============ ============
+Standard cells, counted             67,016    67,138       67,998       67,998       67,998
+Tap cells, left out                 5,228     5,228        5,228        5,228        5,228
+Fill and decap cells, left out      106,404   106,402      106,383      106,383      106,383
+Macros, left out                    10        10           10           10           10
+Touched cells allowed (5%)          3,350     3,356        3,399        3,399        3,399
+=================================== ========= ============ ============ ============ ============
 
 The 1.1 database is the 1.0 one with the functional ECO's 122 cells added,
 892 fill and decap cells taken out and 890 put back. The 1.2 database is
 the 1.1 one with the spare ECO's 832 cells and 28 hold buffers added, and
-the 1.3 database has the same cells in the same places. The SLVT share stays
+the 1.3 and 1.5 databases have the same cells in the same places. The SLVT share stays
 within 32% of the counted cells.
 ``make eco`` counts the cells of the database that it starts from and writes
 the touched cells of each round and in all to ``build/eco/touched.txt``. The
@@ -1019,33 +1020,35 @@ start changes, you must renew the count in the goal and in this table.
 Speed grades
 ------------
 
-Release 1.4 ships the slice in three speed grades with the function of
-revision 1.3. Every grade has the same ports, outline, pins, macros, power
+Release 1.5 ships the slice in three speed grades with the function of
+revision 1.5. Every grade has the same ports, outline, pins, macros, power
 grid, clock trees and registers, so a chip takes any of them in the same
 place.
 
 ========= ========= ========= ======================================= ============================
 Grade     clk       axil_clk  How it is made                          Masks
 ========= ========= ========= ======================================= ============================
-820 MHz   1.2195 ns 2.439 ns  metal-only change of release 1.3 on the base layers of release 1.2
-                              820 MHz bin of release 1.2
+820 MHz   1.2195 ns 2.439 ns  metal-only changes of revisions 1.3 and base layers of release 1.2
+                              1.5 on the 820 MHz bin of release 1.2
 850 MHz   1.176 ns  2.352 ns  round 0 of the timing ECO on a copy of  those of the 820 MHz bin
                               the 820 MHz bin, which met every check
 1 GHz     1.000 ns  2.000 ns  timing ECO rounds on a copy of the      base layers and M1 to M7 of
-                              820 MHz bin of release 1.3              its own
+                              820 MHz bin of release 1.3, then the    its own
+                              metal-only change of revision 1.5
 ========= ========= ========= ======================================= ============================
 
-The scan shift mode runs both clocks at 5 ns in every grade. A later
-metal-only change must be made once on the masks of the 820 and 850 MHz
-bins and once on those of the 1 GHz bin, since their base layers differ.
+The scan shift mode runs both clocks at 5 ns in every grade. A metal-only
+change is made once on the masks of the 820 and 850 MHz bins and once on
+those of the 1 GHz bin, since their base layers differ, as revision 1.5 was.
 
 1 GHz grade
 -----------
 
 The 1 GHz grade (hjt_slice_1000) is the 820 MHz bin of release 1.3 with
-timing fixes made by ECO rounds on its routed database. ``make eco-1000``
-works in ``build/eco-1000`` with the sign-off configuration
-``signoff/hjt_slice_1000.toml``. The rounds read their period from the
+timing fixes made by ECO rounds on its routed database, which make the
+1 GHz bin of release 1.4, and the metal-only change of revision 1.5 on
+that. ``make eco-1000`` works in ``build/eco-1000`` with the sign-off
+configuration ``signoff/hjt_slice_1000.toml``. The rounds read their period from the
 functional mode of that configuration (CLK_PERIOD_PS), and each timing run
 stops where the sign-off's period_ns differs from it, so that no round can
 be timed at another grade's period. The 820 and 850 MHz bins and their
@@ -1123,10 +1126,15 @@ Frozen layout
 ~~~~~~~~~~~~~
 
 The sign-off's frozen check of the 1 GHz bin starts from the 820 MHz bin of
-release 1.3. It keeps the logic (sizes, buffers and Vt swaps may differ,
+release 1.5, which takes the same change of revision 1.5, so that the two
+differ by the rounds alone. It keeps the logic (sizes, buffers and Vt swaps may differ,
 registers keep their names), the pins, the pin order, the outline and the
 clock trees, and holds V7, M8, V8 and M9 under its layers item, since no
-round routes above M7. The count of touched cells comes from the same
+round and no change routes above M7. The count of touched cells comes from the same
 check (cells_added, cells_resized, cells_moved), and the goal
-eco_touched_share divides it by 67,998. ``make metal-layers-1000`` compares
-the GDS with that of the 820 MHz bin of release 1.3 layer by layer.
+eco_touched_share divides it by 67,998. ``make metal-layers-1.5-1000``
+compares the GDS with that of the 1 GHz bin of release 1.4 layer by layer.
+The three gates of revision 1.5 stand in other groups than in the 820 MHz
+bin, and read the core reset from the register's own net, since the 1 GHz
+bin may route up to M7 (see Metal-only change of revision 1.5). The frozen
+check counts this as no change of logic, since the gates do the same.
