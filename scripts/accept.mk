@@ -102,10 +102,11 @@ eco-accept-selftest:
 	@$(call eco_accept_json,hold,figures["hold_slack_func_FF_ns"] = 0.005)
 	@$(call eco_accept_expect,hold,1,hold at FF in func is 5.000 ps)
 
-# Plant one output hold end at 4 ps in shift at SS, with the item to match
+# Plant one output hold end at 4 ps in shift at SS, with the item and the
+# figure to match, since the figure is the worst of every hold end
 	@$(call eco_accept_tree,output)
 	@$(call eco_accept_rewrite,output,shift/SS,$(call eco_accept_slack,output hold,0.004000))
-	@$(call eco_accept_json,output,[item.update(text="0.004 ns") for item in slack["items"] if item["name"] == "output_hold/shift/SS"])
+	@$(call eco_accept_json,output,[item.update(text="0.004 ns") for item in slack["items"] if item["name"] == "output_hold/shift/SS"]; figures["hold_slack_shift_SS_ns"] = 0.004)
 	@$(call eco_accept_expect,output,1,output hold at SS in shift is 4.000 ps)
 
 # Plant one setup end at -2 ps in shift at SS, with the figure to match

@@ -56,8 +56,9 @@ def read_report(folder, label):
     print(f"eco-accept: slack check on {label}: {status}")
 
     # Take setup and hold worsts from the figures, output ends from the items
-    # The figures match the register and macro ends alone. The output ends
-    # have items of their own, whose text begins with the slack in ns.
+    # Each figure is the worst end of its kind, output ends included. The
+    # output ends have items of their own, whose text begins with the slack
+    # in ns.
     items = {item.get("name"): item.get("text", "") for item in slack.get("items", []) if isinstance(item, dict)}
     worst = {}
     for mode in MODES:
@@ -121,13 +122,17 @@ if reports[after][0] != "pass":
     failed.append(f"the slack check on {after} is {reports[after][0]}")
 
 # Hold the worst end of each table to the figure in its report
-# A table read wrongly, or from another run than the report, stops here.
+# A table read wrongly, or from another run than the report, stops here. A
+# setup or hold figure is held to the worst of the register and output ends
+# together.
 for label in labels:
     for mode in MODES:
         for corner in CORNERS:
             for check in CHECKS:
                 ends = timing[label, mode, corner][check]
                 worst = min(ends.values())
+                if check in ("setup", "hold"):
+                    worst = min(worst, min(timing[label, mode, corner][f"output_{check}"].values()))
                 figure = reports[label][1][mode, corner, check]
                 if abs(worst - figure) > TOLERANCE_NS:
                     failed.append(f"the worst {check} at {corner} in {mode} of {label} is {ps(worst)} ps in the "
