@@ -35,3 +35,5 @@ release-6,2026-12-25,62ddc8e,sign-off with the release bars (1 GHz bin of releas
 eco15-1:820,2026-12-25,db82a46,metal-only change of revision 1.5 on the 820 MHz bin of 1.3,1.2195,SS and FF extracted (sign-off),+0.0796,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,6 spares (AND2 and BUFx4 of g23 g24 g37) between the output buffers and build_ready probe_ready match_valid; 13 nets routed on M2 to M4; masks M2 to M4 and V1 to V3 changed; proved against revision 1.5; worst setup is the match_valid output from the core reset; register ends +98.3 ps
 eco15-1:850,2026-12-25,db82a46,timing ECO round 0 on the 820 MHz bin of 1.5 (850 MHz),1.176,SS and FF extracted (sign-off),+0.0548,0,+0.0111 FF (sign-off),0 edges short,0 router violations,67998,5228,13675,253.638 x 181.170,slack electrical and clock checks pass; match_valid output +55.6 ps; no later round; 0 cells touched; proved against revision 1.5
 eco15-1:1000,2026-12-25,db82a46,metal-only change of revision 1.5 on the 1 GHz bin of 1.4,1.000,SS and FF extracted (sign-off),+0.0094,0,+0.0120 FF (sign-off),0 edges short,0 router violations,68001,5228,13675,253.638 x 181.170,6 spares (AND2 and BUFx4 of g12 g14 g17) reading the core reset register's own net; 13 nets routed on M2 to M7; masks M2 to M7 and V1 to V6 changed; proved; an earlier trial reading the nearest reset copy missed match_valid by -32.9 ps
+signoff-7,2026-12-25,3641e17,make signoff from a clean clone (release 1.5 three bins),1.2195 and 1.176 and 1.000,SS and FF extracted (sign-off),+0.0796 and +0.0548 and +0.0094,0,+0.0111 FF and +0.0120 FF at 1 GHz (sign-off),0 edges short,0 DRC,67998 and 68001 at 1 GHz,5228,13675,253.638 x 181.170,1.0 to 1.4 databases equal to their releases; SIGNOFF PASS for hjt_slice (31 passed) hjt_slice_850 (30) and hjt_slice_1000 (30); 51 of 53 steps pass in 239 min; eco-accept-1.5 and eco-accept-selftest failed on the acceptance script's figure check (mended in 98c00cd); revision 1.5 results equal eco15-1 by digest; 75.9/77.4/84.4 mW; drop 1.15/1.19/1.38%
+accept-7,2026-12-25,98c00cd,acceptance of the 1.5 bins on every end (build of signoff-7),1.2195 and 1.000,SS and FF extracted (sign-off),+0.0796 and +0.0094,0,+0.0111 FF and +0.0120 FF,not run,not run,67998 and 68001,5228,13675,253.638 x 181.170,eco-accept-1.5 and eco-accept-1.5-1000 pass (every end at least 0 ps setup and 10 ps hold at SS and FF in both modes); eco-accept-selftest passes with 11 plants; outputs lost 246 to 333 ps at 820 MHz and 61 to 81 ps at 1 GHz; 50 reset-fed register ends lost 50 to 90 ps at 1 GHz

@@ -8,11 +8,11 @@ hjt_slice,excepted_endpoints,0
 hjt_slice,exceptions,2
 hjt_slice,hold_slack_ns,0.011073
 hjt_slice,period_ns,1.2195
-hjt_slice,power_mw,75.9094
-hjt_slice,setup_slack_ns,0.098192
-hjt_slice,synth_cells,49739
+hjt_slice,power_mw,75.9127
+hjt_slice,setup_slack_ns,0.079557
+hjt_slice,synth_cells,49715
 hjt_slice,timed_endpoints,104432
-hjt_slice,wire_length_um,551591
+hjt_slice,wire_length_um,552047
 hjt_slice_1000,bench_build_keys_per_kcycle,500
 hjt_slice_1000,bench_probe_keys_per_kcycle,1000
 hjt_slice_1000,cell_area_um2,13675
@@ -23,11 +23,11 @@ hjt_slice_1000,excepted_endpoints,0
 hjt_slice_1000,exceptions,2
 hjt_slice_1000,hold_slack_ns,0.012012
 hjt_slice_1000,period_ns,1
-hjt_slice_1000,power_mw,84.401
+hjt_slice_1000,power_mw,84.4031
 hjt_slice_1000,setup_slack_ns,0.009413
-hjt_slice_1000,synth_cells,49739
+hjt_slice_1000,synth_cells,49715
 hjt_slice_1000,timed_endpoints,104432
-hjt_slice_1000,wire_length_um,551274
+hjt_slice_1000,wire_length_um,551503
 hjt_slice_850,bench_build_keys_per_kcycle,500
 hjt_slice_850,bench_probe_keys_per_kcycle,1000
 hjt_slice_850,cell_area_um2,13674.8
@@ -38,8 +38,8 @@ hjt_slice_850,excepted_endpoints,0
 hjt_slice_850,exceptions,2
 hjt_slice_850,hold_slack_ns,0.011073
 hjt_slice_850,period_ns,1.176
-hjt_slice_850,power_mw,77.3537
-hjt_slice_850,setup_slack_ns,0.054692
-hjt_slice_850,synth_cells,49739
+hjt_slice_850,power_mw,77.3571
+hjt_slice_850,setup_slack_ns,0.054812
+hjt_slice_850,synth_cells,49715
 hjt_slice_850,timed_endpoints,104432
-hjt_slice_850,wire_length_um,551591
+hjt_slice_850,wire_length_um,552047
