@@ -797,8 +797,9 @@ survivors are those of 1.3.
 
 The sign-off configuration of the 820 MHz bin lists nine faults, each a patch
 in ``tests/faults/rev1.5`` applied to ``build/rev1.5``: the seven of 1.3,
-which apply unchanged, and two that bring back the revision 1.3 outputs. Each
-was run by hand on all twelve runs:
+which apply unchanged, and two that bring back the revision 1.3 outputs. The
+sign-off's faults check caught all nine in run signoff-7, the two new ones
+in reset_core. Each was also run by hand on all twelve runs:
 
 ============================= ==================================================================
 Fault                         Runs that fail
