@@ -67,7 +67,7 @@ DEF files and pictures byte for byte.
 | Core clock | 820 MHz (1.2195 ns), then 850 MHz (1.176 ns) and 1 GHz (1.000 ns) by ECO, at SS and FF | setup +79.6 ps at SS (the match_valid output from the core reset; register ends +98.3 ps), hold +11.1 ps at FF | setup +54.8 ps at SS (the WRITE_ERROR flip-flop of 1.3; match_valid output +55.6 ps), hold +11.1 ps at FF | setup +9.4 ps at SS (u_bank[2] queue_count[7], as in 1.4; the three outputs +209.7 ps and more), hold +12.0 ps at FF | sign-off slack check |
 | Revision 1.5 | build_ready, probe_ready and match_valid low from edge 1 of a core reset, no transfer while the core is in reset | bench passes, with 19 core resets under held streams and 6 with a word waiting; 9 of 9 planted faults caught, the two of 1.5 by reset_core | the same netlist | the same RTL; the netlist proved equal to it | sign-off bench and faults checks |
 | Metal-only change of 1.5 | no cell added, removed, moved or resized; the masks that each bin keeps unchanged | 6 spares taken (AND2 and BUFx4 of g23, g24 and g37), 0 cells changed, 13 nets routed again on M2 to M4; M2 to M4 and V1 to V3 changed, M1 and V4 to M9 equal (`make metal-layers-1.5`) | the same layout | 6 spares taken (g12, g14 and g17), 0 cells changed, 13 nets on M2 to M7; M2 to M7 and V1 to V6 changed, V7 to M9 equal (`make metal-layers-1.5-1000`) | eco15-1, repeated in signoff-7 |
-| Acceptance on every end | hold at least 10 ps and setup at least 0 at SS and FF in both modes, against the start | every end keeps 0 ps of setup and 10 ps of hold at SS and FF in both modes; register ends +98.3 ps at SS (+98.2 before), hold +11.1 ps at FF as before; the three outputs lost 246 to 333 ps of setup at SS, match_valid from +413.0 to +79.6 ps (accept-7) | round 0 at 850 MHz, see the clock row | every end keeps 0 ps of setup and 10 ps of hold at SS and FF in both modes; worst setup +9.4 ps and hold +12.0 ps as in 1.4; 50 register ends lost 50 to 90.4 ps of setup at SS (the worst of them now +134.9 ps), since the new branches load the core reset register's own net; the three outputs lost 61 to 81 ps, match_valid from +291.2 to +209.7 ps (accept-7) | `make eco-accept-1.5`, `-1.5-1000` |
+| Acceptance on every end | hold at least 10 ps and setup at least 0 at SS and FF in both modes, against the start | every end keeps 0 ps of setup and 10 ps of hold at SS and FF in both modes; register ends +98.3 ps at SS (+98.2 before), hold +11.1 ps at FF as before; the three outputs lost 246 to 333 ps of setup at SS, match_valid from +413.0 to +79.6 ps (accept-7) | round 0 at 850 MHz, see the clock row | every end keeps 0 ps of setup and 10 ps of hold at SS and FF in both modes; worst setup +9.4 ps and hold +12.0 ps as in 1.4; 50 register ends lost 50 to 90.4 ps of setup at SS (the worst of them now +134.9 ps), since the new branches load the core reset register's own net; the three outputs lost 61 to 81 ps, match_valid from +291.2 to +209.7 ps (accept-7) | run accept-7 (`make eco-accept-1.5`, `-1.5-1000`) at 98c00cd on the build of signoff-7 |
 | Revision 1.3 | read-only writes answered SLVERR, STATUS.WRITE_ERROR, CTRL.CLEAR_ERROR, ID MINOR 2 | bench and reference model pass, its 7 planted faults caught | the same netlist | the same RTL | sign-off bench and faults checks |
 | Spare cells | about 1% of the cells, every logic cell within 30 um of a group with free gates | 807 of 832 left (25 used), largest distance 23.6 um, every group with free gates | the same layout | 807 of 832 left (25 used), 23.6 um | `make spare-report-1.5`, `-1.5-1000` |
 | Timing ECO | at most 5% of 67,998 cells, SLVT at most 32% | | 0 cells touched, round 0 alone | 81 cells touched (0.12%) by the rounds of release 1.4, none by the change | frozen check and goals |
